@@ -29,10 +29,10 @@ Clocks and resets
      - Ring reset, active low, asynchronous.
    * - ``scan_en``
      - in
-     - Scan shift enable. Held at 0 in functional mode.
+     - Scan shift enable. Opens every clock gate. Held at 0 in functional mode.
    * - ``scan_mode``
      - in
-     - Test mode. Bypasses the reset synchronisers and opens every clock gate. Held at 0 in functional mode.
+     - Test mode. Bypasses the reset synchronisers. Held at 0 in functional mode.
    * - ``scan_in[27:0]``, ``scan_out[27:0]``
      - in, out
      - Scan chains (see Scan chains below).
