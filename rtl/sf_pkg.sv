@@ -100,6 +100,7 @@ package sf_pkg;
   localparam logic [11:0] REG_ERR_STATUS = 12'h003;
   localparam logic [11:0] REG_ERR_CAPTURE = 12'h004;
   localparam logic [11:0] REG_SCRATCH = 12'h005;
+  localparam logic [11:0] REG_ERR_INJECT = 12'h006;
   localparam logic [11:0] REG_BUCKET_BASE = 12'h100;  // 128 entries
   localparam logic [11:0] REG_CORE_MAP_BASE = 12'h200; // 64 entries
   localparam logic [31:0] ID_VALUE = 32'h5F51_0100 | WAYS;

@@ -1,0 +1,111 @@
+Snoop-filter slice design review
+================================
+
+The plan was checked before design work began by working concrete cases through it, covering area and pin counts, timing budgets, clock and power plans, and the hazards of the design.
+Each row is a fault that a case showed, with its severity, the fix now in *Snoop-filter slice plan* or the reason for none, and the test or run that covers it.
+None of the covering runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Core 5 alone holds V, its shared read of X in the same full set picks V as victim, and with the requester removed from every target the back-invalidation goes nowhere, so a later unique read of V by core 9 snoops nobody.
+     - high
+     - The requester is removed from a hit's target only. A back-invalidation goes to every holder of the victim, the requester included.
+     - bench run test=eviction, and the message model
+   * - R2
+     - With a five-cycle write distance, a rule forbidding a read in a pending write's cycle refuses a gap of five, so after one gap of three the scheduler keeps issuing to a bank every three cycles and a stream alternating banks 0 and 2 with one bank-1 request runs at 2/3.
+     - high
+     - The rule is dropped. A one-entry write register delays a write that meets a read by one cycle, which is always free because a bank never reads in two consecutive cycles.
+     - pipeline model, and bench run test=bank_rate with both streams and their rate
+   * - R3
+     - A younger same-set lookup was held seven cycles until the older one had written, and the hand-off rule then stalled every bank, so 56 cores reading one line after a barrier took about 390 cycles instead of 112.
+     - medium
+     - Same-set lookups take the new words of older lookups by forwarding (refined in R14), and the hold is dropped.
+     - pipeline model, and bench run test=same_line with its rate printed
+   * - R4
+     - Each lookup holds a snoop and a response entry for about nine cycles from hand-off to the port, so eight-entry queues cap the slice at 8/9 lookup a cycle, and 0.8 with the spare pipeline cycles used.
+     - medium
+     - Both queues have 12 entries, derived from the loop in the plan, section Queue depths.
+     - bench run test=workload, figure ``bench_lookups_per_kcycle`` of at least 1,000
+   * - R5
+     - ASAP7 has no mux cell, ``SDFHx1`` has only QN, and reserved status bits that read as constant lose their read path in synthesis, so the misroute flag, its capture and its readback need 47 to 55 gates against the budget of 30.
+     - high
+     - An 8-bit ``SCRATCH`` register in remap without a clock gate provides the flops and the read path, ``AOI22x1`` serves as the spare mux, and the misroute response carries the bucket number so the lookup register keeps it. Change 2 is then about a dozen gates.
+     - gate count of change 2 in its ECO script, and the respin's bench run and sign-off
+   * - R6
+     - The ring node raises a request for the enabling boot write, the mesh resets for three cycles, and the write is then performed from the request that is still high, while credits could also be granted before the walk ended and a read answered just before a mesh reset returned zero with good status.
+     - high
+     - The mesh half decides, and answers every request with status 2 and no access until the walk has ended. Its read-data register has no reset. Request credits need ``CTRL.enable`` and the end of the walk.
+     - bench run test=mesh_reset, with a mesh reset during a ring write and during a ring read, each checked for outcome and status
+   * - R7
+     - ``rst_n`` rises just before an edge, the mesh stop's synchroniser resolves a cycle before the slice's, and a credit granted in that cycle reaches counters still in reset, so the link runs a credit short for good.
+     - medium
+     - The mesh stop grants no snoop or response credit until four cycles after its own reset release, as the integration notes require.
+     - bench run test=reset_skew, with the stop released one cycle ahead of the slice
+   * - R8
+     - The synchroniser that tells the ring node the mesh state was cleared by the ring reset, so the first packet after a ring reset saw a false value for a cycle.
+     - medium
+     - A synchroniser that carries one domain's state into the other is not reset by the receiving domain's reset.
+     - bench run test=ring_reset, with an access in the first permitted cycle after a ring reset, during and after a mesh walk
+   * - R9
+     - In remap, 5,500 flops, 3,584 of them one-hot select rows, take 35% of a 76 x 76 um outline and leave 0.061 um2 for each remaining cell at 50%.
+     - high
+     - Each target's 56-to-1 mux is selected by the core map's 6-bit live index, which is static after boot.
+     - cell and area count of the first synthesis, and the placed utilisation from the project's floorplan check
+   * - R10
+     - Six SRAMs fill 41.2% of a 78 x 262 um bank, and with 3,100 flops the bank is at 46.8% before any gate and 55.5% after synthesis, above the 53% required.
+     - high
+     - The outline is derived from the cell area and the macros at 53% (78 x 287 um), and the tile grows with it.
+     - placed utilisation from the project's floorplan check
+   * - R11
+     - At the cut beside the notch corner, the lookup bus, the whole return bus into remap, the snoop flit out of remap and the misroute path make at least 346 wires against 328 usable tracks.
+     - medium
+     - Only the presence vector and the live index go into remap, and the snoop and response queues sit east of the corner. The count was redone in R19.
+     - the top's global-route congestion report
+   * - R12
+     - No ASAP7 Liberty defines a mux, so the spare cluster as first named could not be built.
+     - medium
+     - The cluster is ``NAND2x1``, ``NOR2x1``, two ``INVx1``, ``XOR2x1``, ``AOI22x1`` and ``SDFHx1``.
+     - the project's spare script, by type and distance
+   * - R13
+     - A "cell ceiling" of twice the estimate reads as a limit on synthesised cells, which the size check actually caps at 1.5 times that figure.
+     - medium
+     - No change to the value, because synthesis settings alone move the count by half. The figure is now called the cells setting.
+     - the sign-off size check at each level
+   * - R14
+     - With X in way 0 and Y in way 2 of one set, A reads X at cycle 0, B reads Y at cycle 2, and C wants X unique at cycle 4 before A has written, but forwarding from B alone gives only the presence word of ways 2 and 3, so C misses A's update and C's write erases it (the tags fail the same way across the two tag SRAMs).
+     - high
+     - The forwarding source is chosen separately for each of the six SRAM words, as the newest older lookup that writes that word, and is held until the younger lookup's way mux has used it.
+     - pipeline model, and bench run test=ordering
+   * - R15
+     - A's unique-read response waits for a response credit, B's unique read of the same line hits and snoops A at once, and A answers that it holds nothing, so both end up owners.
+     - high
+     - A snoop never leaves before any response that entered the response queue ahead of it, and the mesh must keep that order to each core. Both links are in the message model.
+     - message model, and bench run test=ordering
+   * - R16
+     - When ``ring_rst_n`` falls just before a ``ring_clk`` edge, an asynchronous reset on synchronous-reset logic reaches some flops of the node and not others, so a request flop sets while the address flops clear and a stray write lands in a running slice.
+     - high
+     - Each reset is captured asynchronously and then passed through two plain flops on its domain's clock, so its assertion and its release are both synchronous.
+     - the sign-off crossings check (reset scheme), and bench run test=ring_reset
+   * - R17
+     - The ring input has no ready or credit, so a packet sent by an upstream node that leaves reset a cycle earlier is dropped and the ring hangs.
+     - high
+     - The ring master sends nothing until four ``ring_clk`` cycles after ``ring_rst_n`` is released, as the interface and the integration notes state.
+     - bench run test=ring_reset, which sends in the first permitted cycle
+   * - R18
+     - The top's drop check had no current for the partitions, since only the SRAM power stood in the bank's limits.
+     - medium
+     - The sign-off drop check takes each hardened partition's power from its own run by default. The top's configuration must keep that default or state each partition's power, 18 mW of SRAM per bank included, and the M7 straps are sized for the whole tile. Not built yet, because the top is laid out later.
+     - the sign-off drop check at the top
+   * - R19
+     - Once bank 0's eastbound return fields and the ring packet are counted, the channel cut at the notch corner needs 396 wires against 328 usable tracks.
+     - medium
+     - The ring runs south through a 6 um gap west of ``u_bank0``, and bank 0's eastbound return pins sit east of the corner. The recount in the plan, section Floorplan, gives 268 wires, 82% of the tracks.
+     - the top's global-route congestion report, not run yet

@@ -1,0 +1,187 @@
+Snoop-filter slice integration notes
+====================================
+
+The slice is delivered as one hard block, ``sf_slice``, with four ``sf_bank`` and one ``sf_remap`` hardened inside it.
+It fills an L-shaped tile of 330 x 360 um around the mesh stop, which the die places in the tile's 260 x 60 um north-east notch.
+Its ports, flits, registers and behaviour are specified in *Snoop-filter slice interface*, and its design and floorplan in *Snoop-filter slice plan*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Source
+     - Requirement
+   * - ``clk``
+     - die mesh clock
+     - 900 MHz (1.111 ns), the mesh stop's clock
+   * - ``rst_n``
+     - mesh reset, the same net as the mesh stop's
+     - low for at least four ``clk`` cycles
+   * - ``ring_clk``
+     - register-ring clock
+     - 100 MHz (10 ns), asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - ring reset
+     - low for at least four ``ring_clk`` cycles
+   * - ``scan_en``, ``scan_mode``
+     - tester
+     - held at 0 in functional mode
+
+The slice and the mesh stop release ``rst_n`` through separate synchronisers, so they can leave reset a cycle apart.
+The parts around the slice must keep two rules:
+
+- The mesh stop must grant no snoop or response credit until four ``clk`` cycles after its own reset release. A credit granted earlier can reach counters that are still in reset, and the link then runs a credit short for good.
+- The ring master must send nothing until four ``ring_clk`` cycles after ``ring_rst_n`` is released, and it must have at most one access outstanding. The ring input has no ready or credit, so a packet sent by an upstream node that leaves reset a cycle earlier would be dropped and the ring would hang.
+
+The mesh stop may grant up to 15 credits on each of the snoop and response links.
+The request link runs at one flit a cycle if the mesh stop presents a flit within six cycles of the cycle in which ``req_credit`` is high.
+A slower mesh stop lowers the request rate but is still correct.
+
+Ordering
+--------
+
+The slice sends a snoop only after every response that entered its response queue ahead of the snoop has left.
+The mesh must keep that order on the way to each core, so that a core never receives a snoop from this slice before a response that the slice sent earlier.
+The two flits travel on different links, so the rule holds across the snoop and response paths of the mesh.
+
+As an example, the response to core A's unique read waits in the slice for a response credit, and core B's unique read of the same line then hits and snoops A.
+If the snoop reached A before the response, A would answer that it holds nothing, and both cores would end up owners.
+The slice holds the snoop back, and the mesh must not undo that.
+
+What the mesh must guarantee between a back-invalidation and a later request for the victim line is decided by the message model.
+The model has not been run, so these notes do not yet state that rule.
+
+Boot sequence
+-------------
+
+1. Assert ``rst_n`` and ``ring_rst_n`` for at least four cycles of their clocks, then release them.
+2. The mesh stop grants its snoop and response credits, no earlier than four ``clk`` cycles after its own release.
+3. From four ``ring_clk`` cycles after the ring reset's release, the ring master reads ``CTRL`` until the read returns status 1 with bit 1 set. While the banks walk their 256 sets (256 ``clk`` cycles), every access returns status 2 and changes nothing.
+4. Boot software writes ``SLICE``, ``BUCKET[0]`` to ``BUCKET[127]`` and ``CORE_MAP[0]`` to ``CORE_MAP[63]`` from the fuse map. Live indexes must be distinct and below 56 for live cores.
+5. Boot software sets ``CTRL.enable``. The slice then grants its eight request credits, one a cycle, and requests can flow.
+
+A mesh reset alone clears the slice's configuration and every mesh-domain register, so the sequence restarts at step 2.
+A ring reset alone leaves lookups running. Its access in flight gets no response packet, and the ring master starts again four ``ring_clk`` cycles after release, repeating that access if it still needs it.
+
+Pins
+----
+
+Pins on the vertical edges are on M4, and pins on the horizontal edges are on M5.
+Coordinates are in um from the tile's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - west edge, at the channel (y = 287 to 299)
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_packet[55:0]``
+     - 59
+   * - west edge, beside remap (y = 300 to 358)
+     - ``scan_en``, ``scan_mode``, ``scan_in[27:16]``, ``scan_out[27:16]``
+     - 26
+   * - notch, west-facing edge (x = 70, y = 300 to 360)
+     - ``clk``, ``rst_n``, ``req_valid``, ``req_flit[95:0]``, ``req_credit``
+     - 100
+   * - notch, south-facing edge (y = 300, x = 70 to 330)
+     - ``snp_valid``, ``snp_flit[127:0]``, ``snp_credit``, ``rsp_valid``, ``rsp_flit[63:0]``, ``rsp_credit``
+     - 196
+   * - south edge, in the gap west of ``u_bank0`` (x = 0 to 6)
+     - ``ring_out_valid``, ``ring_out_packet[55:0]``
+     - 57
+   * - south edge, between ``u_bank0`` and ``u_bank1`` (x = 84 to 88)
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 16
+   * - south edge, between ``u_bank1`` and ``u_bank2`` (x = 166 to 170)
+     - ``scan_in[11:8]``, ``scan_out[11:8]``
+     - 8
+   * - south edge, between ``u_bank2`` and ``u_bank3`` (x = 248 to 252)
+     - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - 8
+
+The slice has 470 signal pins.
+``clk`` and ``rst_n`` are on the notch edge because the mesh stop shares them.
+The notch holds no cell, wire or pin of the slice.
+
+Power
+-----
+
+The supplies are ``VDD`` and ``VSS``.
+The tile is fed on its M7 straps, and the static drop of 3% per rail is measured from those feed points down.
+The drop in the die's grid above M7 is not part of that budget.
+Within the tile the budget is shared as 2% for the top and 1% within each partition, because the drops of the levels add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Instances
+     - SRAM power
+     - Logic power
+   * - ``sf_bank``
+     - 4
+     - 18 mW each (six SRAMs at 3 mW)
+     - from the bank's power run
+   * - ``sf_remap``
+     - 1
+     - none
+     - from the remap's power run
+   * - ``sf_slice``, top logic
+     - 1
+     - none
+     - from the top's power run
+
+The SRAMs add 72 mW over the four banks.
+The 3 mW per SRAM is the specification's figure for the kit's abstract SRAM, so it is an estimate.
+No power run has been made yet, so the logic figures are not known.
+The top's drop check takes each partition's power from that partition's run by default, and its configuration must keep that default or state each partition's power, 18 mW of SRAM per bank included.
+The top's M7 straps are sized for the current of the whole tile.
+
+Hand-off views
+--------------
+
+Each revision is handed off with the views below, built by the project's Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - layout of the tile with its partitions. The kit's SRAMs are abstract and have no layout.
+   * - LEF
+     - abstract of ``sf_slice``: the outline with the notch, the pins on their layers, and obstructions over the rest of the tile on M1 to M7
+   * - Liberty
+     - timing model of ``sf_slice`` in ``func`` mode, one file for each of the SS, TT and FF corners
+   * - netlist
+     - final Verilog netlist of ``sf_slice``, ``sf_bank`` and ``sf_remap``
+   * - SPEF
+     - parasitics extracted from the final layout, for each corner, for the top and each partition
+   * - SDC
+     - the slice's constraints for the ``func`` and ``shift`` modes, which also state the port budgets the die must meet
+
+Revisions
+---------
+
+Two revisions are delivered, and both belong to the next stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Difference
+   * - base
+     - as specified in *Snoop-filter slice interface*
+   * - metal-only respin
+     - bank index ``line[1:0] ^ line[11:10]``, and ``SCRATCH`` as a sticky misroute flag with the captured bucket number
+
+The respin keeps every cell and every layer through M1, and changes only V1 and the layers above it, so the base-layer XOR of the two layouts is empty.
+Its outline, pins and port budgets are those of the base.
+The new bank index changes only which bank a line uses, so the ordering rules and the flits are unchanged.
+``SCRATCH`` reads as the misroute log instead of the last value written.
+The ``ID`` register reads the same in both revisions.
+The two changes are described in *Snoop-filter slice plan*, section Metal-only respin.
