@@ -492,7 +492,7 @@ The cycle numbers below count from the cycle in which the request queue hands a 
      - The initialisation walk has ended.
    * - ``rs_valid``, ``rs_status[3:0]``, ``rs_snoop``, ``rs_snoop_type[1:0]``, ``rs_presence[55:0]``, ``rs_live[5:0]``, ``rs_tag[28:0]``, ``rs_set[7:0]``, ``rs_txn[11:0]``, ``rs_core[5:0]``, ``rs_stop[4:0]``, ``rs_err_corrected``, ``rs_err_uncorrectable``, ``rs_err_parity``
      - out
-     - Result register, three cycles after ``lk_valid`` is sampled. Every field is zero while ``rs_valid`` is low, so that the top can OR the four banks.
+     - Result register, loaded on the third edge after the one that samples ``lk_valid``, so ``rs_valid`` is high four cycles after ``lk_valid``. Every field is zero while ``rs_valid`` is low, so that the top can OR the four banks.
 
 The bank never stalls. The top issues at most one lookup a cycle over all banks, and never to one bank in two consecutive cycles.
 ``rs_tag`` is the request's tag for a hit's snoop and the victim's tag for a back-invalidation.

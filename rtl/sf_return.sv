@@ -1,0 +1,197 @@
+// Return bus from the banks to remap's expander and the outbound queues.
+module sf_return
+  import sf_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic [BANKS-1:0]                   rs_valid,
+  input  logic [BANKS-1:0][STATUS_W-1:0]     rs_status,
+  input  logic [BANKS-1:0]                   rs_snoop,
+  input  logic [BANKS-1:0][SNP_TYPE_W-1:0]   rs_snoop_type,
+  input  logic [BANKS-1:0][LIVE-1:0]         rs_presence,
+  input  logic [BANKS-1:0][CORE_W-1:0]       rs_live,
+  input  logic [BANKS-1:0][TAG_W-1:0]        rs_tag,
+  input  logic [BANKS-1:0][SET_W-1:0]        rs_set,
+  input  logic [BANKS-1:0][TXN_W-1:0]        rs_txn,
+  input  logic [BANKS-1:0][CORE_W-1:0]       rs_core,
+  input  logic [BANKS-1:0][STOP_W-1:0]       rs_stop,
+  input  logic [BANKS-1:0]                   rs_err_corrected,
+  input  logic [BANKS-1:0]                   rs_err_uncorrectable,
+  input  logic [BANKS-1:0]                   rs_err_parity,
+
+  output logic                               ret_valid,
+  output logic                               ret_hit,
+  output logic [LIVE-1:0]                    ret_presence,
+  output logic [CORE_W-1:0]                  ret_live,
+
+  output logic                               result_valid,
+  output logic                               result_snoop,
+  output logic [STATUS_W-1:0]                result_status,
+  output logic [SNP_TYPE_W-1:0]              result_snoop_type,
+  output logic [LINE_W-1:0]                  result_line,
+  output logic [TXN_W-1:0]                   result_txn,
+  output logic [CORE_W-1:0]                  result_core,
+  output logic [STOP_W-1:0]                  result_stop,
+
+  output logic                               err_valid,
+  output logic                               err_corrected,
+  output logic                               err_uncorrectable,
+  output logic                               err_parity,
+  output logic [1:0]                         err_bank,
+  output logic [SET_W-1:0]                   err_set
+);
+
+  localparam int BANK_W = $clog2(BANKS);
+
+  logic                  merged_valid;
+  logic [STATUS_W-1:0]   merged_status;
+  logic                  merged_snoop;
+  logic [SNP_TYPE_W-1:0] merged_snoop_type;
+  logic [LIVE-1:0]       merged_presence;
+  logic [CORE_W-1:0]     merged_live;
+  logic [TAG_W-1:0]      merged_tag;
+  logic [SET_W-1:0]      merged_set;
+  logic [TXN_W-1:0]      merged_txn;
+  logic [CORE_W-1:0]     merged_core;
+  logic [STOP_W-1:0]     merged_stop;
+  logic                  merged_corrected;
+  logic                  merged_uncorrectable;
+  logic                  merged_parity;
+  logic [BANK_W-1:0]     merged_bank;
+
+  logic                  first_valid_q;
+  logic                  first_snoop_q;
+  logic [STATUS_W-1:0]   first_status_q;
+  logic [SNP_TYPE_W-1:0] first_snoop_type_q;
+  logic [TAG_W-1:0]      first_tag_q;
+  logic [SET_W-1:0]      first_set_q;
+  logic [BANK_W-1:0]     first_bank_q;
+  logic [TXN_W-1:0]      first_txn_q;
+  logic [CORE_W-1:0]     first_core_q;
+  logic [STOP_W-1:0]     first_stop_q;
+  logic                  first_corrected_q;
+  logic                  first_uncorrectable_q;
+  logic                  first_parity_q;
+  logic [LINE_W-1:0]     first_line;
+
+  logic                  second_valid_q;
+  logic                  second_snoop_q;
+  logic [STATUS_W-1:0]   second_status_q;
+  logic [SNP_TYPE_W-1:0] second_snoop_type_q;
+  logic [LINE_W-1:0]     second_line_q;
+  logic [TXN_W-1:0]      second_txn_q;
+  logic [CORE_W-1:0]     second_core_q;
+  logic [STOP_W-1:0]     second_stop_q;
+
+  // BANK MERGE
+  // Every field of an idle bank is zero, so the four result registers are ORed.
+  always_comb begin
+    merged_valid = 1'b0;
+    merged_status = '0;
+    merged_snoop = 1'b0;
+    merged_snoop_type = '0;
+    merged_presence = '0;
+    merged_live = '0;
+    merged_tag = '0;
+    merged_set = '0;
+    merged_txn = '0;
+    merged_core = '0;
+    merged_stop = '0;
+    merged_corrected = 1'b0;
+    merged_uncorrectable = 1'b0;
+    merged_parity = 1'b0;
+    merged_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      merged_valid |= rs_valid[bank];
+      merged_status |= rs_status[bank];
+      merged_snoop |= rs_snoop[bank];
+      merged_snoop_type |= rs_snoop_type[bank];
+      merged_presence |= rs_presence[bank];
+      merged_live |= rs_live[bank];
+      merged_tag |= rs_tag[bank];
+      merged_set |= rs_set[bank];
+      merged_txn |= rs_txn[bank];
+      merged_core |= rs_core[bank];
+      merged_stop |= rs_stop[bank];
+      merged_corrected |= rs_err_corrected[bank];
+      merged_uncorrectable |= rs_err_uncorrectable[bank];
+      merged_parity |= rs_err_parity[bank];
+      merged_bank |= BANK_W'(bank) & {BANK_W{rs_valid[bank]}};
+    end
+  end
+
+  // EXPANDER REQUEST
+  assign ret_valid = merged_valid & merged_snoop;
+  assign ret_hit = (merged_snoop_type == SNP_SHARED) | (merged_snoop_type == SNP_INVALIDATE);
+  assign ret_presence = merged_presence;
+  assign ret_live = merged_live;
+
+  // FIRST STAGE
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      first_valid_q <= 1'b0;
+    else
+      first_valid_q <= merged_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    first_snoop_q <= merged_snoop;
+    first_status_q <= merged_status;
+    first_snoop_type_q <= merged_snoop_type;
+    first_tag_q <= merged_tag;
+    first_set_q <= merged_set;
+    first_bank_q <= merged_bank;
+    first_txn_q <= merged_txn;
+    first_core_q <= merged_core;
+    first_stop_q <= merged_stop;
+    first_corrected_q <= merged_corrected;
+    first_uncorrectable_q <= merged_uncorrectable;
+    first_parity_q <= merged_parity;
+  end
+
+  // LINE ADDRESS
+  sf_snoop_line u_line (
+    .tag(first_tag_q),
+    .set_index(first_set_q),
+    .bank(first_bank_q),
+    .line(first_line)
+  );
+
+  // ERROR REPORT
+  assign err_corrected = first_corrected_q;
+  assign err_uncorrectable = first_uncorrectable_q;
+  assign err_parity = first_parity_q;
+  assign err_valid = first_valid_q & (first_corrected_q | first_uncorrectable_q | first_parity_q);
+  assign err_bank = first_bank_q;
+  assign err_set = first_set_q;
+
+  // SECOND STAGE
+  // Lines the result up with remap's snoop-target register.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      second_valid_q <= 1'b0;
+    else
+      second_valid_q <= first_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    second_snoop_q <= first_snoop_q;
+    second_status_q <= first_status_q;
+    second_snoop_type_q <= first_snoop_type_q;
+    second_line_q <= first_line;
+    second_txn_q <= first_txn_q;
+    second_core_q <= first_core_q;
+    second_stop_q <= first_stop_q;
+  end
+
+  assign result_valid = second_valid_q;
+  assign result_snoop = second_snoop_q;
+  assign result_status = second_status_q;
+  assign result_snoop_type = second_snoop_type_q;
+  assign result_line = second_line_q;
+  assign result_txn = second_txn_q;
+  assign result_core = second_core_q;
+  assign result_stop = second_stop_q;
+
+endmodule
