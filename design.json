@@ -61,9 +61,9 @@
   "files": [
    "tb/models/fakeram_256x128.sv",
    "model/sf_model.sv",
+   "tb/sf_bench_if.sv",
    "tb/sf_bench_pkg.sv",
    "tb/sf_test_pkg.sv",
-   "tb/sf_bench_if.sv",
    "tb/sf_mesh_stop.sv",
    "tb/sf_slice_tb.sv"
   ],
@@ -81,8 +81,10 @@
    "+test=ordering",
    "+test=mesh_reset",
    "+test=ring_reset",
-   "+test=random +seed=1"
-  ]
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "model/sf_model.sv",

@@ -238,7 +238,7 @@ A way hits when it is valid, its tag matches and its tag parity is good.
      - Status
    * - ``READ_SHARED``
      - hit
-     - P = P | r, E = (P == r)
+     - P = P | r, E = (new P == r)
      - ``SHARED`` to P & ~r, only if E was set and P & ~r is not zero
      - ``HIT_SNOOPED`` or ``HIT``
    * - ``READ_UNIQUE``, ``UPGRADE``
@@ -272,7 +272,7 @@ The seven bits of a set form a tree: bit 0 is the root, bits 1 and 2 its left an
 A bit of 0 points left, and 1 right.
 Every hit of a read or upgrade, and every allocation, sets the bits on the way's path to point away from it.
 Evictions leave the bits alone.
-With fewer than eight ways, the missing ways are never chosen.
+With fewer than eight ways, the missing ways are never chosen, and a subtree that holds no way is skipped.
 
 Ordering
 --------
@@ -280,7 +280,7 @@ Ordering
 Requests to one bank are looked up in the order in which they were accepted at the port, and each sees the entries as every earlier one left them.
 Requests to different banks may complete in any order.
 Responses to requests for the same line leave in request order, and so do their snoops.
-A snoop never leaves before any response that entered the response queue ahead of it.
+A snoop never leaves before any response that entered the response queue ahead of it, and may leave in the same cycle as the last of them.
 So for two requests to one line, the response to the first leaves before the snoop caused by the second.
 Responses with status 8 to 11 are made one cycle after the request leaves the request queue, and can overtake responses of earlier lookups.
 
@@ -296,9 +296,10 @@ The code is checked on the selected way only, which is the hit way or, for an al
 
 - A single-bit presence error is corrected and the lookup proceeds. ``ERR_STATUS.corrected`` is set.
 - A double-bit presence error makes the presence vector all ones, so that every live core is snooped. ``ERR_STATUS.uncorrectable`` is set and the bank and set are captured.
-- A tag parity error in any way of the set read makes that way miss and be chosen as victim. The victim gets no back-invalidation, since its line can no longer be named. ``ERR_STATUS.parity`` is set and the bank and set are captured.
+- A tag parity error in any way of the set read makes that way miss and be chosen as victim. The victim gets no back-invalidation, since its line can no longer be named. ``ERR_STATUS.parity`` is set by every lookup that reads a set holding such a way, whether or not it chooses the way, and the bank and set are captured.
+- An allocating miss whose victim is an invalid way still checks the victim's presence word. A double-bit error there sets ``ERR_STATUS.uncorrectable``, and no back-invalidation is sent because the way was not valid.
 
-The error-injection register flips bits in the next lookup issued to a bank. The flip is applied to the words that the lookup writes for its way, and is stored as if it were the written data.
+The error-injection register flips bits in the next lookup issued to a bank. The flip is applied to the words that the lookup writes for its way, and is stored as if it were the written data. A lookup that writes nothing (an eviction miss) still takes the injection, which is then lost.
 
 Register ring
 -------------
@@ -344,12 +345,12 @@ The ring is a daisy chain with one access outstanding.
 A packet whose status is not 0 is a response and is forwarded unchanged one ``ring_clk`` cycle later.
 For a request, the node decrements the hop count. If the result is not zero, the packet is forwarded one cycle later with the new count.
 If it is zero, the node performs the access in the mesh domain and then forwards the packet with status 1 or 2, hop count 0, and for a read the register's value in the data field (a write's data is returned as sent).
-The access takes at most 12 ``ring_clk`` cycles at the stated clocks.
+The access takes at most 12 ``ring_clk`` cycles at the stated clocks, unless a mesh reset overlaps it.
 The ring master must send nothing until four ``ring_clk`` cycles after ``ring_rst_n`` is released, and no packet while an access is outstanding.
 
 The mesh domain decides whether an access is performed.
 From a mesh reset until the banks' initialisation walk has ended, every access is answered with status 2 and changes nothing, including an access that was raised before the reset.
-Unmapped addresses also give status 2. Reads of reserved bits return 0.
+Unmapped addresses also give status 2, and so does a command other than read or write. Reads of reserved bits return 0, and a read that ends with status 2 returns data 0. A write returns its data as sent, whatever its status. Writes to read-only registers end with status 1 and change nothing.
 
 Registers
 ---------
