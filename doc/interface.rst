@@ -342,8 +342,9 @@ Register ring
      - reserved, 0
 
 The ring is a daisy chain with one access outstanding.
-A packet whose status is not 0 is a response and is forwarded unchanged one ``ring_clk`` cycle later.
-For a request, the node decrements the hop count. If the result is not zero, the packet is forwarded one cycle later with the new count.
+The node registers every packet at its input and sends from an output register, so a packet that passes through leaves two ``ring_clk`` cycles after it arrives.
+A packet whose status is not 0 is a response and is forwarded unchanged.
+For a request, the node decrements the hop count. If the result is not zero, the packet is forwarded with the new count.
 If it is zero, the node performs the access in the mesh domain and then forwards the packet with status 1 or 2, hop count 0, and for a read the register's value in the data field (a write's data is returned as sent).
 The access takes at most 12 ``ring_clk`` cycles at the stated clocks, unless a mesh reset overlaps it.
 The ring master must send nothing until four ``ring_clk`` cycles after ``ring_rst_n`` is released, and no packet while an access is outstanding.

@@ -27,8 +27,8 @@ module sf_ring_node
   } ring_state_t;
 
   // RING DOMAIN
-  logic                in_valid;
-  logic [RING_W-1:0]   in_packet;
+  logic                in_valid_q;
+  logic [RING_W-1:0]   in_packet_q;
   logic [1:0]          in_status;
   logic [1:0]          in_command;
   logic [11:0]         in_address;
@@ -67,21 +67,28 @@ module sf_ring_node
   logic                answer_error_q;
   logic [31:0]         read_data_q;
 
-  // INPUT
-  // The packet is decoded straight from the port and forwarded from the
-  // output register, so a packet passes the node in one ring cycle.
-  assign in_valid = ring_in_valid;
-  assign in_packet = ring_in_packet;
+  // INPUT REGISTER
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      in_valid_q <= 1'b0;
+      in_packet_q <= '0;
+    end else begin
+      in_valid_q <= ring_in_valid;
+      if (ring_in_valid) begin
+        in_packet_q <= ring_in_packet;
+      end
+    end
+  end
 
   // PACKET DECODE
-  assign in_status = in_packet[RING_STATUS_LSB +: 2];
-  assign in_command = in_packet[RING_CMD_LSB +: 2];
-  assign in_address = in_packet[RING_ADDR_LSB +: 12];
-  assign in_data = in_packet[RING_DATA_LSB +: 32];
-  assign next_hop = in_packet[RING_HOP_LSB +: 6] - 6'd1;
+  assign in_status = in_packet_q[RING_STATUS_LSB +: 2];
+  assign in_command = in_packet_q[RING_CMD_LSB +: 2];
+  assign in_address = in_packet_q[RING_ADDR_LSB +: 12];
+  assign in_data = in_packet_q[RING_DATA_LSB +: 32];
+  assign next_hop = in_packet_q[RING_HOP_LSB +: 6] - 6'd1;
 
   // A packet that arrives while this node has an access in flight is dropped.
-  assign arrive = in_valid && state_q == IDLE;
+  assign arrive = in_valid_q && state_q == IDLE;
   assign local_access = arrive && in_status == RING_ST_REQUEST && next_hop == 6'd0;
   assign known_command = in_command == RING_CMD_READ || in_command == RING_CMD_WRITE;
   assign start_access = local_access && known_command;
@@ -147,7 +154,7 @@ module sf_ring_node
   assign response_data = (access_command_q == RING_CMD_READ && response_error_q) ? 32'd0 : access_data_q;
 
   always_comb begin
-    forward_packet = in_packet;
+    forward_packet = in_packet_q;
     if (in_status == RING_ST_REQUEST) begin
       forward_packet[RING_HOP_LSB +: 6] = next_hop;
     end
