@@ -109,3 +109,8 @@ None of the covering runs has been made yet.
      - medium
      - The ring runs south through a 6 um gap west of ``u_bank0``, and bank 0's eastbound return pins sit east of the corner. The recount in the plan, section Floorplan, gives 268 wires, 82% of the tracks.
      - the top's global-route congestion report, not run yet
+   * - R20
+     - Line X is a victim, and its back-invalidation to core 1 waits in the snoop queue for a snoop credit. Core 1 then evicts X, which misses and gets ``EVICT_MISS``, and the response leaves first. Core 1 reads X again, and the stale back-invalidation arrives after the new grant, where it cannot be told from a snoop of the new copy. The message model found this case.
+     - high
+     - A response never leaves before, or in the same cycle as, a snoop that entered the snoop queue ahead of it, and each response entry counts the older snoops still queued. With the rule of R15 both links are in lookup order, except that a lookup's response and its own snoop can leave together, and a stream in which every lookup snoops still runs at one lookup a cycle.
+     - message model, and a directed bench case still to be added

@@ -43,16 +43,43 @@ A slower mesh stop lowers the request rate but is still correct.
 Ordering
 --------
 
-The slice sends a snoop only after every response that entered its response queue ahead of the snoop has left.
-The mesh must keep that order on the way to each core, so that a core never receives a snoop from this slice before a response that the slice sent earlier.
-The two flits travel on different links, so the rule holds across the snoop and response paths of the mesh.
+The slice sends its snoops and responses in the order in which its lookups completed, and a lookup's response and its own snoop can leave in the same cycle (*Snoop-filter slice interface*, section Ordering).
+Coherence also depends on the mesh, the cores and memory.
+The message model checks them together with the slice, under the rules below (*Protocol models*, section Decisions).
+With the mesh rule or either memory rule dropped, the model fails.
 
-As an example, the response to core A's unique read waits in the slice for a response credit, and core B's unique read of the same line then hits and snoops A.
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Rule
+   * - mesh
+     - For each core, snoops and responses arrive in the order in which they left the slice, across both links. A snoop and a response that leave in the same cycle belong to one lookup and can be delivered in either order.
+   * - memory
+     - A read or upgrade of a line is granted only after every snoop of that line that the slice sent up to and including the request's own has been answered, with any write-back applied.
+   * - memory
+     - The grant must not also wait for snoops of the line that the slice sent after the request, because the requester holds those until its grant.
+   * - cores
+     - A core answers every snoop, and writes modified data back to memory before it answers.
+   * - cores
+     - A core that holds no copy of the line answers that it holds nothing. This happens only while one of its own requests for the line still waits for its response.
+   * - cores
+     - After the response to its own read of a line, a core holds snoops of that line until memory's grant arrives.
+   * - cores
+     - ``EVICT_DIRTY`` leaves the core only after memory has accepted the write-back.
+   * - cores
+     - A ``READ_SHARED`` answered with ``MISS`` is granted unique, because the slice records the requester as exclusive.
+
+Two cases show why the mesh must keep the order across both links.
+In the first, the response to core A's unique read waits in the slice for a response credit, and core B's unique read of the same line then hits and snoops A.
 If the snoop reached A before the response, A would answer that it holds nothing, and both cores would end up owners.
-The slice holds the snoop back, and the mesh must not undo that.
+In the second, a back-invalidation of line X for core A waits for a snoop credit, and A's eviction of X misses and gets ``EVICT_MISS``.
+If the response reached A first, A could read X again and then take the stale back-invalidation for a snoop of its new copy.
+The slice holds the later flit back in both cases, and the mesh must not undo that.
 
-What the mesh must guarantee between a back-invalidation and a later request for the victim line is decided by the message model.
-The model has not been run, so these notes do not yet state that rule.
+The memory rule also covers a back-invalidation followed by a later request for the victim line, which misses in the slice and reads memory.
+The slice has no snoop-completion input and cannot see when a snoop has been answered, so this rule is the system's to provide.
+How the system meets it is an open integration item.
 
 Boot sequence
 -------------

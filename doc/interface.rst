@@ -279,10 +279,20 @@ Ordering
 
 Requests to one bank are looked up in the order in which they were accepted at the port, and each sees the entries as every earlier one left them.
 Requests to different banks may complete in any order.
-Responses to requests for the same line leave in request order, and so do their snoops.
-A snoop never leaves before any response that entered the response queue ahead of it, and may leave in the same cycle as the last of them.
-So for two requests to one line, the response to the first leaves before the snoop caused by the second.
-Responses with status 8 to 11 are made one cycle after the request leaves the request queue, and can overtake responses of earlier lookups.
+A lookup's response and its snoop enter the response queue and the snoop queue together, and the response counts as ahead of its own snoop.
+The two links then keep these rules:
+
+- A snoop never leaves before any response that entered the response queue ahead of it. It may leave in the same cycle as the last of them, which is its own lookup's response.
+- A response never leaves before, or in the same cycle as, any snoop that entered the snoop queue ahead of it. It does not wait for its own snoop.
+
+Both links therefore carry the results in the order in which the lookups completed, except that a lookup's response and its own snoop can leave in the same cycle.
+For two requests to one line, the response to the first leaves before the snoop caused by the second, and the snoop caused by the first leaves before the response to the second.
+The line of a back-invalidation is the victim line, so a later request for the victim line is answered only after the back-invalidation has left.
+The rules cost no throughput. A stream in which every lookup snoops still runs at one lookup a cycle, with one response and one snoop leaving in each cycle.
+
+Responses with status 8 to 11 follow the same rules.
+They enter the response queue one cycle after the request leaves the request queue, so they can overtake the responses and snoops of earlier lookups that are still in the banks.
+When such a response enters in the same cycle as a bank result, the bank result and its snoop count as ahead of it.
 
 The slice sustains one request a cycle when consecutive requests go to different banks, and one every two cycles to one bank.
 A lookup takes at most 10 cycles from the request port register to the snoop-target register, without contention.

@@ -138,26 +138,39 @@ Same-set forwarding
 ~~~~~~~~~~~~~~~~~~~
 
 A younger lookup can read a set while up to two older lookups to the same set have not yet written it.
-Since each lookup writes only two of the six words, the forwarding source is chosen separately for each word.
-For each of the six SRAM words, the younger lookup takes the word from the newest older lookup that writes that word, or from the SRAM when none does.
+Since each lookup writes only two of the six words, the forwarding source is chosen separately for each SRAM word, and not once from the newest older lookup.
+For each word, the younger lookup takes the word from the newest older lookup that writes that word, or from the SRAM when none does.
 That word already holds every older update to it, because the older lookup chose its words the same way.
+A write held in the write register counts as not yet written.
 A forwarded word is held until the younger lookup's way mux has used it.
 
-The new tag word is ready at the older lookup's edge 6 and is needed by the younger lookup's compare stage two or more cycles later.
-The new presence word is ready at the older lookup's edge 7 and is needed by the younger lookup's way mux.
-The replacement flops are written at edge 6, which is early enough for a younger lookup's victim choice.
+Only a lookup that writes a word is a source for it.
+An eviction that misses writes nothing, so it is not a forwarding source, and a younger lookup looks past it to the next older writer or the SRAM.
+
+The timing below is the one that the pipeline model checks cycle by cycle.
+
+- The new tag word is registered at the older lookup's edge 6 and is taken by the compare stage (edge 5) of a younger lookup issued two or more cycles later.
+- The new presence word is registered at the older lookup's edge 7. The younger lookup takes it at its compare stage when the source has registered it by then, and one stage later when the two lookups issue two cycles apart. In that case the bank loads the compare register straight from the older lookup's encoder, so that the word is in place for the way mux at edge 6.
+- The replacement flops are written at the result edge (edge 6), which is before any younger lookup's victim choice.
+
 Same-set lookups therefore run at one per two cycles like any others.
-This pipeline, with its write register and forwarding, is what the pipeline model checks cycle by cycle.
 
 Results and ordering
 ~~~~~~~~~~~~~~~~~~~~
 
-The response of a bank lookup enters the response queue from the return bus.
-Its snoop enters the snoop queue once remap has expanded the target vector.
+The response and the snoop of a bank lookup enter their queues together from the return bus, once remap has expanded the target vector.
+The response counts as ahead of its own snoop.
 A request that remap answers (status 8 to 11) goes from the lookup stage straight to the response queue, which accepts it and a bank result in the same cycle.
 
-The snoop queue holds a snoop back until every response that entered the response queue ahead of it has left.
-Without this rule a unique read's response could still wait for a response credit while a later unique read of the same line hits and snoops its requester, which would then answer that it holds nothing, leaving two owners.
+The two queues keep each other in order, and each entry counts the older entries of the other queue that are still queued.
+
+- A snoop is held until every response that entered the response queue ahead of it has left, and may leave with the last of them, its own lookup's response.
+- A response is held until every snoop that entered the snoop queue ahead of it has left, in an earlier cycle. Its own snoop is not counted.
+
+Without the first rule a unique read's response could still wait for a response credit while a later unique read of the same line hits and snoops its requester, which would then answer that it holds nothing, leaving two owners.
+Without the second, an eviction's ``EVICT_MISS`` could leave ahead of an older back-invalidation of the same line that waits for a snoop credit, and the core could read the line again and take the stale back-invalidation for a snoop of its new copy.
+The counts are registered, and a response is released by its count alone, not by a snoop sent in the same cycle. The two queues therefore form no combinational loop, and the port timing is unchanged.
+A stream in which every lookup snoops still runs at one lookup a cycle.
 The mesh must keep the same order on the way to each core (*Snoop-filter slice integration notes*, section Ordering).
 The order rules seen at the ports are in *Snoop-filter slice interface*, section Ordering.
 

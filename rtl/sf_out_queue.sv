@@ -51,6 +51,8 @@ module sf_out_queue
   logic [SNP_FLIT_W-1:0] snoop_flit;
   logic [COUNT_W-1:0]    response_pending;
   logic                  response_send;
+  logic [COUNT_W-1:0]    snoop_pending;
+  logic                  snoop_send;
 
   // RESERVATIONS
   // Each hand-off holds one entry of each queue until its flit has left the
@@ -104,9 +106,12 @@ module sf_out_queue
     .rst_n(rst_n),
     .scan_en(scan_en),
     .result_valid(result_valid),
+    .result_snoop(result_snoop),
     .result_word(result_word),
     .remap_valid(mr_valid),
     .remap_word(remap_word),
+    .snoop_pending(snoop_pending),
+    .snoop_send(snoop_send),
     .pending(response_pending),
     .send(response_send),
     .rsp_valid(rsp_valid),
@@ -133,6 +138,8 @@ module sf_out_queue
     .push_flit(snoop_flit),
     .response_pending(response_pending),
     .response_send(response_send),
+    .pending(snoop_pending),
+    .send(snoop_send),
     .snp_valid(snp_valid),
     .snp_flit(snp_flit),
     .snp_credit(snp_credit)

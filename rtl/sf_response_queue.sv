@@ -10,9 +10,13 @@ module sf_response_queue
   input  logic                  scan_en,
 
   input  logic                  result_valid,
+  input  logic                  result_snoop,
   input  logic [WORD_W-1:0]     result_word,
   input  logic                  remap_valid,
   input  logic [WORD_W-1:0]     remap_word,
+
+  input  logic [COUNT_W-1:0]    snoop_pending,
+  input  logic                  snoop_send,
 
   output logic [COUNT_W-1:0]    pending,
   output logic                  send,
@@ -31,6 +35,12 @@ module sf_response_queue
   logic                              second_write;
   logic [OUT_QUEUE-1:0][WORD_W-1:0]  entry;
   logic [WORD_W-1:0]                 head;
+
+  logic [OUT_QUEUE-1:0][COUNT_W-1:0] ahead_q;      // older snoops still queued
+  logic [COUNT_W-1:0]                result_ahead;
+  logic [COUNT_W-1:0]                remap_ahead;
+  logic [COUNT_W-1:0]                head_ahead;
+  logic                              ordered;
 
   logic                              port_clk;
   logic                              valid_q;
@@ -80,8 +90,37 @@ module sf_response_queue
 
   assign pending = count_q;
 
+  // SNOOP ORDER
+  // A response counts the snoops queued ahead of it and leaves only once all of
+  // them have left, never in the same cycle. Its own snoop enters with it and is
+  // not counted. A remap response that arrives with a bank result also counts
+  // that result's snoop.
+  assign result_ahead = snoop_pending - COUNT_W'(snoop_send);
+  assign remap_ahead = result_ahead + COUNT_W'(result_valid & result_snoop);
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < OUT_QUEUE; index++) begin
+      if (!rst_n)
+        ahead_q[index] <= '0;
+      else if (first_write & write_select_q[index])
+        ahead_q[index] <= result_valid ? result_ahead : remap_ahead;
+      else if (second_write & write_after[index])
+        ahead_q[index] <= remap_ahead;
+      else if (snoop_send & (ahead_q[index] != '0))
+        ahead_q[index] <= ahead_q[index] - COUNT_W'(1);
+    end
+  end
+
+  always_comb begin
+    head_ahead = '0;
+    for (int index = 0; index < OUT_QUEUE; index++)
+      head_ahead |= ahead_q[index] & {COUNT_W{read_select_q[index]}};
+  end
+
+  assign ordered = head_ahead == '0;
+
   // CREDITS
-  assign send = (count_q != '0) & (credits_q != '0);
+  assign send = (count_q != '0) & (credits_q != '0) & ordered;
 
   always_ff @(posedge clk) begin
     if (!rst_n)

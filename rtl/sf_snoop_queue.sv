@@ -14,6 +14,9 @@ module sf_snoop_queue
   input  logic [COUNT_W-1:0]    response_pending,
   input  logic                  response_send,
 
+  output logic [COUNT_W-1:0]    pending,
+  output logic                  send,
+
   output logic                  snp_valid,
   output logic [SNP_FLIT_W-1:0] snp_flit,
   input  logic                  snp_credit
@@ -30,7 +33,6 @@ module sf_snoop_queue
   logic [COUNT_W-1:0]                    push_ahead;
   logic [COUNT_W-1:0]                    head_ahead;
   logic                                  ordered;
-  logic                                  send;
 
   logic                                  port_clk;
   logic                                  valid_q;
@@ -69,6 +71,8 @@ module sf_snoop_queue
       count_q <= count_q + COUNT_W'(push) - COUNT_W'(send);
     end
   end
+
+  assign pending = count_q;
 
   // RESPONSE ORDER
   // A snoop counts the responses queued ahead of it, its own included, since
