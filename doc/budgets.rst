@@ -1,0 +1,146 @@
+Port budgets
+============
+
+The partitions are closed alone, so every partition port carries the delay that the rest of the slice takes on its paths.
+Two paths cross the top in one cycle and set most of the budgets.
+The lookup path runs from the lookup register in ``sf_remap`` through the top's scheduler and bypass to the bank input register.
+The return path runs from the result register in ``sf_bank`` through the top's OR of the four banks to the expander input register in ``sf_remap``.
+Both must keep 60 ps of setup slack at the slow corner, so that a metal-only change on them closes without resizing.
+
+All figures are at SS, 0.63 V, 100 C, in ps, and count from the mean clock arrival at the registers, as the sign-off tool does.
+A port delay therefore leaves clock latency out.
+
+Basis
+-----
+
+We measured a repeated wire with the platform's wire model (``set_wire_rc -signal``).
+LVT buffers of size 4 every 100 um gave 0.86 ps/um and size 12 gave 0.60 ps/um, so we plan 0.9 ps/um for every long wire.
+A register's clock-to-output delay and setup time are taken as 55 and 35 ps, and a gate as 25 ps.
+
+The distances come from the tile floorplan in the plan.
+Bank B3 is the farthest bank from ``sf_remap``.
+From the south-east corner of ``sf_remap`` to the middle of B3's north edge is 233 um across and 12 um down the channel, 245 um in all.
+
+Lookup path
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Estimate
+     - Budget
+   * - lookup register in ``sf_remap``, its clock to output, buffer and east pin
+     - 100
+     - 200
+   * - 245 um of channel in the top (220), bypass mux and bank valid decode (100)
+     - 320
+     - 470
+   * - pin, buffer and 20 um of wire to the input register in ``sf_bank``, setup
+     - 100
+     - 348
+   * - setup uncertainty
+     -
+     - 33
+   * - margin
+     -
+     - 60
+   * - total
+     - 553
+     - 1111
+
+Return path
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Estimate
+     - Budget
+   * - result register in ``sf_bank``, its clock to output and up to 150 um from the way mux to the north pins
+     - 200
+     - 250
+   * - 245 um of channel in the top (220), OR of four banks (50), buffers (30)
+     - 300
+     - 420
+   * - south or east pin of ``sf_remap`` to the expander input register, setup
+     - 100
+     - 348
+   * - setup uncertainty
+     -
+     - 33
+   * - margin
+     -
+     - 60
+   * - total
+     - 633
+     - 1111
+
+Each partition's port delay is the sum of the other two budgets and the margin.
+A partition that meets its own budget with zero slack then leaves the margin to the slice, and the top must meet its budget in the same way.
+
+Port delays
+-----------
+
+Budgets for ports outside the two paths follow the same rule with shorter wires.
+The reset and test controls come from the top's synchronizer and test ports, and fan out to every register, so they leave the partition most of the cycle.
+In functional mode the scan ports get the same budget as the test controls.
+In shift mode the clock runs at 10 ns, and the scan ports get the slice's 4,000 ps plus 500 ps for the top's wiring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Ports
+     - Direction
+     - Max delay
+     - Path
+   * - ``sf_bank``
+     - ``lk_*``
+     - in
+     - 730
+     - lookup
+   * - ``sf_bank``
+     - ``rs_*``, ``init_done``
+     - out
+     - 828
+     - return
+   * - ``sf_remap``
+     - ``lk_*``, ``mr_*``
+     - out
+     - 878
+     - lookup
+   * - ``sf_remap``
+     - ``ret_*``
+     - in
+     - 730
+     - return
+   * - ``sf_remap``
+     - ``hand_*``
+     - in
+     - 260
+     - request queue register next to ``sf_remap`` (200) and margin
+   * - ``sf_remap``
+     - ``tgt_vector``
+     - out
+     - 500
+     - snoop flit assembly east of the notch corner
+   * - ``sf_remap``
+     - ``cfg_*``
+     - in, out
+     - 450
+     - ring node in the top
+   * - both
+     - ``rst_n``, ``scan_en``, ``scan_mode``
+     - in
+     - 450
+     - reset synchronizer and test ports
+   * - both
+     - ``scan_in*``, ``scan_out*``
+     - in, out
+     - 450 (functional), 4,500 (shift)
+     - scan chains
+
+Every minimum delay is 0, which takes the sending register's fastest clock-to-output as the whole outside path and so errs on the side of hold.
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF, as at the slice's ports.

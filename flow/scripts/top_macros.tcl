@@ -1,0 +1,56 @@
+# PARTITIONS
+# Every partition keeps its own orientation, so the banks' pins face the
+# channel on their north edges.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name x y} $::env(PARTITION_PLACEMENT) {
+  place_macro -macro_name $name -location [list $x $y] -orientation R0
+}
+
+# MESH STOP AND REMAP
+# The notch belongs to a neighbour's hard block. Its rows are cut back so that
+# no tap or cell lands there, a hard blockage keeps the placer out, and every
+# routing layer of the top is obstructed over it. The rows also stop short of
+# the clearance band under the notch. Beside remap, rows are kept only in the
+# channel to its east, so that the strip along the west edge stays free for
+# the test pins' wires.
+lassign $::env(MESH_STOP_AREA) stop_x0 stop_y0 stop_x1 stop_y1
+set clearance $::env(MESH_STOP_CLEARANCE)
+set notch [lmap value [list $stop_x0 $stop_y0 $stop_x1 $stop_y1] {expr {round($value * $dbu)}}]
+set band_y0 [expr {round(($stop_y0 - $clearance) * $dbu)}]
+lassign $notch x0 y0 x1 y1
+set remap [[$block findInst u_remap] getBBox]
+
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spacing [$row getSpacing]
+  set west [$box xMin]
+  set east [$box xMax]
+  if {[$box yMax] > $band_y0} {
+    set east [expr {min($east, $x0)}]
+  }
+  if {[$box yMax] > [$remap yMin] && [$box yMin] < [$remap yMax]} {
+    set west [expr {max($west, int(ceil(double([$remap xMax]) / $spacing)) * $spacing)}]
+  }
+  if {$west == [$box xMin] && $east == [$box xMax]} {
+    continue
+  }
+  set site [$row getSite]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [lindex [$row getOrigin] 1]
+  odb::dbRow_destroy $row
+  if {$east - $west >= $spacing} {
+    odb::dbRow_create $block $name $site $west $y $orient HORIZONTAL [expr {($east - $west) / $spacing}] $spacing
+  }
+  incr trimmed
+}
+utl::info FLW 881 "$trimmed rows cut back at the mesh stop and beside remap"
+
+odb::dbBlockage_create $block $x0 $band_y0 $x1 $y1
+
+set tech [ord::get_db_tech]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+}

@@ -1,0 +1,124 @@
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_SCRIPT_DIR := $(CURDIR)/flow/scripts
+
+# RTL of a level, as its design file lists it (the top's is design.json)
+flow_sources = $(or $(VERILOG_FILES),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(firstword $(wildcard designs/$(1).json) design.json)))
+
+# LEVEL RULES
+# $(1) short name, $(2) design. Each stage restarts ORFS from the stage before
+# it, so an edited hook reruns only its own stage and those after it.
+define flow_level
+$(1)_WORK := $(CURDIR)/build/flow/$(2)
+$(1)_RESULTS := $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/base
+$(1)_LOGS := $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/base
+$(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(2) FLOW_VARIANT=base NUM_CORES=4 DONT_USE_CELLS='$$(FLOW_DONT_USE)'
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-flow-checks $(1)-check-floorplan $(1)-report $(1)-image $(1)-early
+
+$(1)-synth: $$($(1)_RESULTS)/1_synth.odb
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-gp: $$($(1)_RESULTS)/3_3_place_gp.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+
+$$($(1)_RESULTS)/1_synth.odb: flow/$(2)/config.mk constraints/$(2).sdc $$(call flow_sources,$(2))
+	$$($(1)_ORFS) clean_synth
+	$$($(1)_ORFS) synth
+
+$$($(1)_WORK)/outline.mk: $$($(1)_RESULTS)/1_synth.odb $(FLOW_SCRIPT_DIR)/$(1)_outline.tcl
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/$(1)_outline.tcl RUN_LOG_NAME_STEM=2_0_outline
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_WORK)/outline.mk $$($(1)_FLOORPLAN_HOOKS)
+	$$($(1)_ORFS) do-floorplan
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_HOOKS)
+	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(1)-flow-checks: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks CHECK_ODB=3_3_place_gp.odb
+
+$(1)-check-floorplan: $$($(1)_RESULTS)/3_3_place_gp.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$$(or $$(CHECK_ODB),3_3_place_gp.odb)
+
+$(1)-report: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+$(1)-image: $$($(1)_RESULTS)/3_place.odb
+	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/layout_image.tcl RUN_LOG_NAME_STEM=layout_image IMAGE_BOXES=$$($(1)_WORK)/placed_boxes.txt
+	$$$${PYTHON_EXE:-python3} $(FLOW_SCRIPT_DIR)/layout_image.py $$($(1)_WORK)/placed_boxes.txt $$($(1)_WORK)/$(2)_placed.png
+
+$(1)-early: $$($(1)_RESULTS)/$$(or $$(EARLY_ODB),3_3_place_gp.odb)
+	signoff run signoff/$(2).toml -j 4 --early $$< --out $(CURDIR)/build/signoff/$(2).early
+endef
+
+# HOOKS BY STAGE
+bank_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl bank_macros.tcl partition_pdn.tcl)
+bank_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,bank_pins.tcl post_global_place.tcl spare_cells.tcl scan_chains.tcl)
+
+$(eval $(call flow_level,bank,sf_bank))
+
+remap_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl partition_pdn.tcl)
+remap_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,remap_pins.tcl remap_post_global_place.tcl post_global_place.tcl spare_cells.tcl scan_chains.tcl)
+
+$(eval $(call flow_level,remap,sf_remap))
+remap-image: export LAYOUT_IMAGE_SIZE := 800 800
+
+# PARTITION VIEWS
+# The top is built on each partition's abstract and timing models, written from
+# its placed database, or from its floorplan until it is placed. Each corner's
+# model is written in a session of its own, because a session with several
+# corners gives every model the slow clock-to-output.
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS_typical = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+define partition_views
+$(1)_VIEWS := $(CURDIR)/build/views/$(1)
+$(1)_VIEW_SOURCE := $$(firstword $$(wildcard $(addprefix $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/,3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
+$(1)_VIEW_FILES := $$($(1)_VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
+
+$$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEW_SOURCE) constraints/$(1).sdc $(FLOW_SCRIPT_DIR)/partition_views.tcl
+	test -n "$$($(1)_VIEW_SOURCE)" || { echo "$(1) has no placed or floorplan database"; exit 1; }
+	rm -f $$@
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_VIEWS)/work FLOW_VARIANT=base NUM_CORES=4 CORNERS=$$* $$(VIEW_LIBS_$$*) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$* VIEW_ODB=$$($(1)_VIEW_SOURCE) VIEW_LIB=$$@ $$(if $$(filter slow,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef)
+	test -s $$@
+
+$$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/$(1)_slow.lib
+	test -s $$@
+endef
+
+$(eval $(call partition_views,sf_bank))
+$(eval $(call partition_views,sf_remap))
+
+# TOP LEVEL
+top_VIEW_FILES := $(sf_bank_VIEW_FILES) $(sf_remap_VIEW_FILES)
+top_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_pins.tcl top_scan.tcl top_macros.tcl top_pdn.tcl)
+top_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_place.tcl spare_cells.tcl top_chains.tcl)
+
+$(eval $(call flow_level,top,sf_slice))
+
+.PHONY: top-views top-review
+top-views: $(top_VIEW_FILES)
+$(top_RESULTS)/1_synth.odb: $(top_VIEW_FILES)
+
+# Timing, a first global route with the wires across the notch corner, and a
+# picture with the top's cells coloured by unit, by default at global placement.
+top_REVIEW_ODB = $(or $(CHECK_ODB),3_3_place_gp.odb)
+top-review: $(top_RESULTS)/$(top_REVIEW_ODB)
+	$(top_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/top_review.tcl RUN_LOG_NAME_STEM=review_$(basename $(top_REVIEW_ODB)) CHECK_ODB=$(top_REVIEW_ODB)
+	$${PYTHON_EXE:-python3} $(FLOW_SCRIPT_DIR)/top_image.py $(top_WORK)/reports/asap7/sf_slice/base/$(top_REVIEW_ODB).boxes $(top_WORK)/sf_slice_$(basename $(top_REVIEW_ODB)).png
+
+# CI
+# The floorplan check must be seen to fail on a layout with known faults.
+.PHONY: ci-flow check-floorplan-fails
+ci-flow: bank-flow-checks bank-check-floorplan bank-early check-floorplan-fails
+
+check-floorplan-fails: $(bank_RESULTS)/3_3_place_gp.odb
+	$(bank_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_faults.tcl RUN_LOG_NAME_STEM=floorplan_faults
+	if $(bank_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_faults CHECK_ODB=floorplan_faults.odb; then \
+	  echo "check_floorplan passed a layout with faults"; exit 1; \
+	fi
+	for fault in orientation pin_side halo; do \
+	  grep -q "^FAIL $$fault" $(bank_LOGS)/check_floorplan_faults.log || { echo "check_floorplan missed the $$fault fault"; exit 1; }; \
+	done

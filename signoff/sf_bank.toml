@@ -1,0 +1,67 @@
+include = "signoff/sf_bank.limits.toml"
+design = "designs/sf_bank.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_bank_shift.sdc"]
+
+# Port budgets from the slice's floorplan, as derived in the port budget notes
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lk_*"
+input_ns = [0.0, 0.73]
+
+[[timing.port]]
+name = "rs_*"
+output_ns = [0.0, 0.828]
+
+[[timing.port]]
+name = "init_done"
+output_ns = [0.0, 0.828]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_upset_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop at the floorplan and stitches the chains after global placement"
+
+[files]
+synth = "build/flow/sf_bank/results/asap7/sf_bank/base/1_2_yosys.v"
+odb = "build/flow/sf_bank/results/asap7/sf_bank/base/6_final.odb"
+gds = "build/flow/sf_bank/results/asap7/sf_bank/base/6_final.gds"
