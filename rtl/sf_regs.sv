@@ -153,6 +153,26 @@ module sf_regs
     end
   end
 
+  // FIELD HOLD CHECK
+  // The constraints give remap two cycles for cfg_write, cfg_addr and
+  // cfg_wdata. This holds only while the fields are unchanged in the cycle
+  // of cfg_valid, which this assertion checks in every simulation.
+  logic        held_write;
+  logic [11:0] held_addr;
+  logic [31:0] held_wdata;
+
+  always_ff @(posedge clk) begin
+    held_write <= cfg_write;
+    held_addr <= cfg_addr;
+    held_wdata <= cfg_wdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && cfg_valid) begin
+      assert (cfg_write == held_write && cfg_addr == held_addr && cfg_wdata == held_wdata);
+    end
+  end
+
   // ANSWER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
