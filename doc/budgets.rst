@@ -17,7 +17,7 @@ We measured a repeated wire with the platform's wire model (``set_wire_rc -signa
 LVT buffers of size 4 every 100 um gave 0.86 ps/um and size 12 gave 0.60 ps/um, so we plan 0.9 ps/um for every long wire.
 A register's clock-to-output delay and setup time are taken as 55 and 35 ps, and a gate as 25 ps.
 
-The distances come from the tile floorplan in the plan.
+The distances come from the tile's regions in *Snoop-filter slice plan*, section Floorplan.
 Bank B3 is the farthest bank from ``sf_remap``.
 From the south-east corner of ``sf_remap`` to the middle of B3's north edge is 233 um across and 12 um down the channel, 245 um in all.
 
@@ -144,3 +144,34 @@ In shift mode the clock runs at 10 ns, and the scan ports get the slice's 4,000 
 
 Every minimum delay is 0, which takes the sending register's fastest clock-to-output as the whole outside path and so errs on the side of hold.
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 5 fF, as at the slice's ports.
+
+Register access in ``sf_remap``
+-------------------------------
+
+The ring node loads ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` on the edge that raises its own valid, one cycle before ``cfg_valid`` reaches ``sf_remap``, and holds them until its next access.
+Every register in ``sf_remap`` uses them only while ``cfg_valid`` is high, so paths from these three ports are timed over two cycles after the 450 ps budget, with hold on the launching edge.
+The wide register-address decode into the bucket table and the readback mux then no longer sets the partition's slack.
+The top must time its side of these paths in the same way.
+Verification must show that the three fields hold their value on every edge that raises ``cfg_valid``, for example by asserting ``cfg_valid |-> $stable({cfg_write, cfg_addr, cfg_wdata})`` at ``sf_remap``'s ports.
+
+Bank against its budgets
+------------------------
+
+After detailed placement, at the slow corner with ideal clocks and placement parasitics, the bank meets both shares with room left.
+These are estimates until the clock tree is built and the layout is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Used
+     - Slack
+   * - ``lk_tag[2]`` to the input register
+     - 348
+     - 104
+     - 244
+   * - result register to ``rs_presence[52]``
+     - 250
+     - 195
+     - 55

@@ -64,6 +64,7 @@ remap_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,remap_pins.tcl remap_post_g
 
 $(eval $(call flow_level,remap,sf_remap))
 remap-image: export LAYOUT_IMAGE_SIZE := 800 800
+ci-flow: remap-flow-checks remap-check-floorplan remap-early
 
 # PARTITION VIEWS
 # The top is built on each partition's abstract and timing models, written from

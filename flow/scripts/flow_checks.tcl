@@ -101,6 +101,12 @@ foreach net [$block getNets] {
     fault supply "[$net getName] has no block pin"
   }
 }
+# Before legalisation only the fixed cells (SRAMs, taps) sit on the rails.
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -floorplanning -net $net}]} {
+    fault supply "$net grid is broken or misses a fixed cell"
+  }
+}
 puts "supplies: $supplies supply pins checked"
 
 if {$faults} {

@@ -1,11 +1,11 @@
 # PIN REGIONS
-# The request queue and the mesh stop's clock lie east, so the hand-off, the
-# clock and reset, remap's responses and the targets for the snoop queue take
-# the east edge from north to south. The scheduler sits off the south-east
-# corner and the return bus comes up from the banks, so the lookup register
-# and the presence inputs take the south edge from east to west. The ring node
-# and the slice's scan pins lie west, so the register access takes the west end
-# of the south edge and the scan pins the west edge.
+# The north and west edges lie on the tile's edges, out of the top's reach, so
+# the top's wires come to the east and south edges. The hand-off, clock and
+# reset, remap's responses and the snoop targets take the east edge from north
+# to south, next to the request queue. The lookup register, the presence inputs
+# and the register access take the south edge from east to west, towards the
+# scheduler, the banks and the ring node. The scan pins face the slice's own
+# on the west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set side [expr {double([[$block getDieArea] dx]) / $dbu}]

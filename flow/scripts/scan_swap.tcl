@@ -1,6 +1,6 @@
 # SCAN FLOPS
-# SDFH has the extra pins SE and SI, so swapMaster refuses it: each plain flop
-# is replaced by a new instance of the same name, size and threshold.
+# Each plain flop is replaced by a new SDFH instance of the same name, size and
+# threshold, because the scan flop has two pins that the plain one lacks.
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -1,6 +1,10 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+
+# The functional mode is timed as sign-off times it, with the test controls
+# held by case analysis. The flow leaves them free for hold repair.
+set ::env(SIGNOFF_MODE) func
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

@@ -12,11 +12,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # CORNERS
+# Repair sees both corners, each with the SRAM's only (typical) view.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
+# The first threshold named gives the flops and clock buffers. The kit's adder
+# map and ABC's quick pass inside synth both give slow logic at this clock.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HDL_FRONTEND = slang
@@ -32,6 +35,7 @@ export BANK_EDGE_WIDTH = 2.28
 export CORE_MARGIN_UM = 0.54
 export SPARE_AREA_PCT = 2
 export SPARE_CLOCK_PORT = clk
+# die and core from the synthesised area
 -include $(WORK_HOME)/outline.mk
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
@@ -44,6 +48,7 @@ export MAX_ROUTING_LAYER = M6
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_pins.tcl
 export IO_PLACER_V = M5
+# ports are buffered after the scan chains are stitched
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PLACE_DENSITY = 0.65

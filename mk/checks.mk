@@ -1,0 +1,84 @@
+# The flow's rules build the databases that the checks read.
+ifndef bank_RESULTS
+include mk/flow.mk
+endif
+
+CHECK_WORK := $(CURDIR)/build/checks
+check_results = $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base
+
+.PHONY: checks four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation
+
+checks: four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation
+
+# RESET
+four-state:
+	scripts/four_state_sim
+
+four-state-netlist: $(foreach level,sf_bank sf_remap sf_slice,$(call check_results,$(level))/1_synth.odb)
+	scripts/four_state_sim --netlist all --work $(CHECK_WORK)/four_state_netlist
+
+# CELL MIX
+slvt-share: $(foreach level,sf_bank sf_remap sf_slice,$(call check_results,$(level))/1_synth.odb)
+	scripts/slvt_share sf_bank sf_remap sf_slice
+
+# SCAN AND SPARES
+# Both read the newest database of a level, which is at least its global
+# placement, where the chains are stitched and the spares placed.
+define check_level
+.PHONY: scan-shift-$(1) spare-rule-$(1)
+scan-shift: scan-shift-$(1)
+spare-rule: spare-rule-$(1)
+
+scan-shift-$(1): $(call check_results,$(1))/3_3_place_gp.odb
+	scripts/scan_shift_sim $(1)
+
+spare-rule-$(1): $(call check_results,$(1))/3_3_place_gp.odb
+	scripts/spare_rule $(1)
+endef
+
+$(foreach level,sf_bank sf_remap sf_slice,$(eval $(call check_level,$(level))))
+
+# POWER AND FLOORPLAN
+ir-split:
+	scripts/ir_split
+
+utilisation: $(call check_results,sf_slice)/3_3_place_gp.odb
+	scripts/utilisation
+
+# BAD INPUTS
+# Each check runs on its own bad input and must fail on the item named.
+# $(1) check, $(2) command, $(3) items that must fail
+define expect_failure
+	mkdir -p $(CHECK_WORK)/fails
+	if $(2) > $(CHECK_WORK)/fails/$(1).log 2>&1; then \
+	  cat $(CHECK_WORK)/fails/$(1).log; echo "$(1) passed its bad input"; exit 1; \
+	fi
+	for item in $(3); do \
+	  grep -q "^FAIL $$item:" $(CHECK_WORK)/fails/$(1).log || { cat $(CHECK_WORK)/fails/$(1).log; echo "$(1) missed $$item"; exit 1; }; \
+	done
+	@echo "$(1) fails on its bad input"
+endef
+
+.PHONY: checks-fail four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails
+
+checks-fail: four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails
+
+four-state-fails:
+	$(call expect_failure,four_state_sim,scripts/four_state_sim --patch tests/cases/four_state_enable_reset.patch --work $(CHECK_WORK)/fails/four_state,req_credit)
+
+slvt-share-fails:
+	$(call expect_failure,slvt_share,scripts/slvt_share tests/cases/slvt_heavy.v --work $(CHECK_WORK)/fails/slvt_share,slvt_heavy)
+
+scan-shift-fails: $(call check_results,sf_bank)/3_3_place_gp.odb
+	mkdir -p $(CHECK_WORK)/fails
+	INPUT_ODB=$< OUTPUT_ODB=$(CHECK_WORK)/fails/scan_chain_break.odb openroad -no_init -no_splash -threads 4 -exit tests/cases/scan_chain_break.tcl
+	$(call expect_failure,scan_shift_sim,scripts/scan_shift_sim sf_bank --odb $(CHECK_WORK)/fails/scan_chain_break.odb --work $(CHECK_WORK)/fails/scan_shift,"chain 1")
+
+spare-rule-fails:
+	$(call expect_failure,spare_rule,scripts/spare_rule spare_missing --def tests/cases/spare_missing.def --work $(CHECK_WORK)/fails/spare_rule,clusters "distance xor2")
+
+ir-split-fails:
+	$(call expect_failure,ir_split,scripts/ir_split --reports tests/cases/ir_split,sf_bank stack)
+
+utilisation-fails:
+	$(call expect_failure,utilisation,scripts/utilisation --def tests/cases/top_channels.def --lef tests/cases/top_channels.lef --work $(CHECK_WORK)/fails/utilisation,channel)
