@@ -59,6 +59,7 @@
  "bench": {
   "top": "sf_slice_tb",
   "files": [
+   "tb/models/fakeram_upset_pkg.sv",
    "tb/models/fakeram_256x128.sv",
    "model/sf_model.sv",
    "tb/sf_bench_if.sv",

@@ -47,6 +47,7 @@
    "rtl/sf_snoop_line.sv",
    "rtl/sf_snoop_queue.sv",
    "rtl/sf_sync.sv",
+   "tb/models/fakeram_upset_pkg.sv",
    "tb/models/fakeram_256x128.sv",
    "model/sf_model.sv",
    "tb/sf_bench_if.sv",

@@ -190,6 +190,37 @@ package sf_model_pkg;
       return bits;
     endfunction
 
+    // Victim of an allocating miss in the set
+    function int victim_of(bit [1:0] bank, bit [SET_W-1:0] set);
+      for (int way = 0; way < WAYS; way++)
+        if (parity_bad[bank][set][way])
+          return way;
+      for (int way = 0; way < WAYS; way++)
+        if (!valid[bank][set][way])
+          return way;
+      return victim_way(tree[bank][set]);
+    endfunction
+
+    // Way that a lookup of the line hits, or -1
+    function int way_of(bit [LINE_W-1:0] line);
+      for (int way = 0; way < WAYS; way++)
+        if (valid[line[1:0]][line[9:2]][way] && !parity_bad[line[1:0]][line[9:2]][way]
+            && tag[line[1:0]][line[9:2]][way] == line[38:10])
+          return way;
+      return -1;
+    endfunction
+
+    // STORED UPSETS
+    // Bits flipped in the SRAM words by the testbench. One flip in a presence codeword is
+    // corrected and two are not, and one flip in a tag entry breaks its parity.
+    function void upset_presence(bit [1:0] bank, bit [SET_W-1:0] set, int way, int flips);
+      presence_flips[bank][set][way] = 2'(flips);
+    endfunction
+
+    function void upset_tag(bit [1:0] bank, bit [SET_W-1:0] set, int way);
+      parity_bad[bank][set][way] = 1;
+    endfunction
+
     // Stores the way's words with the injected flips taken by this lookup.
     function void store(bit [1:0] bank, bit [SET_W-1:0] set, int way, bit [1:0] flip);
       parity_bad[bank][set][way] = flip == 3;
@@ -325,16 +356,7 @@ package sf_model_pkg;
       end
 
       // VICTIM CHOICE
-      way = -1;
-      for (int candidate = WAYS - 1; candidate >= 0; candidate--)
-        if (parity_bad[bank][set][candidate])
-          way = candidate;
-      if (way < 0)
-        for (int candidate = WAYS - 1; candidate >= 0; candidate--)
-          if (!valid[bank][set][candidate])
-            way = candidate;
-      if (way < 0)
-        way = victim_way(tree[bank][set]);
+      way = victim_of(bank, set);
 
       // BACK-INVALIDATION
       old_presence = checked_presence(bank, set, way);

@@ -164,6 +164,8 @@ module sf_slice_tb;
         case (test)
           "mesh_reset": #1ms;
           "ring_reset": #400us;
+          "misroute": #320us;
+          "random": #(seed % 2 == 0 ? 200us : 320us);  // odd seeds run half the core-map rotation
           default: #200us;
         endcase
         board.fail($sformatf("watchdog: test %s did not finish", test));

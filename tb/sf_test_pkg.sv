@@ -455,6 +455,62 @@ package sf_test_pkg;
       return flit_of(line, core, OP_UPGRADE);
     endfunction
 
+    // SRAM UPSETS
+    // Stored bits are flipped in the SRAM model, in the word layout of the architecture plan
+    // (Data formats): tag SRAM w/4 holds way w from bit 32(w mod 4), and presence SRAM w/2 from
+    // bit 64(w mod 2). The names are those of the bank and SRAM instances. Plant only while the
+    // slice is idle, so that no write of the set is still pending.
+    function void plant_presence(int bank, int set, int way, int first, int second = -1);
+      bit [127:0] flips;
+      if (board.model.presence_flips[bank][set][way] != 0)
+        board.fail($sformatf("bench planted a second presence upset in bank %0d set %0d way %0d", bank, set, way));
+      flips = 0;
+      flips[64 * (way % 2) + first] = 1;
+      if (second >= 0)
+        flips[64 * (way % 2) + second] = 1;
+      fakeram_upset_pkg::plant($sformatf("u_bank%0d.u_pres%0d", bank, way / 2), 8'(set), flips);
+      board.model.upset_presence(2'(bank), 8'(set), way, second >= 0 ? 2 : 1);
+    endfunction
+
+    function void plant_tag(int bank, int set, int way, int position);
+      bit [127:0] flips;
+      if (board.model.parity_bad[bank][set][way])
+        board.fail($sformatf("bench planted a second tag upset in bank %0d set %0d way %0d", bank, set, way));
+      flips = 0;
+      flips[32 * (way % 4) + position] = 1;
+      fakeram_upset_pkg::plant($sformatf("u_bank%0d.u_tag%0d", bank, way / 4), 8'(set), flips);
+      board.model.upset_tag(2'(bank), 8'(set), way);
+    endfunction
+
+    // A set whose way w holds line w, each with its own holder
+    task fill_set(int bank, int set, output bit [LINE_W-1:0] lines[WAYS], output int holders[WAYS]);
+      int first;
+      first = random.below(live_cores.size());
+      for (int way = 0; way < WAYS; way++) begin
+        lines[way] = fresh_line(bank, set);
+        holders[way] = live_cores[(first + 7 * way) % live_cores.size()];
+        send_case(lines[way], holders[way], OP_READ_SHARED, ST_MISS);
+      end
+      drain();
+      for (int way = 0; way < WAYS; way++)
+        if (board.model.way_of(lines[way]) != way)
+          board.fail($sformatf("line %h of bank %0d set %0d is not in way %0d", lines[way], bank, set, way));
+    endtask
+
+    // A live core other than the holder, whose live index is not the one given
+    function int other_core(int holder, int index = -1);
+      int core;
+      int start;
+      start = random.below(live_cores.size());
+      for (int i = 0; i < live_cores.size(); i++) begin
+        core = live_cores[(start + i) % live_cores.size()];
+        if (core != holder && int'(part_core[core][5:0]) != index)
+          return core;
+      end
+      board.fail("no other live core");
+      return holder;
+    endfunction
+
     // FLOW CONTROL
     task wait_sent(int limit = 200000);
       repeat (limit) begin
@@ -871,6 +927,8 @@ package sf_test_pkg;
       drain();
       ring_expect(REG_ERR_STATUS, 0);
 
+      stored_errors();
+
       // With a single live core a double-bit error leaves a snoop with no target.
       set_enable(0);
       only = live_cores[5];
@@ -890,6 +948,112 @@ package sf_test_pkg;
       drain();
       ring_expect(REG_ERR_STATUS, 2);
       ring_expect(REG_ERR_CAPTURE, {1'b1, 21'b0, 2'd1, 8'd200});
+    endtask
+
+    // Upsets planted in the SRAMs reach every bit of a presence codeword and every way.
+    task stored_errors();
+      bit [LINE_W-1:0] lines[BANKS][8][WAYS];
+      int holders[BANKS][8][WAYS];
+      bit [LINE_W-1:0] set_lines[WAYS];
+      int set_holders[WAYS];
+      bit [LINE_W-1:0] x;
+      int pairs[8][2];
+      int group;
+      int way;
+      int victim;
+      int requester;
+
+      // one flip at each of the 63 bits of the codeword, in every bank and every way
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int g = 0; g < 8; g++) begin
+          fill_set(bank, 140 + g, set_lines, set_holders);
+          lines[bank][g] = set_lines;
+          holders[bank][g] = set_holders;
+        end
+      for (int position = 0; position < 63; position++)
+        for (int bank = 0; bank < BANKS; bank++)
+          plant_presence(bank, 140 + position / 8, (position + bank) % WAYS, position);
+      for (int position = 0; position < 63; position++)
+        for (int bank = 0; bank < BANKS; bank++) begin
+          group = position / 8;
+          way = (position + bank) % WAYS;
+          requester = other_core(holders[bank][group][way], position);
+          send_case(lines[bank][group][way], requester, OP_READ_UNIQUE, ST_HIT_SNOOPED, SNP_INVALIDATE,
+                    core_bit(holders[bank][group][way]));
+          holders[bank][group][way] = requester;
+        end
+      drain();
+      ring_expect(REG_ERR_STATUS, 1);
+      ring_expect(REG_ERR_CAPTURE, 0);
+      ring_write(REG_ERR_STATUS, 1);
+
+      // Two flips in the even ways only, so the odd way sharing each word stays clean.
+      pairs = '{'{0, 1}, '{17, 44}, '{55, 56}, '{57, 61}, '{61, 62}, '{6, 62}, '{30, 59}, '{48, 49}};
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fill_set(bank, 150, set_lines, set_holders);
+        for (way = 0; way < WAYS; way += 2)
+          plant_presence(bank, 150, way, pairs[way + bank % 2][0], pairs[way + bank % 2][1]);
+        for (way = 0; way < WAYS; way += 2) begin
+          send_case(set_lines[way + 1], set_holders[way + 1], OP_READ_SHARED, ST_HIT);
+          requester = other_core(set_holders[way]);
+          case (way)
+            0: send_case(set_lines[way], requester, OP_READ_UNIQUE, ST_HIT_SNOOPED, SNP_INVALIDATE,
+                         live_vector() & ~core_bit(requester));
+            2: send_case(set_lines[way], requester, OP_READ_SHARED, ST_HIT_SNOOPED, SNP_SHARED,
+                         live_vector() & ~core_bit(requester));
+            4: send_case(set_lines[way], set_holders[way], OP_EVICT_CLEAN, ST_EVICTED);
+            default: send_case(set_lines[way], requester, OP_UPGRADE, ST_HIT_SNOOPED, SNP_INVALIDATE,
+                               live_vector() & ~core_bit(requester));
+          endcase
+        end
+        drain();
+
+        // a victim with two flips is back-invalidated at every live core
+        victim = board.model.victim_of(2'(bank), 8'd150);
+        plant_presence(bank, 150, victim, victim, victim + 40);
+        send_victim(fresh_line(bank, 150), live_core(), OP_READ_SHARED, set_lines[victim], live_vector());
+        drain();
+        ring_expect(REG_ERR_STATUS, 2);
+        ring_expect(REG_ERR_CAPTURE, {1'b1, 21'b0, 2'(bank), 8'd150});
+        ring_write(REG_ERR_STATUS, 2);
+        ring_write(REG_ERR_CAPTURE, 0);
+      end
+
+      // A valid way with bad tag parity misses, however well its tag matches.
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fill_set(bank, 160, set_lines, set_holders);
+        for (way = 0; way < WAYS; way++) begin
+          plant_tag(bank, 160, way, way % 2 == 0 ? 31 : 30);
+          send_case(set_lines[(way + 3) % WAYS], set_holders[(way + 3) % WAYS], OP_READ_SHARED, ST_HIT);
+          if (way % 2 == 1)
+            send_case(set_lines[way], set_holders[way], OP_EVICT_CLEAN, ST_EVICT_MISS);
+          requester = other_core(set_holders[way]);
+          send_case(set_lines[way], requester, OP_READ_SHARED, ST_MISS);
+          set_holders[way] = requester;
+          drain();
+        end
+
+        // bad ways are taken before an invalid way, lowest first
+        send_case(set_lines[0], set_holders[0], OP_EVICT_CLEAN, ST_EVICTED);
+        drain();
+        plant_tag(bank, 160, 5, 12);
+        plant_tag(bank, 160, 3, 29);
+        for (int i = 0; i < 3; i++) begin
+          way = i == 0 ? 3 : i == 1 ? 5 : 0;
+          set_lines[way] = fresh_line(bank, 160);
+          set_holders[way] = live_core();
+          send_case(set_lines[way], set_holders[way], OP_READ_SHARED, ST_MISS);
+          drain();
+        end
+        victim = board.model.victim_of(2'(bank), 8'd160);
+        x = fresh_line(bank, 160);
+        send_victim(x, live_core(), OP_READ_SHARED, set_lines[victim], core_bit(set_holders[victim]));
+        drain();
+        ring_expect(REG_ERR_STATUS, 4);
+        ring_expect(REG_ERR_CAPTURE, {1'b1, 21'b0, 2'(bank), 8'd160});
+        ring_write(REG_ERR_STATUS, 4);
+        ring_write(REG_ERR_CAPTURE, 0);
+      end
     endtask
 
     // MISROUTE
@@ -955,6 +1119,73 @@ package sf_test_pkg;
       ring_write(REG_SLICE, part_slice);
       for (int i = 0; i < 300; i++)
         push(random_flit(i % BANKS, 30));
+      drain();
+
+      rotate_core_map(0);
+    endtask
+
+    // CORE MAP ROTATION
+    // Core 8a+b takes live index 8(a+block)+(b+step), both modulo 8, and is dead while its
+    // group would be 7. Over the 64 steps every core holds every live index, and at each step
+    // every live index is the requester of one all-ones snoop (a double-bit error, the requester
+    // removed) and the holder of one single-holder snoop. So each core's select sees its bit
+    // set while others are clear, and clear while all others are set. The misroute run takes
+    // blocks 0 to 3 and the random run with a full part blocks 4 to 7, about 1,800 ring writes each.
+    task write_core_map();
+      live_cores.delete();
+      dead_cores.delete();
+      foreach (part_core[c]) begin
+        if (part_core[c] != board.model.core_entry[c])
+          ring_write(REG_CORE_MAP_BASE + 12'(c), 32'(part_core[c]));
+        if (part_core[c][6])
+          live_cores.push_back(c);
+        else
+          dead_cores.push_back(c);
+      end
+    endtask
+
+    task rotate_core_map(int first_block);
+      bit [LINE_W-1:0] lines[LIVE];
+      int holder_of[LIVE];
+      int group;
+      int member;
+      int way;
+
+      foreach (lines[n]) begin
+        lines[n] = fresh_line(n % BANKS, 232 + n / BANKS);
+        push(flit_of(lines[n], live_core(), OP_READ_UNIQUE));
+      end
+      drain();
+
+      for (int block = first_block; block < first_block + 4; block++)
+        for (int step = 0; step < 8; step++) begin
+          for (int core = 0; core < CORES; core++) begin
+            group = (core / 8 + block) % 8;
+            member = (core % 8 + step) % 8;
+            if (group < 7) begin
+              part_core[core] = {1'b1, 3'(group), 3'(member)};
+              holder_of[8 * group + member] = core;
+            end
+            else
+              part_core[core] = {1'b0, 3'(block % 7), 3'(core % 8)};  // a live index, masked
+          end
+          write_core_map();
+
+          foreach (lines[n]) begin
+            way = board.model.way_of(lines[n]);
+            if (way < 0) begin
+              board.fail($sformatf("rotation line %h left the filter", lines[n]));
+              continue;
+            end
+            plant_presence(n % BANKS, 232 + n / BANKS, way, (n + step) % 63, (n + step + block + 1) % 63);
+            send_case(lines[n], holder_of[n], OP_READ_UNIQUE, ST_HIT_SNOOPED, SNP_INVALIDATE,
+                      live_vector() & ~core_bit(holder_of[n]));
+          end
+          foreach (lines[n])
+            send_case(lines[n], holder_of[(n + 1) % LIVE], OP_READ_UNIQUE, ST_HIT_SNOOPED, SNP_INVALIDATE,
+                      core_bit(holder_of[n]));
+          drain();
+        end
     endtask
 
     // BOOT
@@ -1017,6 +1248,16 @@ package sf_test_pkg;
       ring_write(REG_SLICE, 0);
       ring_write(REG_BUCKET_BASE + 12'd77, 0);
       ring_write(REG_CORE_MAP_BASE + 12'd63, 0);
+
+      // commands other than read and write
+      for (int command = 0; command < 4; command += 3) begin
+        packet = ring_packet(2'(command), RING_ST_REQUEST, 1, REG_SCRATCH, random.next());
+        ring_transfer(packet, answer, answered, latency);
+        if (!answered || answer[RING_STATUS_LSB +: 2] != RING_ST_ERROR || answer[RING_HOP_LSB +: 6] != 0
+            || answer[RING_ADDR_LSB +: 12] != REG_SCRATCH || answer[RING_CMD_LSB +: 2] != 2'(command)
+            || answer[55:54] != 0 || latency > RING_ACCESS_CYCLES)
+          board.fail($sformatf("command %0d came back as %h after %0d cycles, expected status 2", command, answer, latency));
+      end
 
       // packets for other nodes pass through
       packet = ring_packet(RING_CMD_WRITE, RING_ST_REQUEST, 2, 12'h123, 32'hCAFE_F00D);
@@ -1443,6 +1684,8 @@ package sf_test_pkg;
       drain();
       snoop_credit_percent = 100;
       response_credit_percent = 100;
+      if (live_cores.size() == LIVE)
+        rotate_core_map(4);
     endtask
 
 

@@ -1,0 +1,215 @@
+Snoop-filter slice verification
+===============================
+
+The slice is verified at its ports by one self-checking testbench, ``sf_slice_tb``.
+A mesh-stop model sends requests on credits and grants snoop and response credits, and a ring master makes every register access.
+Each request that the slice accepts is passed to a reference model of *Snoop-filter slice interface*, which predicts its response flit, its snoop flit and every register value.
+The scoreboard compares each flit and each register read with the model.
+It also checks that the responses and the snoops of one line keep request order, and that a snoop never leaves before the response to an earlier request of its line.
+Directed cases also state their own status, snoop type and target, so that a fault shared by the model and the RTL still shows.
+The bank and remap partitions have no bench of their own, and we test them where they stand in the slice (``dut.u_bank0`` to ``dut.u_bank3`` and ``dut.u_remap``).
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/sf_slice_tb.sv``
+     - clocks, the slice, the mesh stop, the link and ring monitors, the watchdog
+   * - ``tb/sf_mesh_stop.sv``
+     - mesh-stop model with its own reset synchroniser and throttled link credits
+   * - ``tb/sf_bench_pkg.sv``
+     - scoreboard and state shared by the bench
+   * - ``tb/sf_test_pkg.sv``
+     - ring master, part configuration and the tests
+   * - ``model/sf_model.sv``
+     - reference model of the ports and registers
+   * - ``tb/models/fakeram_256x128.sv``
+     - SRAM macro model, also the macro's model for gate-level simulation
+   * - ``tb/models/fakeram_upset_pkg.sv``
+     - stored-bit upsets for the SRAM model, empty unless a test plants one
+
+Besides the flit and register comparisons, the bench fails a run on any of these:
+
+- a link active during a mesh reset, or the ring output active during a ring reset
+- a request credit granted while ``CTRL.enable`` is clear, more than eight request credits held, or a snoop or response sent without a credit
+- a ring access that takes more than 12 ``ring_clk`` cycles, or a malformed ring answer
+- a request still open 4,000 cycles after it was accepted, or a run that outlives its watchdog
+
+Runs
+----
+
+``design.json`` lists twelve runs, which the three levels share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``+test=workload``
+     - 8,000 random requests at full rate over all banks, 8 % of them answered by remap. Gives ``lookups_per_kcycle``.
+   * - ``+test=one_bank``
+     - same-line bursts from every live core, one set with more lines than ways, mixed traffic on bank 0. Gives ``bank_lookups_per_kcycle``.
+   * - ``+test=eviction``
+     - victim choice and tree steering, invalid ways first, back-invalidation targets with the requester included, every set of every bank filled and steered, replacement at full rate
+   * - ``+test=streams``
+     - issue rates of two banks alternating, one bank after a gap, and all banks in turn
+   * - ``+test=errors``
+     - ``ERR_INJECT`` modes, ``ERR_STATUS`` and ``ERR_CAPTURE`` setting and clearing, and the stored upsets below
+   * - ``+test=misroute``
+     - the order of remap's checks, remap answers overtaking lookups, a change of ``SLICE``, and the first half of the core-map rotation
+   * - ``+test=boot``
+     - reset values, accesses during the walk, unmapped addresses and commands, reserved bits, packets for other nodes, flits without a credit, credits after enable, withheld link credits, disable and enable under traffic
+   * - ``+test=ordering``
+     - snoops held behind older responses, same-set forwarding at each spacing, allocations in both tag words
+   * - ``+test=mesh_reset``
+     - a mesh reset in mid traffic and across a ring access at every delay, and the mesh stop leaving reset a cycle early
+   * - ``+test=ring_reset``
+     - ring resets in mid traffic and across accesses, and during the walk
+   * - ``+test=random +seed=1``
+     - random traffic, throttled credits and register accesses on a full part, then the second half of the core-map rotation
+   * - ``+test=random +seed=2``
+     - the same on a 12-core part with more evictions
+
+Stored errors
+~~~~~~~~~~~~~
+
+``ERR_INJECT`` flips only presence bits 0 and 1 or the tag parity of the entry that a lookup writes.
+To reach every bit, the bench plants flips in the stored SRAM words through ``fakeram_upset_pkg``, which the SRAM model applies at its next clock edge.
+The bench uses the word layout of *Snoop-filter slice plan* (Data formats) and plants only while the slice is idle, so that no write of the set is pending.
+The reference model records each planted flip against its way, as one or two presence flips or a bad tag parity.
+
+The errors run covers:
+
+- one flip at each of the 63 bits of a presence codeword (56 data and 7 check bits), in every bank, spread over all ways. Each is corrected, the snoop reaches the true holder alone, and only ``ERR_STATUS.corrected`` is set.
+- two flips in the selected way, pairing data, check and overall parity bits, under each opcode class and in the victim of an allocating miss. The presence is all ones, and the bank and set are captured. A clean way in the same SRAM word gives no error, because only the selected way is checked.
+- a tag parity flip in each way of every bank, on the parity or E bit, so that the valid bit and the tag still match. The way misses, is the victim ahead of every other way, and sends no back-invalidation. An eviction of its line misses and writes nothing. A lookup of another way of the set still sets ``ERR_STATUS.parity``.
+- two bad ways and an invalid way in one set, taken in the order lowest bad way, next bad way, invalid way.
+
+With the stored upsets off, the SRAM model behaves as before, and every other user of the model sees no change.
+The package must be compiled ahead of the model wherever the model is listed.
+
+Core-map rotation
+~~~~~~~~~~~~~~~~~
+
+Remap expands a snoop's presence vector through one 56-to-1 select for each of the 64 physical cores, driven by the core map.
+With a fixed core map each select sees one live index, so the rotation moves every core through every live index.
+At step ``(block, step)``, core ``8a+b`` takes live index ``8((a+block) mod 8) + ((b+step) mod 8)`` and is dead when its group would be 7.
+A dead core keeps a live index, so that the live bit has to mask it.
+Over the 64 steps, each core holds each of the 56 live indexes once.
+
+At each step, 56 lines spread over the four banks get two snoops each.
+The first is a double-bit error planted in the presence word of line ``n``, looked up by the core that holds live index ``n``, so the presence is all ones with the requester's bit removed.
+The second is a unique read of the same line by another core, so the presence is one-hot.
+Every select therefore sees its bit set while all others are clear, and clear while all others are set.
+The misroute run does blocks 0 to 3 and the random run with a full part blocks 4 to 7, about 1,800 ring writes each.
+
+Results
+-------
+
+Every run passes on the RTL at all three levels.
+The figures are the same at every level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Goal
+   * - ``lookups_per_kcycle`` (workload)
+     - 1000
+     - at least 1000
+   * - ``bank_lookups_per_kcycle`` (one bank)
+     - 500
+     - at least 500
+   * - streams, banks 0 and 2, banks 0 and 1, banks in turn
+     - 1000 each
+     - 1000
+   * - stream, bank 0 after a gap
+     - 505
+     - 500
+
+The twelve runs take 17 to 23 s together in the sign-off bench check, depending on the machine's load, against the limit of 40 s.
+The misroute run and the full-part random run carry the rotation and take 4 to 6 s each.
+
+Coverage and mutants come from one command per level, run from the project's root:
+
+.. code-block:: text
+
+   signoff run build/tmp_bank.toml -j 4 --only bench,mutants,coverage --out build/signoff/mut_bank
+   signoff run build/tmp_remap.toml -j 4 --only bench,mutants,coverage --out build/signoff/mut_remap
+   signoff run build/tmp_top.toml -j 4 --only bench,mutants,coverage --out build/signoff/mut_top
+
+Each of these configurations names the level's design description and the SRAM model, as the level's sign-off configuration does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all (at least 26 of 30)
+     - Mutants, control (at least 14 of 20)
+   * - ``sf_bank``
+     - 226 of 226
+     - 86 of 86
+     - 28 of 30
+     - 18 of 20
+   * - ``sf_remap``
+     - 86 of 86
+     - 39 of 39
+     - 30 of 30
+     - 20 of 20
+   * - ``sf_slice``
+     - 755 of 755
+     - 275 of 276
+     - 29 of 30
+     - 19 of 20
+
+At the top, one branch is not reached, the ``scan_mode`` bypass of ``sf_reset_sync.sv`` (line 34), which only a scan test uses.
+
+Before the stored upsets and the rotation were added, the bank level caught 23 of 30, remap 22 of 30 and the top 28 of 30.
+The bank survivors were the SEC-DED correction of bits other than bit 0, and the parity term of way 1's hit.
+The injected parity errors of the errors run had landed in ways 0, 3 and 5 only.
+The remap survivors were all in the select network.
+The ring node's answer to a command other than read or write was not reached until the boot run sent one.
+
+The upsets are planted at the SRAM word of their set, as the plan lays it out.
+A mutant that inverts an SRAM address bit at every access therefore fails the errors run (bank mutant 7), although the ports alone would not show it.
+Without the upsets the check would set it aside and draw another.
+
+Surviving mutants
+-----------------
+
+The mutants below change nothing that the interface specifies at the slice's ports.
+
+``sf_bank.sv`` line 118, ``rst_n`` stuck at 1 for ``update_valid`` (bank, all).
+During a reset, ``update_valid`` then copies ``compare_valid`` instead of clearing.
+``compare_valid`` clears at the first reset edge, so ``update_valid`` is 0 from the second edge on.
+The reset lasts at least four cycles, and ``store_valid``, ``write_pending`` and ``rs_valid`` are reset themselves, so no write or result comes from the stale cycle.
+The forwarding selects are recomputed in every cycle, and the first lookup issues only after the 256-cycle walk.
+The same holds from power-up.
+
+``sf_bank_update.sv`` line 31, ``opcode[2]`` stuck at 0 in ``opcode != OP_UPGRADE`` (bank, all).
+Of the 16 codes, only 7 now compares equal to ``UPGRADE`` and is no longer treated as an eviction.
+Remap answers code 7 with ``BAD_OPCODE`` and keeps ``lk_valid`` low, and the bank loads its lookup registers only with ``lk_valid``, so code 7 never reaches the update logic.
+
+``sf_bank.sv`` line 191, the tag SRAM enable held on (bank ``issue_valid`` stuck at 1, control, and top ``u_bank0.tag_enable[1]`` stuck at 1, control).
+The tag SRAMs are then also read in idle cycles.
+A lookup uses the read data only in the cycle after its issue, and its issue cycle reads the SRAM in either case.
+An extra read in that next cycle changes the output only at the edge where the compare register samples it, so the compare register still takes the lookup's data.
+The extra reads cost power, which no port shows.
+The sign-off rule that sets aside changes to a RAM's pins while idle covers this mutant, but its analysis did not finish on this design.
+
+``sf_bank.sv`` line 466, ``rst_n`` stuck at 1 for ``rs_core`` (bank, control).
+When a reset catches a lookup in its compare stage, ``rs_core`` holds that lookup's core for one cycle while ``rs_valid`` is already low.
+This breaks the partition rule that every result field is zero while ``rs_valid`` is low, but only in reset.
+All other banks are in reset too, and the top's return stage clears its valid on the same edge, so the value reaches neither the queues nor a port.
+A bank bench could see it at ``rs_core``. Ours drives only the slice's ports.
+
+``sf_remap_lookup.sv`` line 114, ``mr_status[3]`` stuck at 1 (top, all).
+Every status that remap answers with (8 to 11) has bit 3 set, so the bit differs only while ``mr_valid`` is low.
+The response queue takes ``mr_status`` only with ``mr_valid``, and the interface leaves the field open while ``mr_valid`` is low.
