@@ -6,6 +6,8 @@ A mesh-stop model sends requests on credits and grants snoop and response credit
 Each request that the slice accepts is passed to a reference model of *Snoop-filter slice interface*, which predicts its response flit, its snoop flit and every register value.
 The scoreboard compares each flit and each register read with the model.
 It also checks that the responses and the snoops of one line keep request order, and that a snoop never leaves before the response to an earlier request of its line.
+In the other direction, a response must leave in a later cycle than the snoop of any earlier request of its line.
+A back-invalidation counts for both its victim line and the line of its own request, and remap's own responses are exempt because they enter the queue early.
 Directed cases also state their own status, snoop type and target, so that a fault shared by the model and the RTL still shows.
 The bank and remap partitions have no bench of their own, and we test them where they stand in the slice (``dut.u_bank0`` to ``dut.u_bank3`` and ``dut.u_remap``).
 
@@ -64,7 +66,7 @@ Runs
    * - ``+test=boot``
      - reset values, accesses during the walk, unmapped addresses and commands, reserved bits, packets for other nodes, flits without a credit, credits after enable, withheld link credits, disable and enable under traffic
    * - ``+test=ordering``
-     - snoops held behind older responses, same-set forwarding at each spacing, allocations in both tag words
+     - snoops held behind older responses, responses held behind older snoops, same-set forwarding at each spacing, allocations in both tag words, the counterexamples below
    * - ``+test=mesh_reset``
      - a mesh reset in mid traffic and across a ring access at every delay, and the mesh stop leaving reset a cycle early
    * - ``+test=ring_reset``
@@ -73,6 +75,37 @@ Runs
      - random traffic, throttled credits and register accesses on a full part, then the second half of the core-map rotation
    * - ``+test=random +seed=2``
      - the same on a 12-core part with more evictions
+
+Model counterexamples
+~~~~~~~~~~~~~~~~~~~~~
+
+Each counterexample of *Snoop-filter slice protocol models* (Counterexamples as tests) that concerns the slice is a directed case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Run
+     - Case
+   * - requester left out
+     - eviction
+     - the requester holds the victim and is in the back-invalidation's target
+   * - snoop ahead of an older response
+     - ordering
+     - response credits withheld, then snoop credits granted first
+   * - response ahead of an older snoop
+     - ordering
+     - snoop credits used up, the back-invalidation of X held while its request's MISS leaves, then EVICT_CLEAN X and two later reads of the request's line
+   * - newest-only forwarding
+     - ordering
+     - X, Z and Y in ways 0 to 2, then two shared reads and a unique read two cycles apart at the bank
+   * - no write register
+     - ordering
+     - a second read of a line three to eight cycles after its miss
+
+In the back-invalidation case, the test also records the cycles itself.
+It fails if any response but the MISS leaves in 300 cycles with the snoop credits withheld, or if the EVICT_MISS does not leave after the back-invalidation.
+The mesh-reorders, early-grant and late-grant counterexamples are rules for the mesh and memory and have no slice case.
 
 Stored errors
 ~~~~~~~~~~~~~
@@ -132,8 +165,24 @@ The figures are the same at every level:
      - 505
      - 500
 
-The twelve runs take 17 to 23 s together in the sign-off bench check, depending on the machine's load, against the limit of 40 s.
+The twelve runs take 17 to 23 s together in the sign-off bench check, depending on the machine's load, against the limit of 40 s (18 s with the counterexample cases).
 The misroute run and the full-part random run carry the rotation and take 4 to 6 s each.
+
+The response-order checks and the counterexample cases were each seen failing on a broken copy of the RTL, built outside the sign-off run, and pass on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broken copy
+     - Failing runs and checks
+   * - response queue ignores its count of older snoops
+     - ordering (responses before the held back-invalidation, both cycle checks of the test) and random seed 1 (a response before an older snoop of its line)
+   * - response queue sends a response while one older snoop is still queued
+     - ordering (a response in the cycle of the snoop of its line)
+   * - bank never forwards from the write register
+     - ordering (second reads four and five cycles after the miss)
+   * - presence forwarded only from the newest older lookup of the set
+     - ordering (the unique read of X invalidates core 1 alone)
 
 Coverage and mutants come from one command per level, run from the project's root:
 

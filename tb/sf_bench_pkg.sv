@@ -63,6 +63,12 @@ package sf_bench_pkg;
     bit check_line;
   } sf_directed_t;
 
+  // LAST SNOOP OF A LINE
+  typedef struct {
+    longint unsigned number;               // request that caused it
+    longint unsigned cycle;
+  } sf_snoop_mark_t;
+
   // SCOREBOARD
   class sf_scoreboard;
     sf_model model;
@@ -74,6 +80,9 @@ package sf_bench_pkg;
     longint unsigned snoop_type_count [4];
     longint unsigned overtakes;
     sf_directed_t directed [bit [TXN_W-1:0]];
+    sf_snoop_mark_t last_snoop [bit [LINE_W-1:0]];
+    longint unsigned response_left [bit [TXN_W-1:0]];  // cycle, by transaction ID
+    longint unsigned snoop_left [bit [TXN_W-1:0]];
     int errors;
 
     function new();
@@ -109,6 +118,7 @@ package sf_bench_pkg;
     // lost in a mesh reset
     function void flush();
       pending.delete();
+      last_snoop.delete();
     endfunction
 
     function void accept(bit [REQ_FLIT_W-1:0] flit, longint unsigned cycle);
@@ -184,6 +194,8 @@ package sf_bench_pkg;
                        pending[index].number, pending[index].line, pending[index].accepted,
                        describe_response(flit), describe_response(pending[index].outcome.response)));
       remap = pending[index].outcome.remap;
+      if (!remap)
+        check_older_snoops(index, cycle);
       overtook = 0;
       for (int i = 0; i < index; i++) begin
         if (pending[i].response_seen)
@@ -196,6 +208,7 @@ package sf_bench_pkg;
       end
       if (overtook)
         overtakes++;
+      response_left[pending[index].txn] = cycle;
       pending[index].response_seen = 1;
       retire(index);
     endfunction
@@ -227,8 +240,38 @@ package sf_bench_pkg;
           fail($sformatf("snoop of request %0d left before the response to request %0d on line %h",
                          pending[index].number, pending[i].number, pending[index].line));
       end
+      mark_snoop(pending[index].line, pending[index].number, cycle);
+      mark_snoop(snoop_line(pending[index]), pending[index].number, cycle);
+      snoop_left[pending[index].txn] = cycle;
       pending[index].snoop_seen = 1;
       retire(index);
+    endfunction
+
+    // SNOOP BEFORE LATER RESPONSE
+    // A snoop must leave in an earlier cycle than the response to any later request of its line,
+    // where a back-invalidation counts for both the victim line and the request's own line.
+    // Remap responses enter the queue early and are exempt.
+    function bit [LINE_W-1:0] snoop_line(sf_record_t record);
+      return record.outcome.snoop[SNP_LINE_LSB +: LINE_W];
+    endfunction
+
+    function void mark_snoop(bit [LINE_W-1:0] line, longint unsigned number, longint unsigned cycle);
+      if (!last_snoop.exists(line) || last_snoop[line].number < number)
+        last_snoop[line] = '{number: number, cycle: cycle};
+    endfunction
+
+    function void check_older_snoops(int index, longint unsigned cycle);
+      bit [LINE_W-1:0] line;
+      line = pending[index].line;
+      for (int i = 0; i < index; i++)
+        if (pending[i].outcome.snoop_valid && !pending[i].snoop_seen
+            && (pending[i].line == line || snoop_line(pending[i]) == line))
+          fail($sformatf("response to request %0d left before the snoop of request %0d on line %h",
+                         pending[index].number, pending[i].number, line));
+      if (last_snoop.exists(line) && last_snoop[line].number < pending[index].number
+          && last_snoop[line].cycle >= cycle)
+        fail($sformatf("response to request %0d left in the cycle of the snoop of request %0d on line %h",
+                       pending[index].number, last_snoop[line].number, line));
     endfunction
 
     // hung requests

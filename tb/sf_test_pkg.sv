@@ -318,6 +318,7 @@ package sf_test_pkg;
     bit [LINE_W-1:0] unmapped_lines[$];
     int last_core [bit [LINE_W-1:0]];
     bit [TXN_W-1:0] next_txn = 0;
+    bit [TXN_W-1:0] last_txn;
 
     function bit fits(bit [LINE_W-1:0] line, int kind);
       bit [8:0] entry;
@@ -391,7 +392,10 @@ package sf_test_pkg;
       bit [REQ_FLIT_W-1:0] flit;
       flit = flit_of(line, core, opcode);
       push(flit, gap);
-      return flit[REQ_TXN_LSB +: TXN_W];
+      last_txn = flit[REQ_TXN_LSB +: TXN_W];
+      board.response_left.delete(last_txn);
+      board.snoop_left.delete(last_txn);
+      return last_txn;
     endfunction
 
     // The test states the outcome too, independently of the model.
@@ -1348,7 +1352,11 @@ package sf_test_pkg;
       bit [LINE_W-1:0] w;
       bit [LINE_W-1:0] n;
       bit [LINE_W-1:0] m;
+      bit [LINE_W-1:0] z;
+      bit [TXN_W-1:0] victim_txn;
+      bit [TXN_W-1:0] evict_txn;
       longint unsigned responses;
+      longint unsigned snoops;
       int a;
       int b;
       int c;
@@ -1386,6 +1394,77 @@ package sf_test_pkg;
         board.fail("responses sent beyond the granted credits");
       release_credits();
       drain();
+
+      // A response waits for an older back-invalidation of its line.
+      set = 100;
+      x = fresh_line(1, set);
+      send_case(x, a, OP_READ_SHARED, ST_MISS);
+      for (int way = 1; way < WAYS; way++)
+        send_case(fresh_line(1, set), b, OP_READ_SHARED, ST_MISS);
+      drain();
+      if (board.model.way_of(x) != 0)
+        board.fail($sformatf("line %h is not in way 0", x));
+
+      hold_snoop_credits = 1;
+      snoops = snoop_flit_count;
+      for (int i = 0; i < LINK_CREDITS; i++) begin
+        n = fresh_line(i % BANKS, 220 + i);
+        send_case(n, d, OP_READ_SHARED, ST_MISS);
+        send_case(n, c, OP_READ_SHARED, ST_HIT_SNOOPED, SNP_SHARED, core_bit(d));
+      end
+      drain();
+      if (snoop_flit_count - snoops != LINK_CREDITS)
+        board.fail($sformatf("%0d snoops sent on %0d credits", snoop_flit_count - snoops, LINK_CREDITS));
+
+      y = fresh_line(1, set);
+      responses = response_flit_count;
+      send_victim(y, b, OP_READ_SHARED, x, core_bit(a));
+      victim_txn = last_txn;
+      repeat (300) begin
+        if (response_flit_count != responses)
+          break;
+        @(posedge vif.clk);
+      end
+      if (response_flit_count - responses != 1)
+        board.fail("miss response held behind its own back-invalidation");
+      send_case(x, a, OP_EVICT_CLEAN, ST_EVICT_MISS);
+      evict_txn = last_txn;
+      send_case(y, c, OP_READ_SHARED, ST_HIT_SNOOPED, SNP_SHARED, core_bit(b));
+      send_case(y, d, OP_READ_SHARED, ST_HIT);
+      cycles(300);
+      if (response_flit_count - responses != 1)
+        board.fail("responses left while older snoops of their lines were held");
+      release_credits();
+      drain();
+      if (!board.snoop_left.exists(victim_txn) || !board.response_left.exists(evict_txn))
+        board.fail("back-invalidation or eviction response not seen");
+      else if (board.snoop_left[victim_txn] >= board.response_left[evict_txn])
+        board.fail($sformatf("eviction response in cycle %0d, back-invalidation of its line in cycle %0d",
+                             board.response_left[evict_txn], board.snoop_left[victim_txn]));
+
+      // Three lookups two cycles apart, the last one taking its words from two older ones
+      set = 101;
+      x = fresh_line(2, set);
+      z = fresh_line(2, set);
+      y = fresh_line(2, set);
+      send_case(x, a, OP_READ_SHARED, ST_MISS);
+      send_case(z, a, OP_READ_SHARED, ST_MISS);
+      send_case(y, a, OP_READ_SHARED, ST_MISS);
+      drain();
+      if (board.model.way_of(x) != 0 || board.model.way_of(z) != 1 || board.model.way_of(y) != 2)
+        board.fail($sformatf("lines %h, %h and %h are not in ways 0, 1 and 2", x, z, y));
+      send_case(x, b, OP_READ_SHARED, ST_HIT_SNOOPED, SNP_SHARED, core_bit(a));
+      send_case(y, b, OP_READ_SHARED, ST_HIT_SNOOPED, SNP_SHARED, core_bit(a));
+      send_case(x, c, OP_READ_UNIQUE, ST_HIT_SNOOPED, SNP_INVALIDATE, core_bit(a) | core_bit(b));
+      drain();
+
+      // a lookup five cycles after a miss of its line, and its neighbours
+      for (int gap = 3; gap <= 8; gap++) begin
+        x = fresh_line(3, 100 + gap);
+        send_case(x, a, OP_READ_SHARED, ST_MISS);
+        send_case(x, b, OP_READ_SHARED, ST_HIT_SNOOPED, SNP_SHARED, core_bit(a), gap);
+        drain();
+      end
 
       // same-set forwarding between lines in different presence words
       gaps = '{'{2, 2}, '{1, 1}, '{3, 3}, '{2, 4}, '{4, 2}};
