@@ -175,3 +175,25 @@ These are estimates until the clock tree is built and the layout is routed.
      - 250
      - 195
      - 55
+
+Top level
+---------
+
+The slice's own ports carry the budgets of *Snoop-filter slice plan*, section Clocks, resets and modes, and the top's SDC counts them from the mean clock arrival like the partitions' ports.
+Inside the tile, the top's share of the two one-cycle paths is what the tables above leave between the partitions' pins: 470 ps on the lookup path and 420 ps on the return path.
+
+The top is timed against timing models of the partitions, written from their placed databases, so these paths are seen whole at the top, from the sending partition's clock-to-output to the receiving partition's setup.
+Each model is written in a session with one corner loaded and without the ports' driving cell, which would otherwise be counted into every arc.
+Until the partitions have a clock tree, both levels are timed with ideal clocks.
+A model written before the tree has a clock tree path of up to 2.8 ns in the bank, the delay of clock gates that drive hundreds of flops unbuffered, while its other arcs assume an ideal clock, so that path is set to zero in such a model.
+
+The derates need two remarks:
+
+- each model is written with its partition's own 5% derate, and the top's SDC derates the model's arcs by 5% again, so the partition's part of a crossing path counts about 5% more than alone (10 to 20 ps on the one-cycle paths),
+- the bank's model already holds the 10% derate of the typical-only SRAM. The top's SDC keeps the SRAM derate that every level's constraints carry, but no SRAM is placed at the top, so it applies to nothing there.
+
+At detailed placement, at the slow corner with ideal clocks, the top takes 338 ps of its 470 ps on the lookup path (to ``u_bank3``) and 304 ps of its 420 ps on the return path, and both paths keep over 460 ps of slack.
+The register-access fields into remap (``cfg_write``, ``cfg_addr``, ``cfg_wdata``) are timed over two cycles at the top as in remap's own constraints, since the register block's assertion holds them steady in the cycle of ``cfg_valid``.
+
+The crossings between ``clk`` and ``ring_clk`` are bounded on their exact endpoints: the first stage of each synchroniser in the ring node, and the registers that take the held access and the held answer on the other side.
+Paths that the handshake does not cover would show as unconstrained crossings, and the early sign-off run found none.

@@ -94,3 +94,270 @@ After global placement the spare clusters are added on a grid over the rows, and
 The bank gets 66 clusters at a 15 um pitch, 2.1% of the logic area, and every logic cell has each spare type within 15.3 um.
 Each chain takes a quarter of the flops from west to east, runs south through the first half of its band and back north through the second, and so starts and ends near the north pins.
 The chains hold 908 or 909 flops, spare flops included, all on ``clk``.
+
+Remap floorplan
+===============
+
+Remap holds no macro.
+Its 128-entry bucket table and 64-entry core map are flops, and its select network is 64 AND-OR muxes that each pick one of 56 presence bits, so the partition is bound by wires rather than by cells.
+A request enters on the east edge from the request queue, is hashed and looked up in the bucket table and the core map, and leaves one cycle later as a lookup on the south-east corner towards the scheduler, or as remap's own response on the east edge.
+The presence vector comes up from the banks on the south edge, and the expanded target vector leaves on the east edge for the snoop queue.
+
+Outline
+-------
+
+``flow/scripts/remap_outline.tcl`` derives the outline from the synthesised netlist with the bank's rules for scan flops and spare cells, at 50% utilisation, as a square with the die rounded up to whole microns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesised cells, of which flops and clock gates
+     - 17,992, with 1,844 and 192
+   * - cell area after synthesis
+     - 2,091.5 um2
+   * - scan flop growth
+     - 134.4 um2
+   * - spare allowance
+     - 44.5 um2
+   * - core area at 50%
+     - 4,541 um2
+   * - core, trimmed to sites and rows
+     - 67.878 x 67.770 um
+   * - die, with 0.54 um on each side
+     - 69 x 69 um
+   * - utilisation after global placement, with taps and port buffers
+     - 50.6%
+
+*Snoop-filter slice plan*, section Floorplan, estimated 58 x 58 um, so the synthesised remap is 11 um larger each way, and the tile's west leg must widen by that much.
+
+Pins
+----
+
+Remap's north and west edges lie on the tile's edges, where the top cannot reach a pin from its own area.
+Every pin that the top wires to therefore sits on the east or south edge, and the west edge holds only the scan and test pins, which face the slice's own pins beside remap.
+Pins on the vertical edges are on M4, and pins on the horizontal edges are on M5.
+The placer orders the pins within each range after a first placement without pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Range (um)
+   * - east
+     - ``hand_*`` (67)
+     - y = 36.5 to 68
+   * - east
+     - ``clk``, ``rst_n``
+     - y = 33.5 to 35.5
+   * - east
+     - ``mr_*`` (43)
+     - y = 18 to 32.5
+   * - east
+     - ``tgt_vector`` (64)
+     - y = 1 to 17
+   * - south
+     - ``lk_*`` (73)
+     - x = 50 to 68
+   * - south
+     - ``ret_*`` (64)
+     - x = 19 to 49
+   * - south
+     - ``cfg_*`` (80)
+     - x = 1 to 18
+   * - west
+     - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - y = 24.5 to 44.5
+
+The register access takes the west end of the south edge because the ring enters the tile just below remap's south-west corner.
+The partition routes on M1 to M6.
+
+Placement
+---------
+
+The placer puts the bucket table in the north half, mixed with the lookup and readback muxes that read it, and the select network in the south-east between the presence inputs and the target outputs.
+The core map forms a band between the two, since it feeds both.
+The plan put the bucket table at the east edge and the select network in the middle.
+A fence for the table's 1,280 cells at the east end of the north half did move the table there, but it parted the flops from their muxes.
+Global placement then had 35 overflowing routing tiles instead of 3, and the worst slack fell from 55 to 34 ps for 3 ps more on the one-cycle stage.
+We therefore place remap without guidance.
+
+The placer's own buffering leaves each wide select net (the bucket number, the requester's core, the register address) as a chain of buffers along its Steiner tree, which cost up to 400 ps on the one-cycle stage.
+``flow/scripts/remap_post_global_place.tcl`` therefore runs timing repair with a 60 ps margin after the spare cells, scan chains and port buffers are in, which takes about 10 s.
+The chains are upsized rather than rebuilt, so ``hand_core`` still passes 17 buffers, 384 ps in all, before the core map's mux.
+
+.. list-table:: Setup slack after detailed placement, slow corner, ideal clocks
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack (ps)
+   * - every endpoint (total negative slack 0)
+     - 55.6
+   * - one-cycle stage, ``hand_*`` to the lookup register
+     - 65.0
+   * - return path, ``ret_*`` to the expander input register
+     - 207.4
+   * - expander input register to the snoop-target register
+     - 339.2
+   * - lookup register to ``lk_*`` and ``mr_*``, against 200 ps
+     - 55.6
+
+SLVT cells are 20.8% of the total.
+
+Power grid, spare cells and scan
+--------------------------------
+
+The grid is the bank's without the SRAM straps: M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um, with the M6 straps as the supply pins.
+The estimated static drop after placement is 0.09%.
+The 49 spare clusters sit at an 11 um pitch, 2.2% of the logic area, and every logic cell has each spare type within 12 um.
+The scan pins are on the west edge, so the chains are stitched with ``SCAN_PIN_EDGE = west``.
+Each chain takes a quarter of the flops from south to north, runs east through the first half of its band and back west through the second, and holds 473 or 474 flops.
+
+Tile floorplan
+==============
+
+The tile is built on its partitions' abstracts, so its outline follows from their sizes and from the mesh stop, a 260 x 60 um hard block of the neighbouring tile in the north-east corner.
+Every long wire between the west and east parts of the slice runs through the channel below the notch corner, because the partitions route only up to M6 and the top cannot cross them horizontally.
+The floorplan therefore keeps that channel as short and as empty as the partitions allow.
+
+Outline
+-------
+
+``flow/scripts/top_outline.tcl`` reads the partitions' sizes from the synthesised netlist and derives the tile with these rules:
+
+- the four banks stand on the south edge, ``u_bank0`` to ``u_bank3`` from west to east, behind a 6 um gap for the ring and at least 4 um apart,
+- a 12 um channel runs above the banks, with 1 um kept clear under the mesh stop,
+- remap sits in the north-west corner, 12 um west of the mesh stop, with a 2 um strip free along the tile's west edge,
+- a remap too wide for that widens the tile, and the gaps between the banks take up the extra width,
+- a remap taller than the mesh stop raises the tile's north edge, and the channel under the mesh stop deepens by the difference,
+- partitions sit on the 48 nm track pitch, and the die is rounded up to whole sites and rows,
+- the rows start two rows above the south edge, so that the lowest rail in the gaps keeps its vias inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``sf_bank``, ``sf_remap``
+     - 78 x 284 um, 69 x 69 um
+   * - tile
+     - 343.062 x 366.120 um
+   * - mesh stop (notch)
+     - from (83.062, 306.120) to the north-east corner
+   * - banks, lower left
+     - x = 6, 92.352, 178.704 and 265.056 um, y = 0
+   * - remap, lower left
+     - (2.016, 297.024)
+   * - ring gap, gaps between banks
+     - 6 um, 8.352 um
+   * - channel above the banks, beside remap, under the mesh stop
+     - 12 um, 12.046 um, 21.120 um
+   * - tile area, partitions, channels and gaps
+     - 110,002 um2, 93,369 um2, 16,633 um2
+
+Remap came out at 69 x 69 um against the 58 x 58 um of *Snoop-filter slice plan*, section Floorplan.
+The tile is therefore 13 um wider and 6 um taller than planned, and the channel under the mesh stop is 21 um deep, above the 12 um limit.
+A remap of the same area but at most 60 um tall (80 x 60 um, say) would keep every channel at 12 um.
+
+The plan put remap flush with the tile's west edge, where the test pins beside it could not be reached, since remap obstructs M1 to M6 right up to its edge.
+The 2 um strip carries the wires from those pins to remap's own scan pins and down to the channel.
+
+Mesh stop
+---------
+
+The die is the tile's bounding box, and the notch is kept free inside it in three ways:
+
+- the rows under the notch and under the 1 um band below it are cut back to the notch's west edge, so that no tap, endcap or cell is made there,
+- a hard placement blockage covers the notch and the band,
+- M1 to M7 are obstructed over the notch, which also keeps every power strap out of it.
+
+Pins on the notch's edges lie on the tile's side of the edge, and the router reaches them from the channels.
+
+Pins
+----
+
+Pins sit on the edges that *Snoop-filter slice integration notes*, section Pins, gives them.
+Each group is spread evenly over its stretch of edge, on every other track or wider.
+On the mesh stop's west-facing edge the clock, the reset and the request link run north from the channel.
+On its south-facing edge the snoop link starts at the notch corner, next to remap's target outputs, and the response link follows it to the east, 1.296 um apart over 254 um.
+
+Power grid
+----------
+
+The channels carry the partitions' own grid: M1 and M2 rails, M5 straps north to south and M6 straps east to west, both at a 5.4 um pitch.
+VDD and VSS straps 0.544 um wide on M7 cross the whole tile every 10.8 um, over the partitions too.
+They are the tile's supply pins, to be fed from the die's bumps, and they join each partition's M6 supply pins through V6 arrays.
+Those arrays, and the ones from M6 to M7 in the channels, use a cut pitch of 0.34 x 0.08 um, because pdngen's default leaves the V6 cuts closer than the DRC deck allows.
+
+The M7 straps are sized for 2% of drop, which the top may take of the 3% budget.
+At an estimated 1.1 W/mm2 for the tile (72 mW of SRAM and about 50 mW of logic over 0.11 mm2) each strap carries the current of a 10.8 um column, 17 uA per um of length.
+With 0.4 ohm per square on M7 and feed points every 50 um along a strap, the drop along it is at most 17 uA/um x (50 um)^2 / 8 x 0.74 ohm/um, about 4 mV or 0.6% of 0.7 V.
+The bump positions are not known yet, so the drop check has no power sources yet, and the logic power is an estimate until the partitions' power runs exist.
+
+Placement
+---------
+
+The top's own logic is 13,444 cells after synthesis, 4,547 of them flops, and 2,732 um2 after detailed placement with its scan flops, 77 spare clusters and port buffers.
+That fills 20% of the 13,513 um2 of rows in the channels and gaps.
+
+The placer puts each unit where the plan wants it without any guidance:
+
+- the request queue in the channel between remap and the mesh stop, beside its pins,
+- the scheduler and the bank queues at remap's south-east corner,
+- the snoop and response queues east of the notch corner, along their pins,
+- the return path's OR along the banks' north edges, under the queues,
+- the ring node and the registers at the west end of the channel, beside the ring pins.
+
+We therefore add no region guidance.
+Routability-driven placement is left off, because it inflated the cells at the notch corner until the placer diverged (overflow rising from 0.3 to 0.87, wirelength growing 25-fold), and the channels are judged by a global route instead.
+``make top-review`` times the placement, routes it globally, counts the wires across the notch corner and draws the cells by unit.
+
+.. list-table:: First placement, slow corner, functional mode, ideal clocks, partitions by their models
+   :header-rows: 1
+
+   * - Item
+     - Global placement
+     - Detailed placement
+   * - worst setup slack, total negative slack
+     - 191.5 ps, 0
+     - 192.9 ps, 0
+   * - worst hold slack at the fast corner
+     - 7.3 ps
+     - 7.2 ps
+   * - lookup path, remap to ``u_bank3``, slack and the top's part
+     -
+     - 467 ps, 338 of 470 ps
+   * - return path, ``u_bank3`` to remap, slack and the top's part
+     -
+     - 480 ps, 304 of 420 ps
+   * - global-route overflow
+     - 1,799
+     - 0
+   * - nets across the notch-corner cut, of them on partition pins
+     - 604, 371
+     - 604, 369
+
+The worst path ends at the response queue's credit counter.
+Before the register-access fields into remap got their two cycles, remap's ``cfg_addr`` input was the worst endpoint at 71.2 ps, although the top reached it in 108 ps of its 450 ps share.
+The overflow at global placement lies only where cells that are not yet legalised overlap the banks and the notch.
+
+The cut through the notch corner runs across the 22 um of channel between the banks' north edge and the notch.
+After detailed placement its 604 nets take 271 of the 460 M4 tracks, 173 of the 345 M6 tracks and 196 of the 614 M2 tracks there, before the platform's derating, and the global route has no overflow.
+The 369 nets on partition pins compare with the 268 of the plan for two reasons:
+
+- remap's width moves the corner to x = 83 um, and bank 0's eastbound return pins (x = 76 to 84 um) now lie almost all west of it, so those 71 fields cross the cut as in the plan's earlier layout,
+- the presence vector and the live index are ORed over the four banks east of the corner, so bank 0's share crosses the cut twice.
+
+The other 235 nets belong to the scheduler and the queues, which straddle the corner.
+
+Spare cells and scan
+--------------------
+
+Every flop of the top becomes a scan flop at the floorplan, except the four capture flops of the reset synchronisers, which keep their asynchronous clear.
+After global placement the spare clusters are added on a grid over the channels and gaps, and the top's eight chains are stitched by position.
+
+- The 77 clusters sit at the 25 um pitch limit, which gives 2.9% of the logic area, more than the 2% needed.
+- Chains 20 to 26 hold the ``clk`` flops, 635 to 637 each, and chain 27 the 169 ``ring_clk`` flops.
+- Each chain runs out from its pins on the west edge beside remap and back, and each synchroniser's second stage follows its first stage directly.

@@ -49,30 +49,60 @@ proc inst_y {inst} {
 # DOMAINS
 # The second stage of each synchroniser is taken out here and put back right
 # behind its first stage, so that a first stage never ends a chain and feeds
-# only its own second stage.
+# only its own second stage. The second stage is the flop that the first
+# stage drives, directly or through one inverter or buffer.
+proc second_stage {flop} {
+  set nets [list [[$flop findITerm QN] getNet]]
+  foreach iterm [[lindex $nets 0] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+        return [$iterm getInst]
+      }
+    }
+  }
+  utl::error FLW 904 "[$flop getName] drives no second stage"
+}
+
 set domains [dict create clk {} ring_clk {}]
 set second_stages {}
+set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend flops $inst
+  if {[string match *.stage1_q* [$inst getName]]} {
+    dict set second_stages [$inst getName] [second_stage $inst]
+  }
+}
+set seconds [dict values $second_stages]
+foreach inst $flops {
+  if {$inst in $seconds} {
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $port]} {
     utl::error FLW 901 "[$inst getName] is clocked from '$port', not from clk or ring_clk"
   }
-  if {[regexp {^(.*)\.stage2_q} [$inst getName] -> sync]} {
-    dict set second_stages $sync $inst
-  } else {
-    dict lappend domains $port $inst
-  }
+  dict lappend domains $port $inst
 }
 
 proc with_second_stages {flops second_stages} {
   set chain {}
   foreach flop $flops {
     lappend chain $flop
-    if {[regexp {^(.*)\.stage1_q} [$flop getName] -> sync] && [dict exists $second_stages $sync]} {
-      lappend chain [dict get $second_stages $sync]
+    if {[dict exists $second_stages [$flop getName]]} {
+      lappend chain [dict get $second_stages [$flop getName]]
     }
   }
   return $chain
@@ -132,7 +162,6 @@ for {set chain 0} {$chain < $mesh_chains} {incr chain} {
 # RING CHAIN
 incr stitched [stitch $block $ring_chain [with_second_stages [order_band [dict get $domains ring_clk]] $second_stages]]
 
-set scan_flops [expr {[llength [dict get $domains clk]] + [llength [dict get $domains ring_clk]] + [dict size $second_stages]}]
-if {$stitched != $scan_flops} {
-  utl::error FLW 903 "$stitched of $scan_flops scan flops are in a chain"
+if {$stitched != [llength $flops]} {
+  utl::error FLW 903 "$stitched of [llength $flops] scan flops are in a chain"
 }

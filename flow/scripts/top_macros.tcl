@@ -1,10 +1,14 @@
 # PARTITIONS
 # Every partition keeps its own orientation, so the banks' pins face the
-# channel on their north edges.
+# channel on their north edges. The banks stand on the die's south edge,
+# below the core, so they are placed directly rather than by place_macro.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach {name x y} $::env(PARTITION_PLACEMENT) {
-  place_macro -macro_name $name -location [list $x $y] -orientation R0
+  set inst [$block findInst $name]
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
 }
 
 # MESH STOP AND REMAP

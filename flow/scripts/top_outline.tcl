@@ -1,6 +1,5 @@
 read_db $::env(RESULTS_DIR)/1_synth.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -45,8 +44,9 @@ set clearance $::env(MESH_STOP_CLEARANCE)
 set stop_width $::env(MESH_STOP_WIDTH)
 set stop_height $::env(MESH_STOP_HEIGHT)
 
-# The die is rounded up to whole sites and rows, because the core is the
-# whole tile and the partitions on its edges must lie inside the core.
+# The die is rounded up to whole sites and rows. The core is the whole tile
+# but for two rows along the south edge, where the lowest rail's vias would
+# cross the die's edge and leave the rail in the gaps unconnected.
 set width [expr {max($ring_gap + 4 * $bank_width + 3 * $bank_gap, $west_strip + $remap_width + $channel + $stop_width)}]
 set width [expr {ceil($width / 0.054 - 1e-6) * 0.054}]
 set north [expr {ceil(($bank_height + $channel + $clearance) / 0.048 - 1e-6) * 0.048}]
@@ -75,7 +75,7 @@ puts [format "tile area %.0f um2, partitions %.0f um2, channels and gaps %.0f um
 
 set out [open $::env(WORK_HOME)/outline.mk w]
 puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $width $height]
-puts $out [format "export CORE_AREA = 0 0 %.3f %.3f" $width $height]
+puts $out [format "export CORE_AREA = 0 %.3f %.3f %.3f" $::env(CORE_BOTTOM_MARGIN) $width $height]
 puts $out [format "export MESH_STOP_AREA = %.3f %.3f %.3f %.3f" $stop_x $stop_y $width $height]
 puts $out "export PARTITION_PLACEMENT = $placement"
 close $out

@@ -48,6 +48,7 @@ foreach inst [$block getInsts] {
 }
 set crossings {}
 set nets 0
+set partition_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -64,6 +65,12 @@ foreach net [$block getNets] {
     foreach layer [lsort -unique $layers] {
       dict incr crossings $layer
     }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr partition_nets
+        break
+      }
+    }
   }
 }
 set tracks {}
@@ -74,7 +81,7 @@ foreach layer {M2 M3 M4 M5 M6 M7} {
     dict set tracks $layer [expr {($stop_y0 - $banks_top) / $pitch}]
   }
 }
-puts [format "notch corner cut: %d nets across %.2f um of channel" $nets [expr {double($stop_y0 - $banks_top) / $dbu}]]
+puts [format "notch corner cut: %d nets across %.2f um of channel, %d of them on partition pins" $nets [expr {double($stop_y0 - $banks_top) / $dbu}] $partition_nets]
 puts "  nets by layer: $crossings"
 puts "  tracks of the horizontal layers: $tracks"
 

@@ -1,0 +1,71 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export VIEWS_DIR = $(PROJECT_DIR)/build/views
+
+export DESIGN_NAME = sf_slice
+export DESIGN_NICKNAME = sf_slice
+export PLATFORM = asap7
+
+# PARTITIONS
+# The banks and remap are hardened apart and come in as abstracts and timing
+# models. Their RTL stays out of synthesis, because it names the SRAM, which
+# exists only inside the banks.
+PARTITIONS = sf_bank sf_remap
+PARTITION_RTL = $(foreach partition,$(PARTITIONS),$(PROJECT_DIR)/rtl/$(partition).sv $(wildcard $(PROJECT_DIR)/rtl/$(partition)_*.sv)) $(PROJECT_DIR)/rtl/sf_sram.sv
+export ADDITIONAL_LEFS = $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition).lef)
+export ADDITIONAL_LIBS = $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_slow.lib)
+
+# SOURCES
+export VERILOG_FILES ?= $(filter-out $(PARTITION_RTL),$(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/sf_slice.sdc
+# ORFS unsets SDC_FILE after synthesis, and the scan swap reads it again.
+export TOP_SDC = $(SDC_FILE)
+
+# CORNERS
+# The SRAM's Liberty is read only so that the constraints' SRAM derate names a
+# cell, as it does in sign-off. No SRAM is placed at this level.
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_fast.lib) $(SRAM_LIB)
+
+# SYNTHESIS
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = $(PARTITIONS)
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# FLOORPLAN
+export MESH_STOP_WIDTH = 260
+export MESH_STOP_HEIGHT = 60
+export MESH_STOP_CLEARANCE = 1
+export CHANNEL_WIDTH = 12
+export BANK_GAP = 4
+export RING_GAP = 6
+export WEST_STRIP = 2.016
+export CORE_BOTTOM_MARGIN = 0.54
+-include $(WORK_HOME)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export TOP_STRAP_WIDTH = 0.544
+export TOP_STRAP_PITCH = 10.8
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# Routability-driven placement inflates the cells at the notch corner until
+# the placer diverges, so congestion is judged by a global route instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
+export SPARE_AREA_PCT = 2
+export SPARE_CLOCK_PORT = clk

@@ -1,0 +1,103 @@
+include = "signoff/sf_slice.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sf_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sf_slice_shift.sdc"]
+
+# Ports that the slice's limits leave open in a mode, as the SDCs constrain them
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+load_ff = 10
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "snp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+load_ff = 10
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_upset_pkg.sv", "tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "sf_bank"
+lef = "build/views/sf_bank/sf_bank.lef"
+lib = { slow = "build/views/sf_bank/sf_bank_slow.lib", typical = "build/views/sf_bank/sf_bank_typical.lib", fast = "build/views/sf_bank/sf_bank_fast.lib" }
+
+[[macro]]
+name = "sf_remap"
+lef = "build/views/sf_remap/sf_remap.lef"
+lib = { slow = "build/views/sf_remap/sf_remap_slow.lib", typical = "build/views/sf_remap/sf_remap_typical.lib", fast = "build/views/sf_remap/sf_remap_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops at the floorplan and stitches its eight chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset is captured asynchronously and released through two flops on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronisers, so that the tester drives the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_q*", "u_ring_node.ack_q*"]
+reason = "the ring node's request and acknowledge each cross through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_command_q*", "u_ring_node.access_address_q*", "u_ring_node.access_data_q*", "u_ring_node.read_data_q*", "u_ring_node.answer_error_q*"]
+reason = "the access and its answer are held steady from before the request or acknowledge is raised until the other side has taken them"
+
+[files]
+synth = "build/flow/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
+odb = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.odb"
+gds = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.gds"
