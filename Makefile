@@ -27,8 +27,12 @@ ci-function:
 # EARLY CONSTRAINT CHECKS
 # The bank and remap are judged on their placed databases inside ci-flow,
 # the top on its synthesised netlist.
-ci-early: $(top_RESULTS)/1_synth.odb
-	signoff run signoff/sf_slice.toml --early $(top_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/sf_slice.early
+# The top's synthesis reads the partitions' views, which are written from
+# whichever of their databases exists when make starts, so it runs in a
+# make of its own after ci-flow has placed them.
+ci-early: ci-flow
+	$(MAKE) --no-print-directory $(top_RESULTS)/1_synth.odb
+	signoff run signoff/sf_slice.toml -j $(THREADS) --early $(top_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/sf_slice.early
 
 # OWN CHECKS ON BAD INPUTS
 ci-checks-fail: four-state-fails slvt-share-fails spare-rule-fails ir-split-fails utilisation-fails
