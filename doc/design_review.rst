@@ -3,7 +3,7 @@ Snoop-filter slice design review
 
 The plan was checked before design work began by working concrete cases through it, covering area and pin counts, timing budgets, clock and power plans, and the hazards of the design.
 Each row is a fault that a case showed, with its severity, the fix now in *Snoop-filter slice plan* or the reason for none, and the test or run that covers it.
-None of the covering runs has been made yet.
+The covering runs named in the last column are in ``runs/`` and in *Snoop-filter slice verification*. A row whose run has not been made says so.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ None of the covering runs has been made yet.
      - When ``ring_rst_n`` falls just before a ``ring_clk`` edge, an asynchronous reset on synchronous-reset logic reaches some flops of the node and not others, so a request flop sets while the address flops clear and a stray write lands in a running slice.
      - high
      - Each reset is captured asynchronously and then passed through two plain flops on its domain's clock, so its assertion and its release are both synchronous.
-     - the sign-off crossings check (reset scheme), and bench run test=ring_reset
+     - the sign-off crossings check (reset scheme), not run yet, and bench run test=ring_reset
    * - R17
      - The ring input has no ready or credit, so a packet sent by an upstream node that leaves reset a cycle earlier is dropped and the ring hangs.
      - high
@@ -108,9 +108,9 @@ None of the covering runs has been made yet.
      - Once bank 0's eastbound return fields and the ring packet are counted, the channel cut at the notch corner needs 396 wires against 328 usable tracks.
      - medium
      - The ring runs south through a 6 um gap west of ``u_bank0``, and bank 0's eastbound return pins sit east of the corner. The recount in the plan, section Floorplan, gives 268 wires, 82% of the tracks.
-     - the top's global-route congestion report, not run yet
+     - the top's global route at placement (runs, top placement record): 369 partition nets cross the cut, because remap came out 69 um wide and moved the corner east of bank 0's pins. Still open.
    * - R20
      - Line X is a victim, and its back-invalidation to core 1 waits in the snoop queue for a snoop credit. Core 1 then evicts X, which misses and gets ``EVICT_MISS``, and the response leaves first. Core 1 reads X again, and the stale back-invalidation arrives after the new grant, where it cannot be told from a snoop of the new copy. The message model found this case.
      - high
      - A response never leaves before, or in the same cycle as, a snoop that entered the snoop queue ahead of it, and each response entry counts the older snoops still queued. With the rule of R15 both links are in lookup order, except that a lookup's response and its own snoop can leave together, and a stream in which every lookup snoops still runs at one lookup a cycle.
-     - message model, and a directed bench case still to be added
+     - message model, and bench run test=ordering

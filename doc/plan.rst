@@ -579,10 +579,49 @@ The respin has a separate sign-off configuration with the same limits and a froz
 Planned and measured figures
 ----------------------------
 
-Every figure in this plan is planned.
-No synthesis, placement, route, model or bench run has been made yet, so nothing here is measured.
-The cell areas, outlines and chain lengths are replaced by those of the first synthesis and placement, and the wire count at the notch corner by the top's global-route congestion report.
-Figures that rest on the SRAMs (their 3 mW each and the timing of the read stage) come from the kit's abstract fakeram views and are estimates.
+The figures above are the plan. The first synthesis and placement of every level (the placement records in ``runs/``) replaced some of them.
 
-The message model decides what the mesh must guarantee between a back-invalidation and a later request for the victim line.
-It has not been run, and that rule is not yet stated.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Planned
+     - First synthesis and placement
+   * - ``WAYS``
+     - 8, 6 to 8 accepted
+     - 8, the largest accepted value and the one nearest 120,000 cells
+   * - bank cells at synthesis
+     - 22,000
+     - 20,515 (3,568 flops), 21,192 placed
+   * - remap cells at synthesis
+     - 20,000
+     - 17,992 (1,844 flops), 18,054 placed
+   * - top's own cells at synthesis
+     - 12,000
+     - 13,444 (4,547 flops), 14,480 placed
+   * - slice cells placed, taps aside
+     - about 120,000
+     - 117,651, tie cells counted
+   * - bank outline
+     - 78 x 287 um
+     - 78 x 284 um
+   * - remap outline
+     - 58 x 58 um
+     - 69 x 69 um
+   * - tile
+     - 330 x 360 um
+     - 343 x 366 um
+   * - channel under the mesh stop
+     - 12 um
+     - 21.1 um, a miss
+   * - partition pins crossing the notch corner
+     - 268
+     - 369, a miss
+
+The planned sizes of the levels are corrected to these counts; no logic was added or removed to reach a size.
+Remap came out 10% under its estimate, the bank 7% under and the top 12% over.
+Remap's outline at 50% utilisation is larger than planned, and as placed it leaves the channel under the mesh stop at 21.1 um and moves the notch corner east of bank 0's eastbound return pins.
+Remap must take the notch's 60 um height (about 80 x 60 um at the same area), and the corner must be recounted for that shape, before the tile is routed.
+
+The message model has run, and the rules it found are in *Snoop-filter slice interface* (Ordering) and the integration notes.
+Figures that rest on the SRAMs (their 3 mW each and the timing of the read stage) come from the kit's abstract fakeram views and are estimates.

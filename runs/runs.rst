@@ -1,0 +1,59 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 33 ps setup uncertainty; hold is at the fast corner; both with ideal clocks until a clock tree exists.
+Overflow is the global router's, and DRC the detailed router's count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - bank, first placement
+     - 8d06859
+     - sf_bank
+     - detailed placement
+     - -1750
+     - -2,338,656
+     -
+     - not routed
+     - not routed
+     - 11,625 (design area)
+   * - `bank placement <2026-12-20-bank-placement.rst>`_
+     - 7a04e89
+     - sf_bank
+     - detailed placement
+     - +55.0
+     - 0
+     - -0.25
+     - not routed
+     - not routed
+     - 11,707 (design area, 54%)
+   * - `remap placement <2026-12-20-remap-placement.rst>`_
+     - c4a2818
+     - sf_remap
+     - detailed placement
+     - +55.6
+     - 0
+     - -0.6
+     - 3 tiles at global placement
+     - not routed
+     - 2,331 (design area, 51%)
+   * - `top placement <2026-12-20-top-placement.rst>`_
+     - 6fd444c
+     - sf_slice
+     - detailed placement, global route for congestion
+     - +192.9
+     - 0
+     - +7.2
+     - 0 (1,799 before legalisation)
+     - not routed
+     - 96,378 (design area with partitions, 77%)
