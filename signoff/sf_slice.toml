@@ -101,3 +101,7 @@ reason = "the access and its answer are held steady from before the request or a
 synth = "build/flow/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
 odb = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.odb"
 gds = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.gds"
+
+[[fault]]
+patch = "tests/cases/cfg_hold_break.patch"
+fails = "bench"
