@@ -49,7 +49,8 @@ set_output_delay {*}$outside -min 0 [get_ports {cfg_ack cfg_hit cfg_rdata*}]
 # The ring node loads the write flag, address and data on the edge that
 # raises its own valid, a cycle before cfg_valid, and holds them until its
 # next access. Every remap register uses them only while cfg_valid is high,
-# so they have two cycles. Hold stays on the launching edge.
+# so they have two cycles. Hold stays on the launching edge. An assertion in
+# the top's sf_regs checks the hold in every simulation.
 set_multicycle_path -setup 2 -from [get_ports {cfg_write cfg_addr* cfg_wdata*}]
 set_multicycle_path -hold 1 -from [get_ports {cfg_write cfg_addr* cfg_wdata*}]
 

@@ -70,7 +70,10 @@ set_output_delay {*}$mesh -min 0 [get_ports $mesh_scan_out]
 
 # MESH CLOCK: REGISTER ACCESS INTO REMAP
 set remap_fields [get_pins {u_remap/cfg_write u_remap/cfg_addr* u_remap/cfg_wdata*}]
-# The ring node loads the write flag, address and data a cycle before cfg_valid reaches remap and holds them until its next access, and remap uses them only while cfg_valid is high, so they get two cycles, as in remap's own constraints.
+# The ring node loads the write flag, address and data a cycle before cfg_valid
+# reaches remap and holds them until its next access, and remap uses them only
+# while cfg_valid is high, so they get two cycles, as in remap's own
+# constraints. An assertion in sf_regs checks the hold in every simulation.
 set_multicycle_path -setup 2 -to $remap_fields
 # Hold stays on the launching edge, because the fields change right after it.
 set_multicycle_path -hold 1 -to $remap_fields

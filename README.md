@@ -37,7 +37,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
+It takes about 41 minutes on this machine from a clean checkout (the function checks with mutants about 20, the flows and early checks about 20), over the 20 minutes we aim at; the mutant draws are the part to shorten. It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
 Other targets:
 
 | Command | What it does |
