@@ -1,5 +1,10 @@
+Floorplans
+==========
+
+Each partition's outline is derived from its own synthesised area, and the tile from the partitions' real outlines.
+
 Bank floorplan
-==============
+--------------
 
 The bank is a column of SRAM reads feeding one strip of logic.
 Every lookup enters on the north edge, reads all six SRAMs, and leaves as a result on the same edge.
@@ -9,7 +14,7 @@ The presence SRAMs sit below them, so that the 512 presence bits of the eight wa
 The fakeram has its pins on its west edge, so the west column is mirrored (``MY``) and the east column is not.
 
 Outline
--------
+~~~~~~~
 
 The outline is derived from the synthesised netlist before the floorplan step (``flow/scripts/bank_outline.tcl``):
 
@@ -49,7 +54,7 @@ Each column takes 260.64 um of the height, and a band of 22 um of full-width row
 The strip is 43.46 um wide between the SRAM edges and 39.14 um between their halos.
 
 Keep-outs and pins
-------------------
+~~~~~~~~~~~~~~~~~~
 
 - Each SRAM has a halo of 2.16 um in which no row is made, which leaves room for its M4 pins to be reached from the strip.
 - The SRAMs in a column are 4.32 um apart, so their halos meet and no narrow rows form between them.
@@ -77,7 +82,7 @@ Keep-outs and pins
 The partition routes on M1 to M6.
 
 Power grid
-----------
+~~~~~~~~~~
 
 M1 and M2 rails follow the rows, M5 straps run north to south at a 2.7 um pitch and M6 straps east to west at 5.4 um.
 With the platform's 5.4 um pitch on M5 the narrow rails dropped 1.4% under a dense cluster of the update logic, against the partition's limit of 1%.
@@ -86,7 +91,7 @@ The SRAMs' supply bars run across them on M4, so each SRAM has its own M5 straps
 The M6 straps are the partition's supply pins, and the top joins them from M7.
 
 Spare cells and scan
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Every flop becomes an ``SDFH`` scan flop at the floorplan, with SE on ``scan_en``.
 After global placement the spare clusters are added on a grid over the rows, and the four chains are stitched by position.
@@ -96,7 +101,7 @@ Each chain takes a quarter of the flops from west to east, runs south through th
 The chains hold 908 or 909 flops, spare flops included, all on ``clk``.
 
 Remap floorplan
-===============
+---------------
 
 Remap holds no macro.
 Its 128-entry bucket table and 64-entry core map are flops, and its select network is 64 AND-OR muxes that each pick one of 56 presence bits, so the partition is bound by wires rather than by cells.
@@ -104,7 +109,7 @@ A request enters on the east edge from the request queue, is hashed and looked u
 The presence vector comes up from the banks on the south edge, and the expanded target vector leaves on the east edge for the snoop queue.
 
 Outline
--------
+~~~~~~~
 
 ``flow/scripts/remap_outline.tcl`` derives the outline from the synthesised netlist with the bank's rules for scan flops and spare cells, at 50% utilisation, as a square with the die rounded up to whole microns.
 
@@ -133,7 +138,7 @@ Outline
 *Snoop-filter slice plan*, section Floorplan, estimated 58 x 58 um, so the synthesised remap is 11 um larger each way, and the tile's west leg must widen by that much.
 
 Pins
-----
+~~~~
 
 Remap's north and west edges lie on the tile's edges, where the top cannot reach a pin from its own area.
 Every pin that the top wires to therefore sits on the east or south edge, and the west edge holds only the scan and test pins, which face the slice's own pins beside remap.
@@ -175,7 +180,7 @@ The register access takes the west end of the south edge because the ring enters
 The partition routes on M1 to M6.
 
 Placement
----------
+~~~~~~~~~
 
 The placer puts the bucket table in the north half, mixed with the lookup and readback muxes that read it, and the select network in the south-east between the presence inputs and the target outputs.
 The core map forms a band between the two, since it feeds both.
@@ -207,7 +212,7 @@ The chains are upsized rather than rebuilt, so ``hand_core`` still passes 17 buf
 SLVT cells are 20.8% of the total.
 
 Power grid, spare cells and scan
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is the bank's without the SRAM straps: M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um, with the M6 straps as the supply pins.
 The estimated static drop after placement is 0.09%.
@@ -216,14 +221,14 @@ The scan pins are on the west edge, so the chains are stitched with ``SCAN_PIN_E
 Each chain takes a quarter of the flops from south to north, runs east through the first half of its band and back west through the second, and holds 473 or 474 flops.
 
 Tile floorplan
-==============
+--------------
 
 The tile is built on its partitions' abstracts, so its outline follows from their sizes and from the mesh stop, a 260 x 60 um hard block of the neighbouring tile in the north-east corner.
 Every long wire between the west and east parts of the slice runs through the channel below the notch corner, because the partitions route only up to M6 and the top cannot cross them horizontally.
 The floorplan therefore keeps that channel as short and as empty as the partitions allow.
 
 Outline
--------
+~~~~~~~
 
 ``flow/scripts/top_outline.tcl`` reads the partitions' sizes from the synthesised netlist and derives the tile with these rules:
 
@@ -265,7 +270,7 @@ The plan put remap flush with the tile's west edge, where the test pins beside i
 The 2 um strip carries the wires from those pins to remap's own scan pins and down to the channel.
 
 Mesh stop
----------
+~~~~~~~~~
 
 The die is the tile's bounding box, and the notch is kept free inside it in three ways:
 
@@ -276,7 +281,7 @@ The die is the tile's bounding box, and the notch is kept free inside it in thre
 Pins on the notch's edges lie on the tile's side of the edge, and the router reaches them from the channels.
 
 Pins
-----
+~~~~
 
 Pins sit on the edges that *Snoop-filter slice integration notes*, section Pins, gives them.
 Each group is spread evenly over its stretch of edge, on every other track or wider.
@@ -284,7 +289,7 @@ On the mesh stop's west-facing edge the clock, the reset and the request link ru
 On its south-facing edge the snoop link starts at the notch corner, next to remap's target outputs, and the response link follows it to the east, 1.296 um apart over 254 um.
 
 Power grid
-----------
+~~~~~~~~~~
 
 The channels carry the partitions' own grid: M1 and M2 rails, M5 straps north to south and M6 straps east to west, both at a 5.4 um pitch.
 VDD and VSS straps 0.544 um wide on M7 cross the whole tile every 10.8 um, over the partitions too.
@@ -297,7 +302,7 @@ With 0.4 ohm per square on M7 and feed points every 50 um along a strap, the dro
 The bump positions are not known yet, so the drop check has no power sources yet, and the logic power is an estimate until the partitions' power runs exist.
 
 Placement
----------
+~~~~~~~~~
 
 The top's own logic is 13,444 cells after synthesis, 4,547 of them flops, and 2,732 um2 after detailed placement with its scan flops, 77 spare clusters and port buffers.
 That fills 20% of the 13,513 um2 of rows in the channels and gaps.
@@ -353,7 +358,7 @@ The 369 nets on partition pins compare with the 268 of the plan for two reasons:
 The other 235 nets belong to the scheduler and the queues, which straddle the corner.
 
 Spare cells and scan
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Every flop of the top becomes a scan flop at the floorplan, except the four capture flops of the reset synchronisers, which keep their asynchronous clear.
 After global placement the spare clusters are added on a grid over the channels and gaps, and the top's eight chains are stitched by position.
