@@ -13,7 +13,7 @@ A port delay therefore leaves clock latency out.
 Basis
 -----
 
-We measured a repeated wire with the platform's wire model (``set_wire_rc -signal``).
+We measured a repeated wire with the platform's wire model (``set_wire_rc -signal``), in an OpenROAD session on a test net that is not part of the flow and is not kept.
 LVT buffers of size 4 every 100 um gave 0.86 ps/um and size 12 gave 0.60 ps/um, so we plan 0.9 ps/um for every long wire.
 A register's clock-to-output delay and setup time are taken as 55 and 35 ps, and a gate as 25 ps.
 

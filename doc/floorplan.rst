@@ -16,7 +16,7 @@ The fakeram has its pins on its west edge, so the west column is mirrored (``MY`
 Outline
 ~~~~~~~
 
-The outline is derived from the synthesised netlist before the floorplan step (``flow/scripts/bank_outline.tcl``):
+The outline is derived from the synthesised netlist before the floorplan step (``flow/scripts/bank_outline.tcl``). The figures in this section come from the bank placement run (``runs/2026-12-20-bank-placement.rst``, commit 7a04e89):
 
 - every plain flop is counted as the scan flop that replaces it at the floorplan (``DFFHQNx1`` 0.292 um2, ``SDFHx1`` 0.365 um2),
 - the spare clusters add 2% of the cell area,
@@ -112,6 +112,7 @@ Outline
 ~~~~~~~
 
 ``flow/scripts/remap_outline.tcl`` derives the outline from the synthesised netlist with the bank's rules for scan flops and spare cells, at 50% utilisation, as a square with the die rounded up to whole microns.
+The figures in this section come from the remap placement run (``runs/2026-12-20-remap-placement.rst``, commit c4a2818).
 
 .. list-table::
    :header-rows: 1
@@ -304,6 +305,7 @@ The bump positions are not known yet, so the drop check has no power sources yet
 Placement
 ~~~~~~~~~
 
+The figures below come from the top placement run (``runs/2026-12-20-top-placement.rst``, commit 6fd444c).
 The top's own logic is 13,444 cells after synthesis, 4,547 of them flops, and 2,732 um2 after detailed placement with its scan flops, 77 spare clusters and port buffers.
 That fills 20% of the 13,513 um2 of rows in the channels and gaps.
 

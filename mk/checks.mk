@@ -75,10 +75,12 @@ scan-shift-fails: $(call check_results,sf_bank)/3_3_place_gp.odb
 	$(call expect_failure,scan_shift_sim,scripts/scan_shift_sim sf_bank --odb $(CHECK_WORK)/fails/scan_chain_break.odb --work $(CHECK_WORK)/fails/scan_shift,"chain 1")
 
 spare-rule-fails:
-	$(call expect_failure,spare_rule,scripts/spare_rule spare_missing --def tests/cases/spare_missing.def --work $(CHECK_WORK)/fails/spare_rule,clusters "distance xor2")
+	python3 tests/cases/write_bad_layouts.py $(CHECK_WORK)/cases
+	$(call expect_failure,spare_rule,scripts/spare_rule spare_missing --def $(CHECK_WORK)/cases/spare_missing.def --work $(CHECK_WORK)/fails/spare_rule,clusters "distance xor2")
 
 ir-split-fails:
 	$(call expect_failure,ir_split,scripts/ir_split --reports tests/cases/ir_split,sf_bank stack)
 
 utilisation-fails:
-	$(call expect_failure,utilisation,scripts/utilisation --def tests/cases/top_channels.def --lef tests/cases/top_channels.lef --work $(CHECK_WORK)/fails/utilisation,channel)
+	python3 tests/cases/write_bad_layouts.py $(CHECK_WORK)/cases
+	$(call expect_failure,utilisation,scripts/utilisation --def $(CHECK_WORK)/cases/top_channels.def --lef tests/cases/top_channels.lef --work $(CHECK_WORK)/fails/utilisation,channel)

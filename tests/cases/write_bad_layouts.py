@@ -1,4 +1,8 @@
-VERSION 5.8 ;
+#!/usr/bin/env python3
+import pathlib
+import sys
+
+SPARE_MISSING = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN spare_missing ;
@@ -52,3 +56,27 @@ NETS 8 ;
 END NETS
 
 END DESIGN
+"""
+
+TOP_CHANNELS = """VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN sf_slice ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 346000 0 ) ( 346000 299000 ) ( 70000 299000 ) ( 70000 359000 ) ( 0 359000 ) ;
+
+COMPONENTS 5 ;
+    - u_bank0 sf_bank + FIXED ( 6000 0 ) N ;
+    - u_bank1 sf_bank + FIXED ( 88000 0 ) N ;
+    - u_bank2 sf_bank + FIXED ( 186000 0 ) N ;
+    - u_bank3 sf_bank + FIXED ( 268000 0 ) N ;
+    - u_remap sf_remap + FIXED ( 0 299000 ) N ;
+END COMPONENTS
+
+END DESIGN
+"""
+
+folder = pathlib.Path(sys.argv[1])
+folder.mkdir(parents=True, exist_ok=True)
+(folder / "spare_missing.def").write_text(SPARE_MISSING)
+(folder / "top_channels.def").write_text(TOP_CHANNELS)
