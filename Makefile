@@ -8,20 +8,23 @@ THREADS ?= 4
 
 include mk/model.mk
 include mk/checks.mk
+include mk/handoff.mk
 
-.PHONY: help ci ci-function ci-early ci-checks-fail
+.PHONY: help ci ci-function ci-early ci-checks-fail signoff signoff-layouts signoff-runs
 
 help:
 	@echo "make ci              checks run on every landing (.ci/run)"
 	@echo "make model           protocol models, outside CI"
 	@echo "make bank-place      one level through placement (bank, remap, top)"
 	@echo "make checks          the project's own checks on the built levels"
+	@echo "make handoff         GDS, LEF, Liberty, netlist, SPEF and SDC of every level"
+	@echo "make signoff         every level to GDS, then sign-off and the own checks"
 
 # FUNCTION
 # Each level gets its own output folder, since a run empties its folder.
 ci-function:
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/$$level.function || exit 1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.function || exit 1; \
 	done
 
 # EARLY CONSTRAINT CHECKS
@@ -38,3 +41,29 @@ ci-early: ci-flow
 ci-checks-fail: four-state-fails slvt-share-fails spare-rule-fails ir-split-fails utilisation-fails
 
 ci: ci-function four-state ci-flow ci-early ci-checks-fail
+
+# SIGN-OFF
+# The partitions are built and judged before the top, which reads their views
+# and their sign-off verdicts. Each step is a make of its own, because the
+# views are written from whichever database a level has when make starts.
+# The two partitions are built side by side.
+SIGNOFF_THREADS ?= 8
+
+signoff-layouts:
+	$(MAKE) --no-print-directory -j2 bank-eco remap-eco
+	$(MAKE) --no-print-directory handoff-sf_bank handoff-sf_remap
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory handoff-sf_slice
+
+signoff-runs:
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	done; \
+	exit $$status
+
+signoff: signoff-layouts
+	status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing || status=1; \
+	exit $$status

@@ -15,6 +15,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # changes only between shift and capture at the 10 ns test clock, so its
   # setup at speed is false.
   set_false_path -setup -from [get_ports scan_en]
+  # Test mode is a constant in each sign-off mode, but left free it would time
+  # the reset bypass from clk into the ring_clk registers as a synchronous
+  # path one picosecond long, so the flow holds it at its functional value.
+  set_case_analysis 0 [get_ports scan_mode]
+  # Until the tree is built the clocks are ideal, while each partition's
+  # model carries its own insertion delay in its arcs (at SS, bank 283 to
+  # 371 ps, remap 181 to 215 ps). A negative latency at the partitions' clock
+  # pins takes it out again, so that placement repairs only real paths. The
+  # tree then delays the top's registers to match the partitions.
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set_clock_latency -min -283 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
+    set_clock_latency -max -371 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
+    set_clock_latency -min -181 [get_pins u_remap/clk]
+    set_clock_latency -max -215 [get_pins u_remap/clk]
+  }
 }
 
 # DRIVERS AND LOADS

@@ -111,8 +111,10 @@ The presence vector comes up from the banks on the south edge, and the expanded 
 Outline
 ~~~~~~~
 
-``flow/scripts/remap_outline.tcl`` derives the outline from the synthesised netlist with the bank's rules for scan flops and spare cells, at 50% utilisation, as a square with the die rounded up to whole microns.
-The figures in this section come from the remap placement run (``runs/2026-12-20-remap-placement.rst``, commit c4a2818).
+``flow/scripts/remap_outline.tcl`` derives the outline from the synthesised netlist with the bank's rules for scan flops and spare cells, at 50% utilisation.
+Remap shares the tile's north band with the mesh stop, so its die is 60 um tall like the notch, and its width follows from the area.
+The die is rounded up to whole microns, and the core is trimmed to whole sites and rows.
+The figures in this section come from the remap route run (``runs/2026-12-20-remap-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -130,13 +132,15 @@ The figures in this section come from the remap placement run (``runs/2026-12-20
    * - core area at 50%
      - 4,541 um2
    * - core, trimmed to sites and rows
-     - 67.878 x 67.770 um
+     - 77.868 x 58.860 um
    * - die, with 0.54 um on each side
-     - 69 x 69 um
-   * - utilisation after global placement, with taps and port buffers
-     - 50.6%
+     - 79 x 60 um
+   * - utilisation of the core at the outline
+     - 49.5%
 
-*Snoop-filter slice plan*, section Floorplan, estimated 58 x 58 um, so the synthesised remap is 11 um larger each way, and the tile's west leg must widen by that much.
+*Snoop-filter slice plan*, section Floorplan, estimated 58 x 58 um.
+The synthesised remap needs a third more area, and a square of that area (69 x 69 um, the first placement) stood 9 um taller than the mesh stop and deepened the channel under it to 21 um.
+At 79 x 60 um every channel stays at 12 um, and the tile's west leg widens by 21 um instead.
 
 Pins
 ~~~~
@@ -154,28 +158,28 @@ The placer orders the pins within each range after a first placement without pin
      - Range (um)
    * - east
      - ``hand_*`` (67)
-     - y = 36.5 to 68
+     - y = 32 to 59
    * - east
      - ``clk``, ``rst_n``
-     - y = 33.5 to 35.5
+     - y = 29 to 31
    * - east
      - ``mr_*`` (43)
-     - y = 18 to 32.5
+     - y = 18 to 28
    * - east
      - ``tgt_vector`` (64)
      - y = 1 to 17
    * - south
      - ``lk_*`` (73)
-     - x = 50 to 68
+     - x = 60 to 78
    * - south
      - ``ret_*`` (64)
-     - x = 19 to 49
+     - x = 19 to 59
    * - south
      - ``cfg_*`` (80)
      - x = 1 to 18
    * - west
      - ``scan_en``, ``scan_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
-     - y = 24.5 to 44.5
+     - y = 20 to 40
 
 The register access takes the west end of the south edge because the ring enters the tile just below remap's south-west corner.
 The partition routes on M1 to M6.
@@ -234,12 +238,13 @@ Outline
 ``flow/scripts/top_outline.tcl`` reads the partitions' sizes from the synthesised netlist and derives the tile with these rules:
 
 - the four banks stand on the south edge, ``u_bank0`` to ``u_bank3`` from west to east, behind a 6 um gap for the ring and at least 4 um apart,
-- a 12 um channel runs above the banks, with 1 um kept clear under the mesh stop,
-- remap sits in the north-west corner, 12 um west of the mesh stop, with a 2 um strip free along the tile's west edge,
+- a channel of at most 12 um runs above the banks, with 1 um kept clear under the mesh stop,
+- remap sits in the north-west corner, at most 12 um west of the mesh stop and 12 um above the banks, with a 2 um strip free along the tile's west edge,
 - a remap too wide for that widens the tile, and the gaps between the banks take up the extra width,
-- a remap taller than the mesh stop raises the tile's north edge, and the channel under the mesh stop deepens by the difference,
-- partitions sit on the 48 nm track pitch, and the die is rounded up to whole sites and rows,
+- the height is rounded down to whole rows and remap's place to the 48 nm track pitch, so that no channel grows past 12 um,
 - the rows start two rows above the south edge, so that the lowest rail in the gaps keeps its vias inside the die.
+
+The figures come from the top route run (``runs/2026-12-21-top-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -247,28 +252,29 @@ Outline
    * - Item
      - Value
    * - ``sf_bank``, ``sf_remap``
-     - 78 x 284 um, 69 x 69 um
+     - 78 x 284 um, 79 x 60 um
    * - tile
-     - 343.062 x 366.120 um
+     - 353.052 x 356.940 um
    * - mesh stop (notch)
-     - from (83.062, 306.120) to the north-east corner
+     - from (93.052, 296.940) to the north-east corner
    * - banks, lower left
-     - x = 6, 92.352, 178.704 and 265.056 um, y = 0
+     - x = 6, 95.664, 185.328 and 274.992 um, y = 0
    * - remap, lower left
-     - (2.016, 297.024)
+     - (2.064, 295.968)
    * - ring gap, gaps between banks
-     - 6 um, 8.352 um
-   * - channel above the banks, beside remap, under the mesh stop
-     - 12 um, 12.046 um, 21.120 um
+     - 6 um, 11.664 um
+   * - channel under remap, under the mesh stop (clear band included), between remap and the mesh stop
+     - 11.968 um, 11.940 um, 11.988 um
    * - tile area, partitions, channels and gaps
-     - 110,002 um2, 93,369 um2, 16,633 um2
+     - 110,418 um2, 93,348 um2, 17,070 um2
 
-Remap came out at 69 x 69 um against the 58 x 58 um of *Snoop-filter slice plan*, section Floorplan.
-The tile is therefore 13 um wider and 6 um taller than planned, and the channel under the mesh stop is 21 um deep, above the 12 um limit.
-A remap of the same area but at most 60 um tall (80 x 60 um, say) would keep every channel at 12 um.
+Remap came out at 79 x 60 um against the 58 x 58 um of *Snoop-filter slice plan*, section Floorplan, so the tile is 23 um wider than planned and its north band 60 um tall, as planned.
+The first placement of the tile had a 69 x 69 um remap, which deepened the channel under the mesh stop to 21 um.
+Rounding the tile's height up to whole rows had also left remap 13.02 um above the banks and 12.05 um from the mesh stop; both are now within 12 um.
 
 The plan put remap flush with the tile's west edge, where the test pins beside it could not be reached, since remap obstructs M1 to M6 right up to its edge.
 The 2 um strip carries the wires from those pins to remap's own scan pins and down to the channel.
+Rows are cut back beside and above remap, since a sliver of rows north of it drew the port buffers of the west-edge scan pins and a spare cluster, which the detailed placer could not legalise there (DPL-0036).
 
 Mesh stop
 ~~~~~~~~~

@@ -171,7 +171,8 @@ The top's M7 straps are sized for the current of the whole tile.
 Hand-off views
 --------------
 
-Each revision is handed off with the views below, built by the project's Makefile.
+Each revision is handed off with the views below.
+``make handoff`` writes them to ``build/handoff/LEVEL`` for ``sf_slice`` and for each partition, from the routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -183,13 +184,13 @@ Each revision is handed off with the views below, built by the project's Makefil
    * - LEF
      - abstract of ``sf_slice``: the outline with the notch, the pins on their layers, and obstructions over the rest of the tile on M1 to M7
    * - Liberty
-     - timing model of ``sf_slice`` in ``func`` mode, one file for each of the SS, TT and FF corners
+     - timing model of ``sf_slice`` in ``func`` mode, one file for each of the SS, TT and FF corners, each written in a session with only its own corner loaded
    * - netlist
      - final Verilog netlist of ``sf_slice``, ``sf_bank`` and ``sf_remap``
    * - SPEF
-     - parasitics extracted from the final layout, for each corner, for the top and each partition
+     - parasitics extracted from the final layout, for the top and each partition. The kit has one set of extraction rules, so one file serves every corner
    * - SDC
-     - the slice's constraints for the ``func`` and ``shift`` modes, which also state the port budgets the die must meet
+     - the slice's constraints for the ``func`` and ``shift`` modes, which also state the port budgets the die must meet. They are written out as timed on the routed layout, so the port delays are plain numbers that count from the registers' mean clock arrival
 
 Revisions
 ---------

@@ -313,6 +313,19 @@ In ``shift`` mode ``scan_mode`` bypasses the reset synchronisers, so that the te
 Clock gates are ICG cells behind the clock-gate wrapper, with the test enable on ``scan_en``, so every gate is open during shift.
 A scan chain never mixes the two domains.
 
+Clock trees
+~~~~~~~~~~~
+
+Each level builds its own tree in the flow's tree step, with LVT buffers of drive 4 to 12 and clock wires estimated on M5, where most of the tree is routed.
+
+- In a partition the tree starts at the ``clk`` pin. Clock gates are sinks of the root tree, and each gated branch gets a tree of its own below its gate.
+- The SRAM clock pins are taken off the clock before the tree is built and joined afterwards to the leaf net of the nearest ungated flop, so that each SRAM is clocked with the registers around it. Left alone, the tree builder gives the six SRAMs a short tree of their own, which arrives well ahead of the registers' and costs hold buffers on every SRAM input.
+- A partition's insertion delay is carried in its timing models as their clock tree path, written from the routed database with its extracted parasitics.
+- At the top, the banks and remap are sinks whose insertion delay the tree builder reads from those models, and it balances the top's own registers against them.
+- Once the tree is built, the constraints are read again, so that the port budgets count from the registers' mean clock arrival, and timing repair runs for setup and hold at both corners with margins of 20 ps and 5 ps.
+
+The figures that each level reached are in its run record.
+
 Floorplan
 ---------
 

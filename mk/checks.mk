@@ -6,7 +6,7 @@ endif
 CHECK_WORK := $(CURDIR)/build/checks
 check_results = $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base
 
-.PHONY: checks four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation
+.PHONY: checks four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation flat-timing
 
 checks: four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation
 
@@ -45,6 +45,12 @@ ir-split:
 utilisation: $(call check_results,sf_slice)/3_3_place_gp.odb
 	scripts/utilisation
 
+# FLAT TIMING
+# The levels' final netlists and extracted parasitics, as their sign-off runs
+# wrote them, timed as one design.
+flat-timing:
+	scripts/flat_timing
+
 # BAD INPUTS
 # Each check runs on its own bad input and must fail on the item named.
 # $(1) check, $(2) command, $(3) items that must fail
@@ -59,9 +65,9 @@ define expect_failure
 	@echo "$(1) fails on its bad input"
 endef
 
-.PHONY: checks-fail four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails
+.PHONY: checks-fail four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails
 
-checks-fail: four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails
+checks-fail: four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails
 
 four-state-fails:
 	$(call expect_failure,four_state_sim,scripts/four_state_sim --patch tests/cases/four_state_enable_reset.patch --work $(CHECK_WORK)/fails/four_state,req_credit)
@@ -84,3 +90,6 @@ ir-split-fails:
 utilisation-fails:
 	python3 tests/cases/write_bad_layouts.py $(CHECK_WORK)/cases
 	$(call expect_failure,utilisation,scripts/utilisation --def $(CHECK_WORK)/cases/top_channels.def --lef tests/cases/top_channels.lef --work $(CHECK_WORK)/fails/utilisation,channel)
+
+flat-timing-fails:
+	$(call expect_failure,flat_timing,scripts/flat_timing --extra-sdc tests/cases/flat_timing_tight.sdc --work $(CHECK_WORK)/fails/flat_timing,setup/func/slow)

@@ -4,6 +4,26 @@ FLOW_SCRIPT_DIR := $(CURDIR)/flow/scripts
 # RTL of a level, as its design file lists it (the top's is design.json)
 flow_sources = $(or $(VERILOG_FILES),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(firstword $(wildcard designs/$(1).json) design.json)))
 
+# CONTENT STAMPS
+# A stage depends on a stamp of its inputs' content, which is rewritten only
+# when that content changes. A fresh checkout therefore reruns nothing that the
+# build folder already holds, and an edit reruns only the stages it touches.
+# The settings of a stage are its section of the level's config.mk, blank
+# lines left out.
+STAMPS := $(CURDIR)/build/stamps
+config_section = awk -v heading='\# $(2)' '$$$$0 == heading {keep = 1; next} /^\# [A-Z ]+$$$$/ {keep = 0} keep && NF' flow/$(1)/config.mk
+
+# $(1) stamp, $(2) files, $(3) command whose output is hashed as well
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(2) /dev/null; $(or $(3),true); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
 # LEVEL RULES
 # $(1) short name, $(2) design. Each stage restarts ORFS from the stage before
 # it, so an edited hook reruns only its own stage and those after it.
@@ -11,30 +31,74 @@ define flow_level
 $(1)_WORK := $(CURDIR)/build/flow/$(2)
 $(1)_RESULTS := $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/base
 $(1)_LOGS := $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/base
-$(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(2) FLOW_VARIANT=base NUM_CORES=4 DONT_USE_CELLS='$$(FLOW_DONT_USE)'
+$(1)_CORES ?= 4
+$(1)_ECO_RESULTS := $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/eco
+$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(2) FLOW_VARIANT=base NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)'
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-flow-checks $(1)-check-floorplan $(1)-report $(1)-image $(1)-early
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-eco
+.PHONY: $(1)-flow-checks $(1)-check-floorplan $(1)-report $(1)-image $(1)-early
 
 $(1)-synth: $$($(1)_RESULTS)/1_synth.odb
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-gp: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.odb
+$(1)-gds: $$($(1)_RESULTS)/6_final.gds
+$(1)-eco: $$($(1)_ECO_RESULTS)/6_final.gds
 
-$$($(1)_RESULTS)/1_synth.odb: flow/$(2)/config.mk constraints/$(2).sdc $$(call flow_sources,$(2))
+$$(eval $$(call content_stamp,$(1)_synth,constraints/$(2).sdc $$(call flow_sources,$(2)),$$(call config_section,$(2),SOURCES); $$(call config_section,$(2),SYNTHESIS)))
+$$(eval $$(call content_stamp,$(1)_outline,$(FLOW_SCRIPT_DIR)/$(1)_outline.tcl,$$(call config_section,$(2),FLOORPLAN)))
+$$(eval $$(call content_stamp,$(1)_floorplan,$$($(1)_FLOORPLAN_HOOKS),$$(call config_section,$(2),FLOORPLAN)))
+$$(eval $$(call content_stamp,$(1)_place,$$($(1)_PLACE_HOOKS),$$(call config_section,$(2),CORNERS); $$(call config_section,$(2),PLACEMENT)))
+$$(eval $$(call content_stamp,$(1)_cts,$$($(1)_CTS_HOOKS),$$(call config_section,$(2),CLOCK TREE)))
+$$(eval $$(call content_stamp,$(1)_route,$$($(1)_ROUTE_HOOKS),$$(call config_section,$(2),ROUTING)))
+$$(eval $$(call content_stamp,$(1)_layout,,$$(call config_section,$(2),LAYOUT)))
+
+$$($(1)_RESULTS)/1_synth.odb: $(STAMPS)/$(1)_synth.sha
 	$$($(1)_ORFS) clean_synth
 	$$($(1)_ORFS) synth
 
-$$($(1)_WORK)/outline.mk: $$($(1)_RESULTS)/1_synth.odb $(FLOW_SCRIPT_DIR)/$(1)_outline.tcl
+$$($(1)_WORK)/outline.mk: $$($(1)_RESULTS)/1_synth.odb $(STAMPS)/$(1)_outline.sha
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/$(1)_outline.tcl RUN_LOG_NAME_STEM=2_0_outline
 
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_WORK)/outline.mk $$($(1)_FLOORPLAN_HOOKS)
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_WORK)/outline.mk $(STAMPS)/$(1)_floorplan.sha
 	$$($(1)_ORFS) do-floorplan
 
-$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_PLACE_HOOKS)
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/2_floorplan.odb $(STAMPS)/$(1)_place.sha
 	$$($(1)_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(STAMPS)/$(1)_cts.sha
+	$$($(1)_ORFS) do-cts
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(STAMPS)/$(1)_route.sha
+	$$($(1)_ORFS) do-5_1_grt
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
+	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
+	$$($(1)_ORFS) do-finish
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(STAMPS)/$(1)_layout.sha
+	$$($(1)_ORFS) do-gds
+
+# ECO
+# The last timing misses are repaired on the routed database, with its
+# extracted parasitics, as a flow variant of its own. Its final database,
+# netlist, parasitics and GDS are the level's hand-off.
+$$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl,$$(call config_section,$(2),ECO)))
+
+$$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.gds $(STAMPS)/$(1)_eco.sha
+	mkdir -p $$($(1)_ECO_RESULTS)
+	cp $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
+	$$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$$($(1)_ORFS)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$$($(1)_RESULTS)/6_final.spef
+	$$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$$($(1)_ORFS)) do-6_report do-gds
 
 $(1)-flow-checks: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks CHECK_ODB=3_3_place_gp.odb
@@ -56,11 +120,16 @@ endef
 # HOOKS BY STAGE
 bank_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl bank_macros.tcl partition_pdn.tcl)
 bank_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,bank_pins.tcl post_global_place.tcl spare_cells.tcl scan_chains.tcl)
+bank_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl)
+bank_CORES ?= 8
 
 $(eval $(call flow_level,bank,sf_bank))
 
 remap_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl partition_pdn.tcl)
 remap_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,remap_pins.tcl remap_post_global_place.tcl post_global_place.tcl spare_cells.tcl scan_chains.tcl)
+remap_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl)
+remap_ROUTE_HOOKS := $(FLOW_SCRIPT_DIR)/route_layers.tcl
+remap_CORES ?= 6
 
 $(eval $(call flow_level,remap,sf_remap))
 remap-image: export LAYOUT_IMAGE_SIZE := 800 800
@@ -68,21 +137,21 @@ ci-flow: remap-flow-checks remap-check-floorplan remap-early
 
 # PARTITION VIEWS
 # The top is built on each partition's abstract and timing models, written from
-# its placed database, or from its floorplan until it is placed. Each corner's
-# model is written in a session of its own, because a session with several
-# corners gives every model the slow clock-to-output.
+# its routed database with its extracted parasitics, or from the furthest
+# stage it has reached until then. Each corner's model is written in a session
+# of its own, because a session with several corners gives every model the
+# slow clock-to-output.
 VIEW_CORNERS := slow typical fast
-VIEW_LIBS_typical = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
 
 define partition_views
 $(1)_VIEWS := $(CURDIR)/build/views/$(1)
-$(1)_VIEW_SOURCE := $$(firstword $$(wildcard $(addprefix $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/,3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
+$(1)_VIEW_SOURCE := $$(firstword $$(wildcard $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/eco/6_final.odb $(addprefix $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/,6_final.odb 3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
 $(1)_VIEW_FILES := $$($(1)_VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 
 $$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEW_SOURCE) constraints/$(1).sdc $(FLOW_SCRIPT_DIR)/partition_views.tcl
 	test -n "$$($(1)_VIEW_SOURCE)" || { echo "$(1) has no placed or floorplan database"; exit 1; }
 	rm -f $$@
-	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_VIEWS)/work FLOW_VARIANT=base NUM_CORES=4 CORNERS=$$* $$(VIEW_LIBS_$$*) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$* VIEW_ODB=$$($(1)_VIEW_SOURCE) VIEW_LIB=$$@ $$(if $$(filter slow,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef)
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_VIEWS)/work FLOW_VARIANT=base NUM_CORES=4 CORNERS=$$* run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$* VIEW_ODB=$$($(1)_VIEW_SOURCE) VIEW_LIB=$$@ $$(if $$(filter slow,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef)
 	test -s $$@
 
 $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/$(1)_slow.lib
@@ -96,6 +165,8 @@ $(eval $(call partition_views,sf_remap))
 top_VIEW_FILES := $(sf_bank_VIEW_FILES) $(sf_remap_VIEW_FILES)
 top_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_pins.tcl top_scan.tcl top_macros.tcl top_pdn.tcl)
 top_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_place.tcl spare_cells.tcl top_chains.tcl)
+top_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl)
+top_CORES ?= 8
 
 $(eval $(call flow_level,top,sf_slice))
 

@@ -575,16 +575,27 @@ module sf_bank
   end
 
   // CHECKS
+  // The checks start once a reset has reached the bank. Until then the
+  // reset synchroniser above may read as released over state that is still
+  // undefined, which a netlist simulation from random values shows.
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A write waits at most one cycle because reads are never back to back.
-  lookup_spacing: assert property (@(posedge clk) disable iff (!rst_n) !(lk_valid && issue_valid));
-  lookup_after_walk: assert property (@(posedge clk) disable iff (!rst_n) !lk_valid || init_done);
-  select_one_way: assert property (@(posedge clk) disable iff (!rst_n)
+  lookup_spacing: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(lk_valid && issue_valid));
+  lookup_after_walk: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !lk_valid || init_done);
+  select_one_way: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                    !read_valid || (match_select != '0 && (match_select & (match_select - 1'b1)) == '0));
-  read_without_write: assert property (@(posedge clk) disable iff (!rst_n)
+  read_without_write: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                        !issue_valid || (tag_write == '0 && presence_write == '0));
-  write_not_overrun: assert property (@(posedge clk) disable iff (!rst_n)
+  write_not_overrun: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                       !write_arriving || !write_pending || write_fire);
-  write_waits_once: assert property (@(posedge clk) disable iff (!rst_n)
+  write_waits_once: assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
                                      !(write_pending && issue_valid && lk_valid));
 
 endmodule

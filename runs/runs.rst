@@ -57,3 +57,43 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 0 (1,799 before legalisation)
      - not routed
      - 96,378 (design area with partitions, 77%)
+   * - `bank route <2026-12-20-bank-route.rst>`_, before the swaps
+     - this record's
+     - sf_bank
+     - GDS, flow's final report
+     - +51.8
+     - 0
+     - -4.27
+     - 0
+     - 0
+     - 12,013.7 (55.3%)
+   * - `bank route <2026-12-20-bank-route.rst>`_, threshold swaps, sign-off
+     - this record's
+     - sf_bank
+     - GDS, whole sign-off run (FAIL)
+     - +48.1
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - 12,013.7 (55.3%)
+   * - `remap route <2026-12-20-remap-route.rst>`_, density 0.60
+     - this record's
+     - sf_remap
+     - detailed route, stopped after three passes
+     - +20.8 at global route
+     - 0
+     - +5.0 at global route
+     - 0
+     - 2,146
+     - 2,500 (54%)
+   * - `remap route <2026-12-20-remap-route.rst>`_, density 0.52, sign-off
+     - this record's
+     - sf_remap
+     - GDS, whole sign-off run (FAIL)
+     - +29.3
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 2,500.1 (54.5%)

@@ -1,5 +1,13 @@
 include = "signoff/sf_bank.limits.toml"
 design = "designs/sf_bank.json"
+# Gate-level runs of the longer tests take over 20 minutes with the
+# partitions' netlists, so every tool gets more time.
+patience = 3
+
+# The flow variant whose final layout is judged: the routed database after its
+# timing repair (eco), or before it (base).
+[vars]
+layout = "eco"
 
 [[mode]]
 name = "func"
@@ -55,6 +63,11 @@ output_ns = [0.0, 4.5]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_upset_pkg.sv", "tb/models/fakeram_256x128.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "every partition has the same test ports, and the bank has no reset synchroniser or clock mux for scan_mode to bypass"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -63,5 +76,5 @@ reason = "the flow swaps every flop for a scan flop at the floorplan and stitche
 
 [files]
 synth = "build/flow/sf_bank/results/asap7/sf_bank/base/1_2_yosys.v"
-odb = "build/flow/sf_bank/results/asap7/sf_bank/base/6_final.odb"
-gds = "build/flow/sf_bank/results/asap7/sf_bank/base/6_final.gds"
+odb = "build/flow/sf_bank/results/asap7/sf_bank/$layout/6_final.odb"
+gds = "build/flow/sf_bank/results/asap7/sf_bank/$layout/6_final.gds"

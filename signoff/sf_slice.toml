@@ -1,5 +1,13 @@
 include = "signoff/sf_slice.limits.toml"
 design = "design.json"
+# Gate-level runs of the longer tests take over 20 minutes with the
+# partitions' netlists, so every tool gets more time.
+patience = 2
+
+# The flow variant whose final layout is judged: the routed database after its
+# timing repair (eco), or before it (base).
+[vars]
+layout = "eco"
 
 [[mode]]
 name = "func"
@@ -62,11 +70,13 @@ model = ["tb/models/fakeram_upset_pkg.sv", "tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "sf_bank"
 lef = "build/views/sf_bank/sf_bank.lef"
+gds = "build/flow/sf_bank/results/asap7/sf_bank/$layout/6_final.gds"
 lib = { slow = "build/views/sf_bank/sf_bank_slow.lib", typical = "build/views/sf_bank/sf_bank_typical.lib", fast = "build/views/sf_bank/sf_bank_fast.lib" }
 
 [[macro]]
 name = "sf_remap"
 lef = "build/views/sf_remap/sf_remap.lef"
+gds = "build/flow/sf_remap/results/asap7/sf_remap/$layout/6_final.gds"
 lib = { slow = "build/views/sf_remap/sf_remap_slow.lib", typical = "build/views/sf_remap/sf_remap_typical.lib", fast = "build/views/sf_remap/sf_remap_fast.lib" }
 
 [[inserted]]
@@ -99,8 +109,8 @@ reason = "the access and its answer are held steady from before the request or a
 
 [files]
 synth = "build/flow/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
-odb = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.odb"
-gds = "build/flow/sf_slice/results/asap7/sf_slice/base/6_final.gds"
+odb = "build/flow/sf_slice/results/asap7/sf_slice/$layout/6_final.odb"
+gds = "build/flow/sf_slice/results/asap7/sf_slice/$layout/6_final.gds"
 
 [[fault]]
 patch = "tests/cases/cfg_hold_break.patch"

@@ -33,22 +33,25 @@ set spare_area [expr {($cell_area + $scan_growth) * $::env(SPARE_AREA_PCT) / 100
 set logic_area [expr {$cell_area + $scan_growth + $spare_area}]
 
 # OUTLINE
-# Square, from the area at the target utilization, with the die rounded up to
-# whole microns and the core trimmed to whole sites and rows.
+# Remap shares the tile's north band with the mesh stop, so its die takes the
+# mesh stop's height and the width follows from the area at the target
+# utilization. The die is rounded up to whole microns and the core trimmed to
+# whole sites and rows.
 set site_width 0.054
 set row_height 0.27
 set margin $::env(CORE_MARGIN_UM)
 set needed [expr {$logic_area * 100.0 / $::env(TARGET_UTILIZATION)}]
-set die_side [expr {ceil(sqrt($needed) + 2 * $margin)}]
-set core_width [expr {floor(($die_side - 2 * $margin) / $site_width + 1e-6) * $site_width}]
-set core_height [expr {floor(($die_side - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+set die_height $::env(REMAP_DIE_HEIGHT)
+set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height}]
+set die_width [expr {ceil($needed / $core_height + 2 * $margin)}]
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
 set utilization [expr {100.0 * $logic_area / ($core_width * $core_height)}]
 
 puts "cells $cells, of which flops $flops"
 puts [format "cell area %.1f um2, scan growth %.1f um2, spare allowance %.1f um2" $cell_area $scan_growth $spare_area]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height $die_side $die_side $utilization]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" $core_width $core_height $die_width $die_height $utilization]
 
 set out [open $::env(WORK_HOME)/outline.mk w]
-puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_side $die_side]
+puts $out [format "export DIE_AREA = 0 0 %.3f %.3f" $die_width $die_height]
 puts $out [format "export CORE_AREA = %.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 close $out

@@ -8,8 +8,9 @@
 # on the west edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set side [expr {double([[$block getDieArea] dx]) / $dbu}]
-set middle [expr {$side / 2}]
+set width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set height [expr {double([[$block getDieArea] dy]) / $dbu}]
+set middle [expr {$height / 2}]
 
 set regions [dict create]
 foreach bterm [$block getBTerms] {
@@ -30,11 +31,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set_io_pin_constraint -pin_names [dict get $regions hand] -region right:[expr {$middle + 2}]-[expr {$side - 1}]
+set_io_pin_constraint -pin_names [dict get $regions hand] -region right:[expr {$middle + 2}]-[expr {$height - 1}]
 set_io_pin_constraint -pin_names [dict get $regions clock] -region right:[expr {$middle - 1}]-[expr {$middle + 1}]
 set_io_pin_constraint -pin_names [dict get $regions response] -region right:18-[expr {$middle - 2}]
 set_io_pin_constraint -pin_names [dict get $regions target] -region right:1-17
-set_io_pin_constraint -pin_names [dict get $regions lookup] -region bottom:[expr {$side - 19}]-[expr {$side - 1}]
-set_io_pin_constraint -pin_names [dict get $regions return] -region bottom:19-[expr {$side - 20}]
+set_io_pin_constraint -pin_names [dict get $regions lookup] -region bottom:[expr {$width - 19}]-[expr {$width - 1}]
+set_io_pin_constraint -pin_names [dict get $regions return] -region bottom:19-[expr {$width - 20}]
 set_io_pin_constraint -pin_names [dict get $regions access] -region bottom:1-18
 set_io_pin_constraint -pin_names [dict get $regions test] -region left:[expr {$middle - 10}]-[expr {$middle + 10}]

@@ -78,7 +78,7 @@ foreach point $points {
   set x [expr {int($x / $site) * $site}]
   set y [expr {int($y / $row_height) * $row_height}]
   set low [odb::dbNet_create $block spare_${index}_low]
-  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${index}_low]
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] spare_${index}_tie]
   [$tie findITerm L] connect $low
   set cells [list $tie]
   foreach {role cell} $cluster {

@@ -15,9 +15,9 @@ foreach {name x y} $::env(PARTITION_PLACEMENT) {
 # The notch belongs to a neighbour's hard block. Its rows are cut back so that
 # no tap or cell lands there, a hard blockage keeps the placer out, and every
 # routing layer of the top is obstructed over it. The rows also stop short of
-# the clearance band under the notch. Beside remap, rows are kept only in the
-# channel to its east, so that the strip along the west edge stays free for
-# the test pins' wires.
+# the clearance band under the notch. Beside and above remap, rows are kept
+# only in the channel to its east, so that the strip along the west edge stays
+# free for the test pins' wires and no sliver of rows is left north of remap.
 lassign $::env(MESH_STOP_AREA) stop_x0 stop_y0 stop_x1 stop_y1
 set clearance $::env(MESH_STOP_CLEARANCE)
 set notch [lmap value [list $stop_x0 $stop_y0 $stop_x1 $stop_y1] {expr {round($value * $dbu)}}]
@@ -34,7 +34,7 @@ foreach row [$block getRows] {
   if {[$box yMax] > $band_y0} {
     set east [expr {min($east, $x0)}]
   }
-  if {[$box yMax] > [$remap yMin] && [$box yMin] < [$remap yMax]} {
+  if {[$box yMax] > [$remap yMin]} {
     set west [expr {max($west, int(ceil(double([$remap xMax]) / $spacing)) * $spacing)}]
   }
   if {$west == [$box xMin] && $east == [$box xMax]} {

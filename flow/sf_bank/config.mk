@@ -16,6 +16,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # SYNTHESIS
 # The first threshold named gives the flops and clock buffers. The kit's adder
@@ -52,3 +53,19 @@ export IO_PLACER_V = M5
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PLACE_DENSITY = 0.65
+
+# CLOCK TREE
+# Timing repair after the tree is the project's own (post_cts.tcl), because the
+# constraints must be read again once the tree exists.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Hold inside a partition reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
+
+# ECO
+# Hold margin for the threshold swaps on the routed database.
+export ECO_HOLD_MARGIN = 3

@@ -13,6 +13,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/sf_remap.sdc
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # SYNTHESIS
 export CORNER = WC
@@ -25,6 +26,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # FLOORPLAN
 export TARGET_UTILIZATION = 50
+# the mesh stop's height, beside which remap stands
+export REMAP_DIE_HEIGHT = 60
 export CORE_MARGIN_UM = 0.54
 export SPARE_AREA_PCT = 2
 export SPARE_CLOCK_PORT = clk
@@ -40,4 +43,27 @@ export IO_PLACER_V = M5
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/remap_post_global_place.tcl
 export SCAN_PIN_EDGE = west
-export PLACE_DENSITY = 0.60
+# The first route, at a density of 0.60, left 2,146 violations on M2 and M3
+# after three passes of the detailed router, so the cells are spread evenly.
+export PLACE_DENSITY = 0.52
+
+# CLOCK TREE
+# Timing repair after the tree is the project's own (post_cts.tcl), because the
+# constraints must be read again once the tree exists.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Hold inside a partition reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
+
+# ROUTING
+# Global routing on M2 to M6 had used 57% of M2 and 8% of M6.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15
+
+# ECO
+# Hold margin for the threshold swaps on the routed database.
+export ECO_HOLD_MARGIN = 3

@@ -28,6 +28,7 @@ SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SRAM_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_fast.lib) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_typical.lib) $(SRAM_LIB)
 
 # SYNTHESIS
 export CORNER = WC
@@ -69,3 +70,30 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 export SPARE_AREA_PCT = 2
 export SPARE_CLOCK_PORT = clk
+
+# CLOCK TREE
+# The partitions' timing models give their clock tree paths, and the tree
+# builder balances the top's registers against them.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export LEVEL_SDC := $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 20
+# The tile's tree leaves reset and hand-off paths into remap 350 ps short,
+# which no repair can mend, and setup repair looped on them for over ten
+# minutes after the tree and again with a cap on its passes. This pass
+# therefore repairs hold only, here and after global routing.
+export CTS_REPAIR_ARGS = -hold
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# LAYOUT
+# The partitions' own layouts are merged into the tile's.
+export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(PROJECT_DIR)/build/flow/$(partition)/results/asap7/$(partition)/eco/6_final.gds)
+
+# ECO
+# Hold margin for the threshold swaps on the routed database.
+export ECO_HOLD_MARGIN = 3

@@ -23,18 +23,39 @@ package fakeram_upset_pkg;
     return text.len();
   endfunction
 
-  // Each name of the place is a whole name of the path, in path order.
-  function automatic bit placed_in(string path, string names);
+  // A flattened netlist names the macro by one escaped identifier that holds
+  // the whole path, with "/" or "." inside and a "u_" in front, so escapes and
+  // spaces are dropped and "/" is read as ".".
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++)
+      if (path[i] == "/")
+        plain = {plain, "."};
+      else if (path[i] != "\\" && path[i] != " ")
+        plain = {plain, path.substr(i, i)};
+    return plain;
+  endfunction
+
+  // Each name of the place is a whole name of the path, in path order, or
+  // that name with the flattener's "u_" in front.
+  function automatic bit placed_in(string raw_path, string names);
     int from;
     int at;
     string name;
+    string path;
+    string part;
+    path = plain_path(raw_path);
     from = 0;
     at = 0;
     while (from < names.len()) begin
       name = names.substr(from, next_dot(names, from) - 1);
       from = next_dot(names, from) + 1;
-      while (at < path.len() && path.substr(at, next_dot(path, at) - 1) != name)
+      part = path.substr(at, next_dot(path, at) - 1);
+      while (at < path.len() && part != name && part != {"u_", name}) begin
         at = next_dot(path, at) + 1;
+        part = path.substr(at, next_dot(path, at) - 1);
+      end
       if (at >= path.len())
         return 0;
       at = next_dot(path, at) + 1;

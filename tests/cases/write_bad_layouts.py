@@ -10,7 +10,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100008 60000 ) ;
 
 COMPONENTS 21 ;
-    - spare_0_low TIELOx1_ASAP7_75t_R + PLACED ( 19980 29970 ) N ;
+    - spare_0_tie TIELOx1_ASAP7_75t_R + PLACED ( 19980 29970 ) N ;
     - spare_0_nand2 NAND2x1_ASAP7_75t_R + PLACED ( 20196 29970 ) N ;
     - spare_0_nor2 NOR2x1_ASAP7_75t_R + PLACED ( 20574 29970 ) N ;
     - spare_0_inv0 INVx1_ASAP7_75t_R + PLACED ( 20952 29970 ) N ;
@@ -18,7 +18,7 @@ COMPONENTS 21 ;
     - spare_0_xor2 XOR2x1_ASAP7_75t_R + PLACED ( 21384 29970 ) N ;
     - spare_0_aoi22 AOI22x1_ASAP7_75t_R + PLACED ( 22248 29970 ) N ;
     - spare_0_flop SDFHx1_ASAP7_75t_R + PLACED ( 22788 29970 ) N ;
-    - spare_1_low TIELOx1_ASAP7_75t_R + PLACED ( 69984 29970 ) N ;
+    - spare_1_tie TIELOx1_ASAP7_75t_R + PLACED ( 69984 29970 ) N ;
     - spare_1_nand2 NAND2x1_ASAP7_75t_R + PLACED ( 70200 29970 ) N ;
     - spare_1_nor2 NOR2x1_ASAP7_75t_R + PLACED ( 70578 29970 ) N ;
     - spare_1_inv0 INVx1_ASAP7_75t_R + PLACED ( 70956 29970 ) N ;
@@ -47,10 +47,10 @@ NETS 8 ;
     - state_scan ( u_state QN ) ( spare_0_flop SI ) ( u_next A ) ;
     - spare_0_scan ( spare_0_flop QN ) ( spare_1_flop SI ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( spare_1_flop QN ) ;
-    - spare_0_low ( spare_0_low L ) ( spare_0_nand2 A ) ( spare_0_nand2 B ) ( spare_0_nor2 A ) ( spare_0_nor2 B )
+    - spare_0_low ( spare_0_tie L ) ( spare_0_nand2 A ) ( spare_0_nand2 B ) ( spare_0_nor2 A ) ( spare_0_nor2 B )
       ( spare_0_inv0 A ) ( spare_0_inv1 A ) ( spare_0_xor2 A ) ( spare_0_xor2 B ) ( spare_0_aoi22 A1 ) ( spare_0_aoi22 A2 )
       ( spare_0_aoi22 B1 ) ( spare_0_aoi22 B2 ) ( spare_0_flop D ) ;
-    - spare_1_low ( spare_1_low L ) ( spare_1_nand2 A ) ( spare_1_nand2 B ) ( spare_1_nor2 A ) ( spare_1_nor2 B )
+    - spare_1_low ( spare_1_tie L ) ( spare_1_nand2 A ) ( spare_1_nand2 B ) ( spare_1_nor2 A ) ( spare_1_nor2 B )
       ( spare_1_inv0 A ) ( spare_1_inv1 A ) ( spare_1_aoi22 A1 ) ( spare_1_aoi22 A2 ) ( spare_1_aoi22 B1 )
       ( spare_1_aoi22 B2 ) ( spare_1_flop D ) ;
 END NETS

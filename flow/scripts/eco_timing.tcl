@@ -1,0 +1,62 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
+# CONSTRAINTS AND PARASITICS
+# The level's own constraints on the built tree, and the routed layout's
+# extracted parasitics read for each corner, since a single read leaves the
+# fast corner's hold a few ps off.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_PARASITICS)
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# HOLD BY THRESHOLD SWAP
+# A cell on a short path is swapped for its twin of the next slower
+# threshold (SLVT, LVT, RVT), the launching flop included, since many short
+# paths run straight from one scan flop to the next. The twins share their
+# footprint and pins, so the routing stays as it is and only the layout is
+# written again. Cells of the clock tree are left alone.
+set slower {SL L L R}
+set swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]]
+  if {![llength $paths]} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set cell [get_property $inst ref_name]
+      if {[string match *clk* [get_full_name $inst]]} {
+        continue
+      }
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $cell -> stem vt]} {
+        continue
+      }
+      set twin $stem[dict get $slower $vt]
+      if {[llength [get_lib_cells */$twin]]} {
+        replace_cell $inst $twin
+        incr swaps
+        incr changed
+      }
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+utl::info FLW 921 "$swaps cells swapped to a slower threshold"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

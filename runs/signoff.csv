@@ -1,0 +1,34 @@
+name,figure,value
+sf_bank,bench_bank_lookups_per_kcycle,500
+sf_bank,bench_lookups_per_kcycle,1000
+sf_bank,bench_workload_end_ns,29978
+sf_bank,bench_workload_start_ns,21011
+sf_bank,cell_area_um2,3508.25
+sf_bank,core_area_um2,21737.7
+sf_bank,die_area_um2,22152
+sf_bank,excepted_endpoints,0
+sf_bank,exceptions,4
+sf_bank,hold_slack_ns,-0.002303
+sf_bank,period_ns,1.111
+sf_bank,power_mw,35.09
+sf_bank,setup_slack_ns,0.048089
+sf_bank,synth_cells,20515
+sf_bank,timed_endpoints,16372
+sf_bank,wire_length_um,212124
+sf_remap,bench_bank_lookups_per_kcycle,500
+sf_remap,bench_lookups_per_kcycle,1000
+sf_remap,bench_workload_end_ns,29978
+sf_remap,bench_workload_start_ns,21011
+sf_remap,cell_area_um2,2477.78
+sf_remap,core_area_um2,4583.31
+sf_remap,die_area_um2,4740
+sf_remap,excepted_endpoints,3630
+sf_remap,exceptions,6
+sf_remap,hold_slack_ns,0.002345
+sf_remap,multicycles,3
+sf_remap,period_ns,1.111
+sf_remap,power_mw,1.77899
+sf_remap,setup_slack_ns,0.0293
+sf_remap,synth_cells,17992
+sf_remap,timed_endpoints,8244
+sf_remap,wire_length_um,126036

@@ -43,10 +43,14 @@ Other targets:
 | Command | What it does |
 |---|---|
 | `make model` | the two Murphi protocol models (outside CI, about 2.5 minutes) |
-| `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement |
+| `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement (also `-cts`, `-grt`, `-route`, `-gds`) |
+| `make bank-eco`, `make remap-eco`, `make top-eco` | one level to its final layout: routing, GDS and the timing repair on the routed database |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks, flat timing included |
 | `make checks` | the project's own checks on the built levels |
 
 `build/` is a scratch folder and may be a link to a cache folder.
+Each flow stage depends on a stamp of its inputs' content (the RTL, the stage's scripts and its section of the level's `config.mk`), so a fresh checkout over a kept build folder reruns only what changed.
 
 ## Tools
 
