@@ -114,3 +114,30 @@ The covering runs named in the last column are in ``runs/`` and in *Snoop-filter
      - high
      - A response never leaves before, or in the same cycle as, a snoop that entered the snoop queue ahead of it, and each response entry counts the older snoops still queued. With the rule of R15 both links are in lookup order, except that a lookup's response and its own snoop can leave together, and a stream in which every lookup snoops still runs at one lookup a cycle.
      - message model, and bench run test=ordering
+
+First full pass
+---------------
+
+The first pass from RTL to GDS and sign-off (the bank, remap and top route records in ``runs/``) measured what the review rows name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Measured
+     - Run
+   * - R9
+     - remap placed at 50.5% and routed at 54.5% of its 79 x 60 um core, with taps and hold buffers
+     - remap route record, sign-off placement figures
+   * - R10
+     - bank placed at 53.8% and routed at 55.3% with the SRAMs counted
+     - bank route record, sign-off placement figures
+   * - R11
+     - the tile's global route with the 11.94 um channel under the mesh stop left 11,441 wires over capacity, 98% of them horizontal, along that channel and in the gaps between the banks, and did not converge; the first placement with a 21 um channel had routed without overflow. Still open
+     - top route record
+   * - R12
+     - every cluster has all seven cells (66 in the bank, 48 in remap, 78 at the top) and every logic cell has each type within 15.7 um; the clusters are 1.82% and 1.87% of the routed partitions' cell area, under the 2% required, and 2.54% of the placed top's, and some spare flops sit on leaves of their own (``signoff/pending``)
+     - ``scripts/spare_rule`` on the final databases
+   * - R13
+     - sign-off's size check passes at every level: bank 18,909, remap 16,237 and top 12,228 logic cells against settings of 44,000, 40,000 and 24,000
+     - sign-off size check

@@ -87,6 +87,7 @@ Power grid
 M1 and M2 rails follow the rows, M5 straps run north to south at a 2.7 um pitch and M6 straps east to west at 5.4 um.
 With the platform's 5.4 um pitch on M5 the narrow rails dropped 1.4% under a dense cluster of the update logic, against the partition's limit of 1%.
 At 2.7 um the same estimate (slow corner, the flow's default activity, no routing) gives 1.1% at that cluster and under 0.5% at all but 15 of the supply pins.
+Sign-off's drop on the routed bank, at the workload's activity with 3 mW for each SRAM, is 0.16% (bank route record).
 The SRAMs' supply bars run across them on M4, so each SRAM has its own M5 straps that join those bars to the M6 straps.
 The M6 straps are the partition's supply pins, and the top joins them from M7.
 
@@ -96,9 +97,17 @@ Spare cells and scan
 Every flop becomes an ``SDFH`` scan flop at the floorplan, with SE on ``scan_en``.
 After global placement the spare clusters are added on a grid over the rows, and the four chains are stitched by position.
 ``flow/scripts/spare_cells.tcl`` picks the grid pitch so that the clusters reach 2% of the logic area, and never coarser than 25 um.
-The bank gets 66 clusters at a 15 um pitch, 2.1% of the logic area, and every logic cell has each spare type within 15.3 um.
+The bank gets 66 clusters at a 15 um pitch, 2.1% of the logic area at placement and 1.82% after the tree and routing added about 2,500 hold buffers, and every logic cell has each spare type within 15.7 um.
 Each chain takes a quarter of the flops from west to east, runs south through the first half of its band and back north through the second, and so starts and ends near the north pins.
 The chains hold 908 or 909 flops, spare flops included, all on ``clk``.
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as *Snoop-filter slice plan*, section Clock trees, describes, with the six SRAM clock pins on the nearest ungated leaves, 4 to 16 um from their flops.
+Global routing leaves M3 the fullest layer at 37% and M6 almost empty, and the detailed router is clean after seven passes.
+The figures are in the bank route record (``runs/2026-12-20-bank-route.rst``): latency 340 ps and skew 76 ps in sign-off, 55.3% utilisation with the SRAMs, 0 router markers and 0 DRC violations.
+Two leaves of the ``store_clock`` branch drive flops 120 um from their buffer, and the spare flops beside the SRAMs share leaves with the SRAM clock pins, which leaves 12 clock pins with 60 to 131 ps of slew at TT against 60 ps.
 
 Remap floorplan
 ---------------
@@ -193,12 +202,13 @@ The plan put the bucket table at the east edge and the select network in the mid
 A fence for the table's 1,280 cells at the east end of the north half did move the table there, but it parted the flops from their muxes.
 Global placement then had 35 overflowing routing tiles instead of 3, and the worst slack fell from 55 to 34 ps for 3 ps more on the one-cycle stage.
 We therefore place remap without guidance.
+At 79 x 60 um the cells are spread to an even density of 0.52, because at 0.60 the detailed router stalled on M2 and M3 (remap route record), and the global router's capacity on M2 and M3 is cut further so that the long select wires go up to M4 to M6.
 
 The placer's own buffering leaves each wide select net (the bucket number, the requester's core, the register address) as a chain of buffers along its Steiner tree, which cost up to 400 ps on the one-cycle stage.
 ``flow/scripts/remap_post_global_place.tcl`` therefore runs timing repair with a 60 ps margin after the spare cells, scan chains and port buffers are in, which takes about 10 s.
 The chains are upsized rather than rebuilt, so ``hand_core`` still passes 17 buffers, 384 ps in all, before the core map's mux.
 
-.. list-table:: Setup slack after detailed placement, slow corner, ideal clocks
+.. list-table:: Setup slack after detailed placement at 69 x 69 um (commit c4a2818), slow corner, ideal clocks
    :header-rows: 1
 
    * - Paths
@@ -214,16 +224,17 @@ The chains are upsized rather than rebuilt, so ``hand_core`` still passes 17 buf
    * - lookup register to ``lk_*`` and ``mr_*``, against 200 ps
      - 55.6
 
-SLVT cells are 20.8% of the total.
+SLVT cells were 20.8% of the total there, and are 19.3% of the routed remap.
+After routing, sign-off gives +29.3 ps of setup slack at SS and +2.3 ps of hold at FF (remap route record); the one-cycle stage has not been measured on its own since.
 
 Power grid, spare cells and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grid is the bank's without the SRAM straps: M1 and M2 rails, M5 straps at 2.7 um and M6 straps at 5.4 um, with the M6 straps as the supply pins.
-The estimated static drop after placement is 0.09%.
-The 49 spare clusters sit at an 11 um pitch, 2.2% of the logic area, and every logic cell has each spare type within 12 um.
+Sign-off's static drop on the routed remap is 0.11%.
+The 48 spare clusters sit at an 11 um pitch, 2.15% of the logic area at placement and 1.87% after routing, and every logic cell has each spare type within 12.4 um.
 The scan pins are on the west edge, so the chains are stitched with ``SCAN_PIN_EDGE = west``.
-Each chain takes a quarter of the flops from south to north, runs east through the first half of its band and back west through the second, and holds 473 or 474 flops.
+Each chain takes a quarter of the flops from south to north, runs east through the first half of its band and back west through the second, and holds 473 flops.
 
 Tile floorplan
 --------------

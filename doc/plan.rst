@@ -620,21 +620,21 @@ The figures above are the plan. The first synthesis and placement of every level
      - 78 x 284 um
    * - remap outline
      - 58 x 58 um
-     - 69 x 69 um
+     - 69 x 69 um, then 79 x 60 um for the first full pass
    * - tile
      - 330 x 360 um
-     - 343 x 366 um
+     - 343 x 366 um, then 353 x 357 um
    * - channel under the mesh stop
      - 12 um
-     - 21.1 um, a miss
+     - 21.1 um, a miss, then 11.94 um
    * - partition pins crossing the notch corner
      - 268
      - 369, a miss
 
 The planned sizes of the levels are corrected to these counts; no logic was added or removed to reach a size.
 Remap came out 10% under its estimate, the bank 7% under and the top 12% over.
-Remap's outline at 50% utilisation is larger than planned, and as placed it leaves the channel under the mesh stop at 21.1 um and moves the notch corner east of bank 0's eastbound return pins.
-Remap must take the notch's 60 um height (about 80 x 60 um at the same area), and the corner must be recounted for that shape, before the tile is routed.
+Remap's outline at 50% utilisation is larger than planned. As a square it left the channel under the mesh stop at 21.1 um, so for the first full pass it takes the notch's 60 um height at 79 x 60 um, and every channel is within 12 um.
+The wider remap moves the notch corner to x = 93 um, east of bank 0's eastbound return pins (the top route record gives the count across it).
 
 The message model has run, and the rules it found are in *Snoop-filter slice interface* (Ordering) and the integration notes.
 Figures that rest on the SRAMs (their 3 mW each and the timing of the read stage) come from the kit's abstract fakeram views and are estimates.

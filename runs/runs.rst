@@ -97,3 +97,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 0
      - 0
      - 2,500.1 (54.5%)
+   * - `top route <2026-12-21-top-route.rst>`_, tree without repair
+     - this record's
+     - sf_slice
+     - global route, stopped unconverged
+     - -524 after the tree, before repair
+     - -158,942 after the tree
+     - -480
+     - 11,441 wires on 4,946 edges
+     - not routed
+     - 3,029 of top cells in a 110,158 um2 outline

@@ -53,7 +53,7 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
-utl::info FLW 921 "$swaps cells swapped to a slower threshold"
+utl::info FLW 941 "$swaps cells swapped to a slower threshold"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

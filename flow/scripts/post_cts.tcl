@@ -48,10 +48,10 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 902 "no clock leaf found for [$sram getName]"
+    utl::error FLW 932 "no clock leaf found for [$sram getName]"
   }
   $pin connect $best
-  utl::info FLW 903 "[$sram getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  utl::info FLW 933 "[$sram getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
 # TIMING REPAIR
@@ -61,11 +61,13 @@ foreach entry $::sram_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
-# A level may cap the repair (CTS_REPAIR_ARGS).
+# A level may limit the repair (CTS_REPAIR_ARGS) or leave it out (CTS_REPAIR = 0).
 set extra_args {}
 if {[info exists ::env(CTS_REPAIR_ARGS)]} {
   set extra_args $::env(CTS_REPAIR_ARGS)
 }
-repair_timing_helper {*}$extra_args
+if {![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR)} {
+  repair_timing_helper {*}$extra_args
+}
 detailed_placement
 check_placement -verbose

@@ -17,4 +17,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   lappend ::sram_clock_pins [list $inst [[$pin getNet] getName]]
   $pin disconnect
 }
-utl::info FLW 901 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+utl::info FLW 931 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"

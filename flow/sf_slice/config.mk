@@ -81,11 +81,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
-# The tile's tree leaves reset and hand-off paths into remap 350 ps short,
-# which no repair can mend, and setup repair looped on them for over ten
-# minutes after the tree and again with a cap on its passes. This pass
-# therefore repairs hold only, here and after global routing.
-export CTS_REPAIR_ARGS = -hold
+# The tile's tree clocks the top's registers about as late as the banks'
+# insertion delay, which leaves paths into remap 350 ps short of setup and
+# others 480 ps short of hold. Setup repair looped on them for over ten
+# minutes, and hold repair stopped at the buffer limit (RSZ-0060), so this
+# pass leaves the repair out, after the tree and after global routing, until
+# remap's clock is offset.
+export CTS_REPAIR = 0
 
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 1

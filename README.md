@@ -6,30 +6,35 @@ Requests arrive from the mesh stop on a credit link, are hashed and checked for 
 Every request gets a response, and a request that must reach other cores also gets a snoop with a 64-bit target vector.
 The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_remap`, with 24 SRAMs in all.
 
-<img src="runs/sf_slice_placed.png" alt="sf_slice after detailed placement: remap north-west, the mesh stop's notch hatched, four banks in the south leg, the top's cells in the channels" width="360">
+<img src="runs/sf_slice_first_pass.png" alt="sf_slice placed: remap north-west, the mesh stop's notch hatched, four banks in the south leg, the top's cells in the channels" width="360">
 
-The top after detailed placement (runs, top placement record): remap in the north-west, the mesh stop's notch hatched, the four banks below, and the top's own cells in the channels.
+The tile as placed in the first full pass (runs, top route record): remap in the north-west, the mesh stop's notch hatched, the four banks below, and the top's own cells in the 12 um channels. The routed partitions are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
 
-The design is **not signed off**. This is the trial netlist: the RTL, the testbench, the protocol models and every level through detailed placement. Clock trees, routing, GDS and the full sign-off runs come next. What is open is listed in `signoff/pending` and below.
+The design is **not signed off**. In the first full pass the bank and remap partitions went from their RTL to routed databases and GDS, each with a whole sign-off run on record. The tile was placed on them and got its clock tree, but its global route did not converge in the 12 um channel under the mesh stop, so it has no routed database, GDS or whole sign-off run yet. The runs and their misses are in `runs/` and `signoff/pending`. The RTL is not frozen yet.
 
 ## Targets and results
 
+Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-20-remap-route.rst, runs/2026-12-21-top-route.rst), all from the commit that adds the top route record unless named.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C) | 1.111 ns | placed worst setup slack: bank +55.0 ps, remap +55.6 ps, top +192.9 ps, all with ideal clocks | runs/2026-12-20-*-placement.rst, commits 7a04e89, c4a2818, 6fd444c |
-| One-cycle stage and return path margin | 60 ps | remap one-cycle stage +65.0 ps, return in +207.4 ps | runs/2026-12-20-remap-placement.rst |
-| Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, commit 89071e0 |
-| Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, commit 89071e0 |
-| Mutants caught, all and control | 85% and 70% | bank 93% and 90%, remap 100% and 100% (commit 29f46c1), top 97% and 95% (commit 89071e0) | doc/verification.rst |
-| Coverage, lines and branches | 90% | top 755 of 755 and 275 of 276 | doc/verification.rst, commit 89071e0 |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +48.1 ps, remap +29.3 ps, top not routed, -524 ps after its tree before repair (**miss**) | sign-off runs of each level |
+| Hold at FF and TT | 0 ps | bank -2.3 and -1.3 ps (one scan path, **miss**), remap +2.3 and +5.9 ps, top not routed, 5,571 endpoints miss after its tree, worst -480 ps (**miss**) | sign-off runs |
+| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | not run: the tile has no final netlist (**miss**) | scripts/flat_timing, top route record |
+| One-cycle stage and return path margin | 60 ps | remap one-cycle stage +65.0 ps, return +207.4 ps at placement; not measured after routing | runs/2026-12-20-remap-placement.rst |
+| Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
+| Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
+| Mutants caught, all and control | 85% and 70% | pass at every level | sign-off runs |
+| Coverage, lines and branches | 90% | pass at every level | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
-| Cells at synthesis | bank 44,000, remap 40,000, top 24,000 (settings) | bank 20,515, remap 17,992, top 13,444 | runs/2026-12-20-*-placement.rst |
-| Utilisation | bank 53%, remap 50% | bank 54%, remap 51% (placed, SRAMs and taps counted) | runs/2026-12-20-*-placement.rst |
-| Channels at the top | at most 12 um | 12 um above the banks, 12.05 um beside remap, **21.1 um under the mesh stop (miss)** | runs/2026-12-20-top-placement.rst |
-| SLVT share | at most 32% of cells | bank 14.8%, remap 20.8% (placed) | runs/2026-12-20-*-placement.rst |
-| Spare cells | 2% of cell area, each type within 25 um | bank 2.10% and 15.3 um, remap 2.05% and 11.9 um | runs/2026-12-20-*-placement.rst |
-| Static IR drop | 3% (top 2%, partition 1%) | bank 1.14% flow estimate, not signed off | runs/2026-12-20-bank-placement.rst |
-| Scan chains | at most 1,000 flops, one domain | bank 4 x 908/909, remap 473/473/473/474 | runs/2026-12-20-*-placement.rst |
+| Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,515, remap 17,992, top 13,444; sign-off's logic cells: bank 18,909, remap 16,237, top 12,228 | sign-off size check |
+| Utilisation | bank 53%, remap 50% | routed: bank 55.3%, remap 54.5% (placed 53.8% and 50.5%) | sign-off placement figures |
+| Channels at the top | at most 12 um | 11.97 um under remap, 11.94 um under the mesh stop, 11.99 um between them, 11.66 um between banks | scripts/utilisation, top route record |
+| SLVT share | at most 32% of cells | bank 13.2%, remap 19.3%, top 6.6% (after its tree, not routed) | scripts/slvt_share on the final databases |
+| Spare cells | 2% of cell area, each type within 25 um | bank 1.82% (**miss**) and 15.7 um, remap 1.87% (**miss**) and 12.4 um, top 2.54% and 19.0 um (placed); some spare flops sit on clock leaves of their own at every level (**miss**) | scripts/spare_rule on the final databases |
+| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, top not run | sign-off ir check |
+| Scan chains | at most 1,000 flops, one domain | bank 4 x 908/909, remap 4 x 473, top 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of the partitions' final netlists; the shift script does not read the top's chain record yet (**miss**) | scripts/scan_shift_sim |
+| DRC and LVS | no class beyond a stock block's | bank and remap 0 DRC violations, LVS traced clean; top not run | sign-off drc and lvs |
 
 ## Building and testing
 
@@ -37,7 +42,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It takes about 41 minutes on this machine from a clean checkout (the function checks with mutants about 20, the flows and early checks about 20), over the 20 minutes we aim at; the mutant draws are the part to shorten. It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
+It took about 41 minutes on this machine from a clean checkout before coverage joined it (the function checks with mutants about 20, the flows and early checks about 20), over the 20 minutes we aim at; the mutant draws are the part to shorten. The time with coverage has not been measured yet. It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
 Other targets:
 
 | Command | What it does |
@@ -73,11 +78,14 @@ The project needs these installed tools:
 
 ## Open items
 
-Every item that a whole sign-off run cannot pass yet stands in `signoff/pending` with its figure. In short:
+Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- No level has a clock tree, routing, GDS or final netlist yet, so gate-level simulation, equivalence, structure, crossings, routing, drop, DRC, LVS and extracted timing have not run. All slack figures above are with ideal clocks and placement parasitics.
-- The channel under the mesh stop is 21.1 um against 12 um, and 369 partition nets cross the notch corner against 268 planned, because remap came out 69 x 69 um. Remap must take the notch's 60 um height and the corner must be recounted.
-- The bank's own drop estimate in the flow is 1.14% of the supply against its 1% share (an estimate on the fakeram's typical-only model).
+- The tile (`sf_slice`) has not reached detailed routing or GDS yet. Its clock tree clocks the top's registers about as late as the banks' 371 ps insertion delay, while remap's is 200 ps, and nothing offsets remap's clock pin; paths into remap then miss setup by 350 ps and other paths miss hold by up to 480 ps, which no repair could mend (top route record). Its whole sign-off run and the flat timing across the levels have therefore not run.
+- `sf_bank`: one scan path misses hold by 2.3 ps at FF, 12 clock pins see up to 131.5 ps of slew at TT against 60 ps, and 4 pins 0.3206 ns of slew at FF against 0.32 ns.
+- Gate-level simulation failed at both partitions for causes in the bench and the bank's assertions, both fixed since and not yet run again.
+- Spare cells are 1.82% (bank) and 1.87% (remap) of the routed cell area against 2%, and some spare flops sit on clock leaves of their own.
+- `make signoff` from a clean checkout has not been run; at the times of this pass (bank 62 and remap 86 minutes of detailed routing alone, and 75 minutes for the bank's sign-off run) it takes most of a working day on this machine.
+- The RTL is not frozen: this pass called for one change to the bank's checks (simulation only), and the tile's misses may call for more.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
