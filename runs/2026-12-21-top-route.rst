@@ -78,7 +78,32 @@ The first placement of the tile, with its 21 um channel under the mesh stop, rou
 At 11.94 um the same east-west traffic does not fit: the channel holds the snoop and response queues beside their pins on the notch's south edge, and every wire between the west and east halves of the slice.
 The tile's horizontal layers are M2, M4 and M6, since M7 runs north to south and the partitions obstruct M1 to M6, so the channel's height sets its capacity.
 This is review case R11 again, now measured: the 12 um channel under the mesh stop cannot carry that traffic with the queues in it.
-The choices for the next pass are to spread the top's cells (a lower density, or routability-driven placement with the channel's real capacity), to move the snoop and response queues out of that channel into the empty gap east of ``u_bank2``, or to accept a wider channel, which misses the 12 um target.
+The choices for the next pass are to move the snoop and response queues out of that channel into the empty gap east of ``u_bank2``, or to accept a wider channel, which misses the 12 um target; spreading the cells was tried below.
+
+A second placement at a density of 0.30 instead of 0.60, from the same flow otherwise, was judged at global route and stopped there.
+It spread the top's cells down the gaps between the banks, and the overflow followed them.
+
+.. list-table:: Global-route congestion reports
+   :header-rows: 1
+
+   * - Density
+     - Report
+     - Wires over capacity
+     - Edges
+     - Where most of them lie
+   * - 0.60
+     - after the 25th extra iteration
+     - 11,441
+     - 4,946
+     - y = 276 to 296 um, the channel under the mesh stop
+   * - 0.30
+     - after the 10th extra iteration
+     - 11,559
+     - 10,302
+     - y = 200 to 260 um, the gaps between the banks
+
+Spreading alone therefore does not free the channel, and the configuration keeps 0.60.
+The east-west demand itself has to fall, by moving the snoop and response queues, or the channel has to widen.
 
 Sign-off
 --------

@@ -107,3 +107,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 11,441 wires on 4,946 edges
      - not routed
      - 3,029 of top cells in a 110,158 um2 outline
+   * - `top route <2026-12-21-top-route.rst>`_, density 0.30
+     - this record's
+     - sf_slice
+     - global route, stopped unconverged
+     - not measured
+     - not measured
+     - not measured
+     - 11,559 wires on 10,302 edges at the 10th extra iteration
+     - not routed
+     - same outline
