@@ -1,8 +1,9 @@
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest flop whose clock comes
-# from the same root through tree buffers alone, never through a clock gate.
+# SRAM AND SPARE FLOP CLOCK PINS
+# Each pin taken off before the tree joins the leaf net of the nearest working
+# flop whose clock comes from the same root through tree buffers alone, never
+# through a clock gate.
 proc ungated_leaf {net root} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[$net getName] eq $root} {
@@ -24,18 +25,28 @@ proc ungated_leaf {net root} {
   return 0
 }
 
-foreach entry $::sram_clock_pins {
-  lassign $entry sram root
-  set pin [$sram findITerm clk]
+set working {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_*_flop [$inst getName]]} {
+    lappend working $inst
+  }
+}
+
+# Beyond this reach a hung pin gets its leaf buffered.
+set reach 25
+if {[info exists ::env(SPARE_CLOCK_REACH)]} {
+  set reach $::env(SPARE_CLOCK_REACH)
+}
+set far {}
+foreach entry $::hung_clock_pins {
+  lassign $entry owner pin_name root
+  set pin [$owner findITerm $pin_name]
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 1e12
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
+  foreach inst $working {
     set clock_net [[$inst findITerm CLK] getNet]
     if {$clock_net eq "NULL" || [$clock_net getName] eq $root} {
       continue
@@ -48,10 +59,21 @@ foreach entry $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    utl::error FLW 932 "no clock leaf found for [$sram getName]"
+    utl::error FLW 932 "no clock leaf found for [$owner getName]"
   }
   $pin connect $best
-  utl::info FLW 933 "[$sram getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  if {[[$owner getMaster] isBlock]} {
+    utl::info FLW 933 "[$owner getName] clock on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  }
+  if {$best_distance > $reach * 1000} {
+    lappend far [$owner getName]
+  }
+}
+utl::info FLW 935 "[llength $::hung_clock_pins] pins hung on leaves, [llength $far] of them over $reach um from their nearest flop"
+
+if {[llength $far]} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $reach
 }
 
 # TIMING REPAIR

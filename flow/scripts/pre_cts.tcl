@@ -7,14 +7,32 @@ set_wire_rc -clock -layer M5
 # The tree builder puts SRAM clock pins on a tree of their own, which arrives
 # well before the flops' tree. They are taken off the clock here and hung on
 # the register tree's nearest leaf once it is built (post_cts.tcl).
-set ::sram_clock_pins {}
+set ::hung_clock_pins {}
+set srams 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match fakeram* [$master getName]]} {
     continue
   }
   set pin [$inst findITerm clk]
-  lappend ::sram_clock_pins [list $inst [[$pin getNet] getName]]
+  lappend ::hung_clock_pins [list $inst clk [[$pin getNet] getName]]
   $pin disconnect
+  incr srams
 }
-utl::info FLW 931 "[llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+utl::info FLW 931 "$srams SRAM clock pins taken off the tree"
+
+# SPARE FLOP CLOCKS
+# Spare flops are taken off as well, so that the builder makes no leaf for
+# them and the tree spans only the working registers. Each is hung on the
+# nearest leaf after the tree is built.
+set spares 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lappend ::hung_clock_pins [list $inst CLK [[$pin getNet] getName]]
+  $pin disconnect
+  incr spares
+}
+utl::info FLW 934 "$spares spare flop clock pins taken off the tree"
