@@ -65,9 +65,9 @@ define expect_failure
 	@echo "$(1) fails on its bad input"
 endef
 
-.PHONY: checks-fail four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails
+.PHONY: checks-fail four-state-fails slvt-share-fails scan-shift-fails scan-shift-tile-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails
 
-checks-fail: four-state-fails slvt-share-fails scan-shift-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails
+checks-fail: four-state-fails slvt-share-fails scan-shift-fails scan-shift-tile-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails
 
 four-state-fails:
 	$(call expect_failure,four_state_sim,scripts/four_state_sim --patch tests/cases/four_state_enable_reset.patch --work $(CHECK_WORK)/fails/four_state,req_credit)
@@ -79,6 +79,16 @@ scan-shift-fails: $(call check_results,sf_bank)/3_3_place_gp.odb
 	mkdir -p $(CHECK_WORK)/fails
 	INPUT_ODB=$< OUTPUT_ODB=$(CHECK_WORK)/fails/scan_chain_break.odb openroad -no_init -no_splash -threads 4 -exit tests/cases/scan_chain_break.tcl
 	$(call expect_failure,scan_shift_sim,scripts/scan_shift_sim sf_bank --odb $(CHECK_WORK)/fails/scan_chain_break.odb --work $(CHECK_WORK)/fails/scan_shift,"chain 1")
+
+# The tile's placed database and its stitching record can be given on the
+# command line, for example as copies taken while a flow rewrites them.
+SCAN_TILE_ODB ?= $(call check_results,sf_slice)/3_3_place_gp.odb
+SCAN_TILE_RECORD ?= $(CURDIR)/build/flow/sf_slice/logs/asap7/sf_slice/base/3_3_place_gp.log
+
+scan-shift-tile-fails: $(SCAN_TILE_ODB)
+	mkdir -p $(CHECK_WORK)/fails
+	INPUT_ODB=$< OUTPUT_ODB=$(CHECK_WORK)/fails/scan_tile_break.odb openroad -no_init -no_splash -threads 4 -exit tests/cases/scan_tile_break.tcl
+	$(call expect_failure,scan_shift_sim_tile,scripts/scan_shift_sim sf_slice --odb $(CHECK_WORK)/fails/scan_tile_break.odb --record $(SCAN_TILE_RECORD) --work $(CHECK_WORK)/fails/scan_shift_tile,"chain 6" "chain 22")
 
 spare-rule-fails:
 	python3 tests/cases/write_bad_layouts.py $(CHECK_WORK)/cases
