@@ -23,6 +23,7 @@
   "rtl/sf_reset_sync.sv",
   "rtl/sf_response_queue.sv",
   "rtl/sf_return.sv",
+  "rtl/sf_return_merge.sv",
   "rtl/sf_ring_node.sv",
   "rtl/sf_scheduler.sv",
   "rtl/sf_slice.sv",

@@ -86,39 +86,44 @@ module sf_return
 
   // BANK MERGE
   // Every field of an idle bank is zero, so the four result registers are ORed.
+  // The buses are merged one bank at a time from the east, u_bank3 first, so
+  // that each gap along the channel carries one copy of every field towards
+  // remap and the queues near the notch corner.
+  localparam int RESULT_W = 1 + STATUS_W + 1 + SNP_TYPE_W + LIVE + CORE_W + TAG_W + SET_W + TXN_W + CORE_W + STOP_W + 3;
+
+  logic [BANKS-1:0][RESULT_W-1:0] result;
+  logic [BANKS-1:0][RESULT_W-1:0] merge_chain;
+
   always_comb begin
-    merged_valid = 1'b0;
-    merged_status = '0;
-    merged_snoop = 1'b0;
-    merged_snoop_type = '0;
-    merged_presence = '0;
-    merged_live = '0;
-    merged_tag = '0;
-    merged_set = '0;
-    merged_txn = '0;
-    merged_core = '0;
-    merged_stop = '0;
-    merged_corrected = 1'b0;
-    merged_uncorrectable = 1'b0;
-    merged_parity = 1'b0;
-    merged_bank = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      merged_valid |= rs_valid[bank];
-      merged_status |= rs_status[bank];
-      merged_snoop |= rs_snoop[bank];
-      merged_snoop_type |= rs_snoop_type[bank];
-      merged_presence |= rs_presence[bank];
-      merged_live |= rs_live[bank];
-      merged_tag |= rs_tag[bank];
-      merged_set |= rs_set[bank];
-      merged_txn |= rs_txn[bank];
-      merged_core |= rs_core[bank];
-      merged_stop |= rs_stop[bank];
-      merged_corrected |= rs_err_corrected[bank];
-      merged_uncorrectable |= rs_err_uncorrectable[bank];
-      merged_parity |= rs_err_parity[bank];
-      merged_bank |= BANK_W'(bank) & {BANK_W{rs_valid[bank]}};
+      result[bank] = {rs_valid[bank], rs_status[bank], rs_snoop[bank], rs_snoop_type[bank],
+                      rs_presence[bank], rs_live[bank], rs_tag[bank], rs_set[bank], rs_txn[bank],
+                      rs_core[bank], rs_stop[bank],
+                      rs_err_corrected[bank], rs_err_uncorrectable[bank], rs_err_parity[bank]};
     end
+  end
+
+  assign merge_chain[BANKS-1] = result[BANKS-1];
+
+  for (genvar bank = 0; bank < BANKS - 1; bank++) begin : g_merge
+    sf_return_merge #(
+      .WIDTH(RESULT_W)
+    ) u_merge (
+      .bank_result(result[bank]),
+      .east(merge_chain[bank+1]),
+      .merged(merge_chain[bank])
+    );
+  end
+
+  assign {merged_valid, merged_status, merged_snoop, merged_snoop_type,
+          merged_presence, merged_live, merged_tag, merged_set, merged_txn,
+          merged_core, merged_stop,
+          merged_corrected, merged_uncorrectable, merged_parity} = merge_chain[0];
+
+  always_comb begin
+    merged_bank = '0;
+    for (int bank = 0; bank < BANKS; bank++)
+      merged_bank |= BANK_W'(bank) & {BANK_W{rs_valid[bank]}};
   end
 
   // EXPANDER REQUEST
