@@ -89,9 +89,11 @@ set remap_fields [get_pins {u_remap/cfg_write u_remap/cfg_addr* u_remap/cfg_wdat
 # reaches remap and holds them until its next access, and remap uses them only
 # while cfg_valid is high, so they get two cycles, as in remap's own
 # constraints. An assertion in sf_regs checks the hold in every simulation.
-set_multicycle_path -setup 2 -to $remap_fields
+# Remap's timing model has no check on the data bits that it does not store,
+# so the paths are named through the pins rather than to them.
+set_multicycle_path -setup 2 -through $remap_fields
 # Hold stays on the launching edge, because the fields change right after it.
-set_multicycle_path -hold 1 -to $remap_fields
+set_multicycle_path -hold 1 -through $remap_fields
 
 # RING CLOCK: REGISTER RING
 set_input_delay {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_packet*}]

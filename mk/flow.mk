@@ -166,6 +166,7 @@ top_VIEW_FILES := $(sf_bank_VIEW_FILES) $(sf_remap_VIEW_FILES)
 top_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_pins.tcl top_scan.tcl top_macros.tcl top_pdn.tcl)
 top_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_place.tcl spare_cells.tcl top_chains.tcl)
 top_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl)
+top_ROUTE_HOOKS := $(FLOW_SCRIPT_DIR)/route_layers.tcl
 top_CORES ?= 8
 
 $(eval $(call flow_level,top,sf_slice))

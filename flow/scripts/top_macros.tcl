@@ -58,3 +58,23 @@ set tech [ord::get_db_tech]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
 }
+
+# CHANNEL UNDER THE MESH STOP AND EASTERN GAP
+# The channel under the mesh stop is the slice's only east-west route, and 12
+# um of it carries the lookup and return buses with little to spare. The gaps
+# beside the banks can only be crossed from end to end, within their own 12
+# um, so a deep queue stacked in one of them runs out of vertical tracks.
+# Partial blockages therefore hold the placer to a low density in the channel
+# east of u_bank1 and in the gap east of u_bank2, and the top's logic spreads
+# over the channel west of there and the two gaps on either side of u_bank1.
+set banks_y1 0
+foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+  set banks_y1 [expr {max($banks_y1, [[[$block findInst $name] getBBox] yMax])}]
+}
+set free_x0 [expr {[[[$block findInst u_bank2] getBBox] xMin] + round($::env(CHANNEL_FREE_OFFSET) * $dbu)}]
+set channel [odb::dbBlockage_create $block $free_x0 $banks_y1 $x1 $band_y0]
+$channel setMaxDensity $::env(CHANNEL_MAX_DENSITY)
+
+set gap [odb::dbBlockage_create $block [[[$block findInst u_bank2] getBBox] xMax] 0 [[[$block findInst u_bank3] getBBox] xMin] $banks_y1]
+$gap setMaxDensity $::env(GAP_MAX_DENSITY)
+utl::info FLW 882 [format "channel from x = %.1f um held to %s%% density, gap east of u_bank2 to %s%%" [expr {double($free_x0) / $dbu}] $::env(CHANNEL_MAX_DENSITY) $::env(GAP_MAX_DENSITY)]

@@ -63,9 +63,12 @@ spread $request M4 y $stop_x0 $stop_y0 $stop_y1 -1
 
 # MESH STOP, SOUTH-FACING EDGE
 # The snoop link starts at the corner, next to remap's target outputs, and the
-# response link follows it to the east.
+# response link follows it to the east. Both are packed four tracks apart
+# against the corner, above the gap west of u_bank1 where their queues stand,
+# so that the flits do not run along the channel under the mesh stop.
 set outgoing [concat snp_valid [bits snp_flit 0 127] snp_credit rsp_valid [bits rsp_flit 0 63] rsp_credit]
-spread $outgoing M5 x $stop_y0 $stop_x0 $stop_x1 -1
+set outgoing_x0 [expr {$stop_x0 + $::env(MESH_STOP_CLEARANCE)}]
+spread $outgoing M5 x $stop_y0 $outgoing_x0 [expr {$outgoing_x0 + [llength $outgoing] * 4 * 0.048}] -1
 
 # SOUTH EDGE
 set ring_out [concat ring_out_valid [bits ring_out_packet 0 55]]

@@ -1,3 +1,13 @@
+# PARTIAL BLOCKAGES
+# The channel and gap blockages of the floorplan steer global placement only.
+# The legaliser takes any blockage as hard, so they are removed before the
+# spare clusters, port buffers and legalisation.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 source $::env(FLOW_SCRIPTS)/top_chains.tcl
 

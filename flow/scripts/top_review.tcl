@@ -33,6 +33,9 @@ report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 # GLOBAL ROUTE
 # A first global route, allowed to overflow, shows where the channels crowd.
 source $::env(PLATFORM_DIR)/fastroute.tcl
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
 global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/top_congestion.rpt
 
 # NOTCH CORNER CUT

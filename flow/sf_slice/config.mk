@@ -44,6 +44,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1111
 export MESH_STOP_WIDTH = 260
 export MESH_STOP_HEIGHT = 60
 export MESH_STOP_CLEARANCE = 1
+# The channel is left to wires from 10 um east of u_bank2's west edge.
+export CHANNEL_FREE_OFFSET = 10
+export CHANNEL_MAX_DENSITY = 10
+export GAP_MAX_DENSITY = 5
 export CHANNEL_WIDTH = 12
 export BANK_GAP = 4
 export RING_GAP = 6
@@ -66,7 +70,7 @@ export MAX_ROUTING_LAYER = M7
 # the placer diverges, so congestion is judged by a global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 export SPARE_AREA_PCT = 2
 export SPARE_CLOCK_PORT = clk
@@ -81,15 +85,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
-# The tile's tree clocks the top's registers about as late as the banks'
-# insertion delay, which leaves paths into remap 350 ps short of setup and
-# others 480 ps short of hold. Setup repair looped on them for over ten
-# minutes, and hold repair stopped at the buffer limit (RSZ-0060), so this
-# pass leaves the repair out, after the tree and after global routing, until
-# remap's clock is offset.
-export CTS_REPAIR = 0
 
 # ROUTING
+# The channel under the mesh stop is the tile's only east-west route, and the
+# gaps between the banks its only north-south routes below it, so every layer
+# keeps most of its capacity. M2 is cut harder, because the cells' pins are
+# reached there. With the platform's cut of a quarter on every layer, the
+# gaps ran out of vertical tracks.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export ROUTE_LAYER_ADJUSTMENTS = M2 0.35 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # LAYOUT
