@@ -29,6 +29,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set_clock_latency -max -371 [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk}]
     set_clock_latency -min -181 [get_pins u_remap/clk]
     set_clock_latency -max -215 [get_pins u_remap/clk]
+  } else {
+    # Read again after the tree, the constraints would keep those latencies
+    # in the session and time the partitions' pins as ideal clocks.
+    unset_clock_latency [get_pins {u_bank0/clk u_bank1/clk u_bank2/clk u_bank3/clk u_remap/clk}]
   }
 }
 

@@ -88,6 +88,11 @@ set extra_args {}
 if {[info exists ::env(CTS_REPAIR_ARGS)]} {
   set extra_args $::env(CTS_REPAIR_ARGS)
 }
+# A level may free the kit's delay cells for hold repair (HOLD_DELAY_CELLS),
+# which the platform bars everywhere along with the other xp cells.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 if {![info exists ::env(CTS_REPAIR)] || $::env(CTS_REPAIR)} {
   repair_timing_helper {*}$extra_args
 }

@@ -83,8 +83,19 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Hold repair after the tree needs about 5,600 buffers, most of them on scan
+# paths between neighbouring leaves, and with them global routing left 11,000
+# to 16,000 wires over capacity in the gaps beside u_bank1. This pass repairs
+# setup only, so that the tile reaches routing, and its hold misses stand in
+# the sign-off run.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export CTS_REPAIR_ARGS = -setup
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
+# Spare flops in the gaps stand far from any working register, so their leaf
+# nets are buffered beyond this length once they are hung on the tree.
+export SPARE_CLOCK_REACH = 60
+export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 # The channel under the mesh stop is the tile's only east-west route, and the
