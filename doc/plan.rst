@@ -638,3 +638,14 @@ The wider remap moves the notch corner to x = 93 um, east of bank 0's eastbound 
 
 The message model has run, and the rules it found are in *Snoop-filter slice interface* (Ordering) and the integration notes.
 Figures that rest on the SRAMs (their 3 mW each and the timing of the read stage) come from the kit's abstract fakeram views and are estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 3750ddb.
+The first full pass called for two changes, each made before the freeze:
+
+- The bank's assertions wait for a reset (simulation only). Remap's gate-level runs had stopped at 1 ns on the bank's ``lookup_spacing`` assertion, from random starting values before any reset reached the bank (remap route record).
+- The return bus is merged one bank at a time from the east in kit OR cells, so that each gap along the channel carries one copy of every result field. At the tile's placement 189 nets from synthesis's OR3 merge gates crossed the channel twice (tile floorplan record).
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
