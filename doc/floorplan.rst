@@ -304,7 +304,8 @@ Pins
 Pins sit on the edges that *Snoop-filter slice integration notes*, section Pins, gives them.
 Each group is spread evenly over its stretch of edge, on every other track or wider.
 On the mesh stop's west-facing edge the clock, the reset and the request link run north from the channel.
-On its south-facing edge the snoop link starts at the notch corner, next to remap's target outputs, and the response link follows it to the east, 1.296 um apart over 254 um.
+On its south-facing edge the snoop link starts at the notch corner, next to remap's target outputs, and the response link follows it to the east.
+Both are packed four tracks (0.192 um) apart over the 38 um next to the corner, so that their queues stand at the corner and the flits do not run along the channel under the mesh stop (``runs/2026-12-21-tile-floorplan.rst``).
 
 Power grid
 ~~~~~~~~~~
@@ -334,7 +335,13 @@ The placer puts each unit where the plan wants it without any guidance:
 - the return path's OR along the banks' north edges, under the queues,
 - the ring node and the registers at the west end of the channel, beside the ring pins.
 
-We therefore add no region guidance.
+That placement had a 21 um channel under the mesh stop. At 11.94 um the queues along the channel left it 11,441 wires over capacity, so the placement is now steered (``runs/2026-12-21-tile-floorplan.rst``):
+
+- partial placement blockages hold global placement to 10% in the channel east of ``u_bank2`` and to 5% in the gap east of ``u_bank2``, and are removed before legalisation,
+- the placement density is 0.45, so that the queues spread over the channel west of ``u_bank2`` and the gaps on either side of ``u_bank1`` rather than stacking in one gap, whose vertical tracks they overran,
+- the return bus is merged one bank at a time from the east (``sf_return_merge``), so that every cut through the channel carries one copy of each result field.
+
+With these the placement routes globally with 550 wires over capacity after 10 extra iterations, but after the clock tree it does not converge; the cause is still open.
 Routability-driven placement is left off, because it inflated the cells at the notch corner until the placer diverged (overflow rising from 0.3 to 0.87, wirelength growing 25-fold), and the channels are judged by a global route instead.
 ``make top-review`` times the placement, routes it globally, counts the wires across the notch corner and draws the cells by unit.
 

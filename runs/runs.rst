@@ -117,3 +117,33 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 11,559 wires on 10,302 edges at the 10th extra iteration
      - not routed
      - same outline
+   * - `tile floorplan <2026-12-21-tile-floorplan.rst>`_, queues in the gap west of ``u_bank1``, density 0.60
+     - this record's
+     - sf_slice
+     - placement, global route of 10 extra iterations
+     - not measured
+     - not measured
+     - not measured
+     - over 33,000 wires (report capped at 20,000 edges)
+     - not routed
+     - same outline
+   * - `tile floorplan <2026-12-21-tile-floorplan.rst>`_, both gaps beside ``u_bank1``, density 0.45
+     - this record's
+     - sf_slice
+     - placement, global route of 10 extra iterations
+     - not measured
+     - not measured
+     - not measured
+     - 5,194 wires; 550 with the lighter route-layer cuts
+     - not routed
+     - same outline
+   * - `tile floorplan <2026-12-21-tile-floorplan.rst>`_, the same after its tree, setup repair only
+     - this record's
+     - sf_slice
+     - global route, stopped unconverged
+     - +17.4 after the tree (placement parasitics)
+     - 0
+     - -150.7
+     - 18,001 wires on 9,724 edges at the 10th extra iteration
+     - not routed
+     - same outline
