@@ -6,20 +6,20 @@ Requests arrive from the mesh stop on a credit link, are hashed and checked for 
 Every request gets a response, and a request that must reach other cores also gets a snoop with a 64-bit target vector.
 The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_remap`, with 24 SRAMs in all.
 
-<img src="runs/sf_slice_first_pass.png" alt="sf_slice placed: remap north-west, the mesh stop's notch hatched, four banks in the south leg, the top's cells in the channels" width="360">
+<img src="runs/sf_slice_tile_floorplan.png" alt="sf_slice placed: remap north-west, the mesh stop's notch hatched, four banks in the south leg, the top's units coloured in the channel and the gaps beside u_bank1" width="360">
 
-The tile as placed in the first full pass (runs, top route record): remap in the north-west, the mesh stop's notch hatched, the four banks below, and the top's own cells in the 12 um channels. The routed partitions are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
+The tile as placed in this pass (runs, tile floorplan record): remap in the north-west, the mesh stop's notch hatched, the four banks below, and the top's own units in the channel and the gaps on either side of `u_bank1`. The routed partitions are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
 
-The design is **not signed off**. In the first full pass the bank and remap partitions went from their RTL to routed databases and GDS, each with a whole sign-off run on record. The tile was placed on them and got its clock tree, but its global route did not converge in the 12 um channel under the mesh stop, so it has no routed database, GDS or whole sign-off run yet. The runs and their misses are in `runs/` and `signoff/pending`. The RTL is not frozen yet.
+The design is **not signed off**. The bank and remap partitions have routed databases and GDS, each with a whole sign-off run on record. The tile is placed on them and has its clock tree, but its global route after the tree still does not converge, so it has no routed database, GDS or whole sign-off run yet. The runs and their misses are in `runs/` and `signoff/pending`. The RTL is frozen at commit 3750ddb (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
-Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-20-remap-route.rst, runs/2026-12-21-top-route.rst), all from the commit that adds the top route record unless named.
+Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-20-remap-route.rst, runs/2026-12-21-top-route.rst), from the commit that adds the top route record, and the tile's from the tile floorplan record (runs/2026-12-21-tile-floorplan.rst) where its run is named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +48.1 ps, remap +29.3 ps, top not routed, -524 ps after its tree before repair (**miss**) | sign-off runs of each level |
-| Hold at FF and TT | 0 ps | bank -2.3 and -1.3 ps (one scan path, **miss**), remap +2.3 and +5.9 ps, top not routed, 5,571 endpoints miss after its tree, worst -480 ps (**miss**) | sign-off runs |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +48.1 ps, remap +29.3 ps, top not routed, +17.4 ps after its tree and setup repair with placement parasitics (**miss**) | sign-off runs of each level, tile floorplan record |
+| Hold at FF and TT | 0 ps | bank -2.3 and -1.3 ps (one scan path, **miss**), remap +2.3 and +5.9 ps, top not routed and its hold not repaired, 2,480 endpoints miss after its tree, worst -150.7 ps (**miss**) | sign-off runs, tile floorplan record |
 | Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | not run: the tile has no final netlist (**miss**) | scripts/flat_timing, top route record |
 | One-cycle stage and return path margin | 60 ps | remap one-cycle stage +65.0 ps, return +207.4 ps at placement; not measured after routing | runs/2026-12-20-remap-placement.rst |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
@@ -33,7 +33,7 @@ Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-2
 | SLVT share | at most 32% of cells | bank 13.2%, remap 19.3%, top 6.6% (after its tree, not routed) | scripts/slvt_share on the final databases |
 | Spare cells | 2% of cell area, each type within 25 um | bank 1.82% (**miss**) and 15.7 um, remap 1.87% (**miss**) and 12.4 um, top 2.54% and 19.0 um (placed); some spare flops sit on clock leaves of their own at every level (**miss**) | scripts/spare_rule on the final databases |
 | Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, top not run | sign-off ir check |
-| Scan chains | at most 1,000 flops, one domain | bank 4 x 908/909, remap 4 x 473, top 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of the partitions' final netlists; the shift script does not read the top's chain record yet (**miss**) | scripts/scan_shift_sim |
+| Scan chains | at most 1,000 flops, one domain | bank 4 x 908/909, remap 4 x 473, top 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of the partitions' final netlists, and through all 28 of the tile's chains end to end at its placement, with the partitions' final netlists | scripts/scan_shift_sim |
 | DRC and LVS | no class beyond a stock block's | bank and remap 0 DRC violations, LVS traced clean; top not run | sign-off drc and lvs |
 
 ## Building and testing
@@ -80,12 +80,12 @@ The project needs these installed tools:
 
 Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile (`sf_slice`) has not reached detailed routing or GDS yet. Its clock tree clocks the top's registers about as late as the banks' 371 ps insertion delay, while remap's is 200 ps, and nothing offsets remap's clock pin; paths into remap then miss setup by 350 ps and other paths miss hold by up to 480 ps, which no repair could mend (top route record). Its whole sign-off run and the flat timing across the levels have therefore not run.
+- The tile (`sf_slice`) has not reached detailed routing or GDS yet. With its queues at the notch corner and in the gaps beside `u_bank1`, and the return bus merged in order, its placement routes globally with 550 wires over capacity after 10 extra iterations, but after its clock tree global routing left 18,001 and did not converge (tile floorplan record). Its tree's leaves spread over about 200 ps, so hold repair needs about 5,600 buffers, which this pass leaves out. Its whole sign-off run and the flat timing across the levels have therefore not run.
 - `sf_bank`: one scan path misses hold by 2.3 ps at FF, 12 clock pins see up to 131.5 ps of slew at TT against 60 ps, and 4 pins 0.3206 ns of slew at FF against 0.32 ns.
 - Gate-level simulation failed at both partitions for causes in the bench and the bank's assertions, both fixed since and not yet run again.
 - Spare cells are 1.82% (bank) and 1.87% (remap) of the routed cell area against 2%, and some spare flops sit on clock leaves of their own.
 - `make signoff` from a clean checkout has not been run; at the times of this pass (bank 62 and remap 86 minutes of detailed routing alone, and 75 minutes for the bank's sign-off run) it takes most of a working day on this machine.
-- The RTL is not frozen: this pass called for one change to the bank's checks (simulation only), and the tile's misses may call for more.
+- The RTL is frozen at commit 3750ddb; the first full pass called for two changes before that, both listed in *Snoop-filter slice plan*, RTL freeze.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
