@@ -341,7 +341,7 @@ That placement had a 21 um channel under the mesh stop. At 11.94 um the queues a
 - the placement density is 0.45, so that the queues spread over the channel west of ``u_bank2`` and the gaps on either side of ``u_bank1`` rather than stacking in one gap, whose vertical tracks they overran,
 - the return bus is merged one bank at a time from the east (``sf_return_merge``), so that every cut through the channel carries one copy of each result field.
 
-With these the placement routes globally with 550 wires over capacity after 10 extra iterations, but after the clock tree it does not converge; the cause is still open.
+With these the placement routes globally with 550 wires over capacity after 10 extra iterations, but after the clock tree it does not converge, because the tree clusters the snoop queue's flops in both gaps beside ``u_bank1`` into leaves that cross the bank.
 Routability-driven placement is left off, because it inflated the cells at the notch corner until the placer diverged (overflow rising from 0.3 to 0.87, wirelength growing 25-fold), and the channels are judged by a global route instead.
 ``make top-review`` times the placement, routes it globally, counts the wires across the notch corner and draws the cells by unit.
 

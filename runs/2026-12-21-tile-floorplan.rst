@@ -100,10 +100,18 @@ This pass therefore repairs setup only after the tree.
 Global routing still did not converge: after 10 extra iterations 18,001 wires were over capacity on 9,724 edges, most of them at x = 160 to 180 um and y = 260 to 300 um, the top of the gap east of ``u_bank1`` and the channel above it, where the queues' entries and the return merge stand.
 The run was stopped there, so the tile again has no routed database, GDS or whole sign-off run.
 
+To find what the tree adds, the same global route of 10 extra iterations was run on the tree's database with the non-default rules taken off its 152 clock nets: 8,047 wires over capacity, against 550 at placement.
+Most of it is horizontal, over ``u_bank1`` at y = 220 to 300 um, and the nets named in the report are the leaves of the snoop queue's entry clocks (3,291 report entries), repeater nets, and the return merge's chain::
+
+  ('net:clknet____leaf_u_out_queue.u_snoop.s', 3291), ('net:u_return.g_merge.u_merge.east', 2360)
+
+The snoop queue's entries stand in both gaps beside ``u_bank1``, and the tree builder clusters their flops into leaves across the bank, so every such leaf runs up one gap, along the channel and down the other.
+The next placement must keep each queue within one gap, or the tree must cluster within a gap. The builder's ``-obstruction_aware`` and ``-balance_levels`` options are obsolete in this OpenROAD (CTS-0128, CTS-0132) and change nothing.
+
 What failed or was not checked
 ------------------------------
 
-- The tile is not routed. The global route at placement (550 wires over capacity after 10 iterations) does not survive the clock tree, and the cause of the difference has not been found.
+- The tile is not routed. The global route at placement (550 wires over capacity after 10 iterations) does not survive the clock tree, whose leaves join the snoop queue's flops across ``u_bank1``; no placement that keeps each queue in one gap has been tried.
 - The tile's hold is not repaired, and its clock leaves spread by about 200 ps.
 - The run of the leaf delay was judged on one tree only.
 
