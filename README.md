@@ -80,7 +80,7 @@ The project needs these installed tools:
 
 Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile (`sf_slice`) has not reached detailed routing or GDS yet. With its queues at the notch corner and in the gaps beside `u_bank1`, and the return bus merged in order, its placement routes globally with 550 wires over capacity after 10 extra iterations, but after its clock tree global routing left 18,001 and did not converge (tile floorplan record). Its tree's leaves spread over about 200 ps, so hold repair needs about 5,600 buffers, which this pass leaves out. Its whole sign-off run and the flat timing across the levels have therefore not run.
+- The tile (`sf_slice`) has not reached detailed routing or GDS yet. With its queues at the notch corner and in the gaps beside `u_bank1`, and the return bus merged in order, its placement routes globally with 550 wires over capacity after 10 extra iterations, but after its clock tree global routing left 18,001 and did not converge, because the tree joins the snoop queue's flops in both gaps into leaves that cross the bank (tile floorplan record). Its tree's leaves spread over about 200 ps, so hold repair needs about 5,600 buffers, which this pass leaves out. Its whole sign-off run and the flat timing across the levels have therefore not run.
 - `sf_bank`: one scan path misses hold by 2.3 ps at FF, 12 clock pins see up to 131.5 ps of slew at TT against 60 ps, and 4 pins 0.3206 ns of slew at FF against 0.32 ns.
 - Gate-level simulation failed at both partitions for causes in the bench and the bank's assertions, both fixed since and not yet run again.
 - Spare cells are 1.82% (bank) and 1.87% (remap) of the routed cell area against 2%, and some spare flops sit on clock leaves of their own.
