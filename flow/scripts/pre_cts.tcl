@@ -22,17 +22,20 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 931 "$srams SRAM clock pins taken off the tree"
 
 # SPARE FLOP CLOCKS
-# Spare flops are taken off as well, so that the builder makes no leaf for
-# them and the tree spans only the working registers. Each is hung on the
-# nearest leaf after the tree is built.
-set spares 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match spare_*_flop [$inst getName]]} {
-    continue
+# A level whose spare flops stand far from its working registers takes them
+# off the clock before the tree (SPARE_FLOPS_OFF_TREE), so that the builder
+# spans only the working registers, and hangs each on the nearest leaf after
+# it (post_cts.tcl).
+if {[info exists ::env(SPARE_FLOPS_OFF_TREE)] && $::env(SPARE_FLOPS_OFF_TREE)} {
+  set spares 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_*_flop [$inst getName]]} {
+      continue
+    }
+    set pin [$inst findITerm CLK]
+    lappend ::hung_clock_pins [list $inst CLK [[$pin getNet] getName]]
+    $pin disconnect
+    incr spares
   }
-  set pin [$inst findITerm CLK]
-  lappend ::hung_clock_pins [list $inst CLK [[$pin getNet] getName]]
-  $pin disconnect
-  incr spares
+  utl::info FLW 938 "$spares spare flop clock pins taken off the tree"
 }
-utl::info FLW 934 "$spares spare flop clock pins taken off the tree"

@@ -30,11 +30,14 @@ export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
 # FLOORPLAN
-export TARGET_UTILIZATION = 53
+# The die must stay 78 x 284 um, since the top is routed to its pins. The
+# spares are sized for the logic after hold repair, which grows it by about a
+# tenth after placement, so the target is raised a little to keep the height.
+export TARGET_UTILIZATION = 53.1
 export BANK_STRIP_WIDTH = 40
 export BANK_EDGE_WIDTH = 2.28
 export CORE_MARGIN_UM = 0.54
-export SPARE_AREA_PCT = 2
+export SPARE_AREA_PCT = 2.6
 export SPARE_CLOCK_PORT = clk
 # die and core from the synthesised area
 -include $(WORK_HOME)/outline.mk
@@ -53,17 +56,23 @@ export IO_PLACER_V = M5
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PLACE_DENSITY = 0.65
+# Slew at FF was 0.3206 ns on four pins of u_update against 0.32 ns, after a
+# repair that saw under 0.32 ns at global route.
+export SLEW_MARGIN = 10
 
 # CLOCK TREE
 # Timing repair after the tree is the project's own (post_cts.tcl), because the
 # constraints must be read again once the tree exists.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/bank_post_cts.tcl
 export LEVEL_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Hold inside a partition reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 5
+# Leaves of up to 60 um had at most 44 ps of clock-pin slew at TT, against 60.
+export CTS_LEAF_REACH = 45
+# The first route lost up to 8 ps of hold from global to detailed routing, and
+# hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 
 # ECO

@@ -29,7 +29,8 @@ export TARGET_UTILIZATION = 50
 # the mesh stop's height, beside which remap stands
 export REMAP_DIE_HEIGHT = 60
 export CORE_MARGIN_UM = 0.54
-export SPARE_AREA_PCT = 2
+# Hold repair grows the logic by about a tenth after the spares are placed.
+export SPARE_AREA_PCT = 2.5
 export SPARE_CLOCK_PORT = clk
 -include $(WORK_HOME)/outline.mk
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
@@ -55,8 +56,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export LEVEL_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Hold inside a partition reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 5
+# Every spare flop is within 37 um of an ungated working flop, and joining
+# their leaves kept clock-pin slew at TT under 40 ps before routing.
+export SPARE_CLOCK_REACH = 40
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone, and
+# the first route lost 3 ps of the 5 ps margin from global to detailed routing.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 20
 
 # ROUTING

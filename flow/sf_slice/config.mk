@@ -92,8 +92,10 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 export CTS_REPAIR_ARGS = -setup
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
-# Spare flops in the gaps stand far from any working register, so their leaf
-# nets are buffered beyond this length once they are hung on the tree.
+# Spare flops in the gaps stand far from any working register, so they are
+# taken off the tree and hung on it afterwards, and their leaf nets are
+# buffered beyond this length.
+export SPARE_FLOPS_OFF_TREE = 1
 export SPARE_CLOCK_REACH = 60
 export SKIP_REPORT_METRICS = 1
 

@@ -14,12 +14,12 @@ The design is **not signed off**. The bank and remap partitions have routed data
 
 ## Targets and results
 
-Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-20-remap-route.rst, runs/2026-12-21-top-route.rst), from the commit that adds the top route record, and the tile's from the tile floorplan record (runs/2026-12-21-tile-floorplan.rst) where its run is named.
+Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-20-remap-route.rst, runs/2026-12-21-top-route.rst), from the commit that adds the top route record, the partitions' closure runs (runs/2026-12-21-bank-closure.rst, runs/2026-12-21-remap-closure.rst) and the tile floorplan record (runs/2026-12-21-tile-floorplan.rst) where named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +48.1 ps, remap +29.3 ps, top not routed, +17.4 ps after its tree and setup repair with placement parasitics (**miss**) | sign-off runs of each level, tile floorplan record |
-| Hold at FF and TT | 0 ps | bank -2.3 and -1.3 ps (one scan path, **miss**), remap +2.3 and +5.9 ps, top not routed and its hold not repaired, 2,480 endpoints miss after its tree, worst -150.7 ps (**miss**) | sign-off runs, tile floorplan record |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank -4.4 ps on 2 endpoints (**miss**), remap +30.5 ps, top not routed, +17.4 ps after its tree and setup repair with placement parasitics (**miss**) | sign-off runs of each level, tile floorplan record |
+| Hold at FF and TT | 0 ps | bank -4.2 and +7.2 ps (one scan path at FF, **miss**), remap +8.4 and +15.6 ps, top not routed and its hold not repaired, 2,480 endpoints miss after its tree, worst -150.7 ps (**miss**) | sign-off runs, tile floorplan record |
 | Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | not run: the tile has no final netlist (**miss**) | scripts/flat_timing, top route record |
 | One-cycle stage and return path margin | 60 ps | remap one-cycle stage +65.0 ps, return +207.4 ps at placement; not measured after routing | runs/2026-12-20-remap-placement.rst |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
@@ -28,10 +28,10 @@ Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-2
 | Coverage, lines and branches | 90% | pass at every level | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,515, remap 17,992, top 13,444; sign-off's logic cells: bank 18,909, remap 16,237, top 12,228 | sign-off size check |
-| Utilisation | bank 53%, remap 50% | routed: bank 55.3%, remap 54.5% (placed 53.8% and 50.5%) | sign-off placement figures |
+| Utilisation | bank 53%, remap 50% | routed: bank 56.1% (closure run; 55.3% in the first pass), remap 54.5% (first pass; the closure run's figure was not read) | sign-off placement figures |
 | Channels at the top | at most 12 um | 11.97 um under remap, 11.94 um under the mesh stop, 11.99 um between them, 11.66 um between banks | scripts/utilisation, top route record |
 | SLVT share | at most 32% of cells | bank 13.2%, remap 19.3%, top 6.6% (after its tree, not routed) | scripts/slvt_share on the final databases |
-| Spare cells | 2% of cell area, each type within 25 um | bank 1.82% (**miss**) and 15.7 um, remap 1.87% (**miss**) and 12.4 um, top 2.54% and 19.0 um (placed); some spare flops sit on clock leaves of their own at every level (**miss**) | scripts/spare_rule on the final databases |
+| Spare cells | 2% of cell area, each type within 25 um | routed: bank 2.53%, remap 2.40% (closure runs); top 2.54% and 19.0 um (placed, first pass); 56 of the bank's 96 spare flops sit on clock leaves of their own (**miss**) | scripts/spare_rule on the final databases |
 | Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, top not run | sign-off ir check |
 | Scan chains | at most 1,000 flops, one domain | bank 4 x 908/909, remap 4 x 473, top 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of the partitions' final netlists, and through all 28 of the tile's chains end to end at its placement, with the partitions' final netlists | scripts/scan_shift_sim |
 | DRC and LVS | no class beyond a stock block's | bank and remap 0 DRC violations, LVS traced clean; top not run | sign-off drc and lvs |
@@ -81,9 +81,10 @@ The project needs these installed tools:
 Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
 - The tile (`sf_slice`) has not reached detailed routing or GDS yet. With its queues at the notch corner and in the gaps beside `u_bank1`, and the return bus merged in order, its placement routes globally with 550 wires over capacity after 10 extra iterations, but after its clock tree global routing left 18,001 and did not converge, because the tree joins the snoop queue's flops in both gaps into leaves that cross the bank (tile floorplan record). Its tree's leaves spread over about 200 ps, so hold repair needs about 5,600 buffers, which this pass leaves out. Its whole sign-off run and the flat timing across the levels have therefore not run.
-- `sf_bank`: one scan path misses hold by 2.3 ps at FF, 12 clock pins see up to 131.5 ps of slew at TT against 60 ps, and 4 pins 0.3206 ns of slew at FF against 0.32 ns.
-- Gate-level simulation failed at both partitions for causes in the bench and the bank's assertions, both fixed since and not yet run again.
-- Spare cells are 1.82% (bank) and 1.87% (remap) of the routed cell area against 2%, and some spare flops sit on clock leaves of their own.
+- `sf_bank` (closure run): setup misses by 4.4 ps at SS on two endpoints and hold by 4.2 ps at FF on one scan path, both skew between its ungated and gated leaves that detailed routing widened by about 20 ps. Clock-pin slew (43.0 ps at TT), slew at FF, gate-level simulation and equivalence now pass (bank closure record).
+- `sf_remap` (closure run): setup +30.5 ps and hold +8.4 ps, but its whole sign-off run was stopped after 11 minutes, so gate-level simulation, DRC and mutants have no result on the new layout, and the structure check reports a constant output, an unread input and two stale allowances (remap closure record).
+- 56 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. Spare area is 2.53% (bank) and 2.40% (remap) of the routed logic.
+- The tile was built on the partitions' first-pass views; the closure layouts keep every pin, so only its timing views change.
 - `make signoff` from a clean checkout has not been run; at the times of this pass (bank 62 and remap 86 minutes of detailed routing alone, and 75 minutes for the bank's sign-off run) it takes most of a working day on this machine.
 - The RTL is frozen at commit 3750ddb; the first full pass called for two changes before that, both listed in *Snoop-filter slice plan*, RTL freeze.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
