@@ -147,3 +147,23 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 18,001 wires on 9,724 edges at the 10th extra iteration
      - not routed
      - same outline
+   * - `bank closure <2026-12-21-bank-closure.rst>`_, leaves split, spares on ungated leaves, hold margin 15 ps
+     - this record's
+     - sf_bank
+     - GDS, whole sign-off run (FAIL)
+     - -4.4
+     - -0.006
+     - -4.2
+     - 0
+     - 0
+     - 56.1% of the core with the SRAMs
+   * - `remap closure <2026-12-21-remap-closure.rst>`_, spares on ungated leaves, hold margin 10 ps
+     - this record's
+     - sf_remap
+     - GDS, sign-off run stopped after 11 minutes
+     - +30.5
+     - 0
+     - +8.4
+     - 0
+     - not run on this layout
+     - not read
