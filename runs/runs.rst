@@ -152,7 +152,7 @@ Overflow is the global router's, and DRC the detailed router's count.
      - sf_bank
      - GDS, whole sign-off run (FAIL)
      - -4.4
-     - -0.006
+     - -6.2
      - -4.2
      - 0
      - 0
