@@ -168,3 +168,5 @@ Open and unchecked
 - 56 spare flops keep leaves of their own, so the spare check fails on them. No ungated working flop lies within 25 um of them, and the equivalence check rules out gated leaves.
 - The pending rows for the bank's slack, clocks, electrical and gatesim checks and the project's ``spare_area`` row no longer match what fails, and ``record`` fails until the run is repeated with ``--record``.
 - Flat timing with the top was not run.
+
+``scripts/slvt_share`` on the final database: 3,142 of 26,891 cells are SLVT (11.7%, at most 32%).

@@ -88,6 +88,8 @@ structure failed on the RTL and the configuration, not on the layout::
 
 The new abstract, written from the final database with ``write_abstract_lef -bloat_occupied_layers``, is identical to the one the top reads, and the die stays 79 x 60 um.
 
+``scripts/slvt_share`` on the final database: 3,777 of 20,441 cells are SLVT (18.5%, at most 32%).
+
 Open and unchecked
 ------------------
 

@@ -30,7 +30,7 @@ Figures from the first full pass (runs/2026-12-20-bank-route.rst, runs/2026-12-2
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,515, remap 17,992, top 13,444; sign-off's logic cells: bank 18,909, remap 16,237, top 12,228 | sign-off size check |
 | Utilisation | bank 53%, remap 50% | routed: bank 56.1% (closure run; 55.3% in the first pass), remap 54.5% (first pass; the closure run's figure was not read) | sign-off placement figures |
 | Channels at the top | at most 12 um | 11.97 um under remap, 11.94 um under the mesh stop, 11.99 um between them, 11.66 um between banks | scripts/utilisation, top route record |
-| SLVT share | at most 32% of cells | bank 13.2%, remap 19.3%, top 6.6% (after its tree, not routed) | scripts/slvt_share on the final databases |
+| SLVT share | at most 32% of cells | bank 11.7% of 26,891, remap 18.5% of 20,441 (closure layouts); top 6.6% (first pass, after its tree, not routed) | scripts/slvt_share on the final databases |
 | Spare cells | 2% of cell area, each type within 25 um | routed: bank 2.53%, remap 2.40% (closure runs); top 2.54% and 19.0 um (placed, first pass); 56 of the bank's 96 spare flops sit on clock leaves of their own (**miss**) | scripts/spare_rule on the final databases |
 | Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, top not run | sign-off ir check |
 | Scan chains | at most 1,000 flops, one domain | bank 4 x 908/909, remap 4 x 473, top 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of the partitions' final netlists, and through all 28 of the tile's chains end to end at its placement, with the partitions' final netlists | scripts/scan_shift_sim |
