@@ -85,7 +85,7 @@ Every miss of the last whole sign-off run of each level stands in `signoff/pendi
 - `sf_remap` (closure run): setup +30.5 ps and hold +8.4 ps, but its whole sign-off run was stopped after 11 minutes, so gate-level simulation, DRC and mutants have no result on the new layout, and the structure check reports a constant output, an unread input and two stale allowances (remap closure record).
 - 56 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. Spare area is 2.53% (bank) and 2.40% (remap) of the routed logic.
 - The tile was built on the partitions' first-pass views; the closure layouts keep every pin, so only its timing views change.
-- `make signoff` from a clean checkout has not been run; at the times of this pass (bank 62 and remap 86 minutes of detailed routing alone, and 75 minutes for the bank's sign-off run) it takes most of a working day on this machine.
+- `make signoff` from a clean checkout has not been run; at the times of this pass (remap 95 minutes of detailed routing at 6 threads in its closure run, and 21 to 75 minutes for a bank sign-off run) it takes most of a working day on this machine.
 - The RTL is frozen at commit 3750ddb; the first full pass called for two changes before that, both listed in *Snoop-filter slice plan*, RTL freeze.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`.
