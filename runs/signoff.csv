@@ -19,16 +19,16 @@ sf_remap,bench_bank_lookups_per_kcycle,500
 sf_remap,bench_lookups_per_kcycle,1000
 sf_remap,bench_workload_end_ns,29978
 sf_remap,bench_workload_start_ns,21011
-sf_remap,cell_area_um2,2477.78
+sf_remap,cell_area_um2,2549.53
 sf_remap,core_area_um2,4583.31
 sf_remap,die_area_um2,4740
 sf_remap,excepted_endpoints,3630
 sf_remap,exceptions,6
-sf_remap,hold_slack_ns,0.002345
+sf_remap,hold_slack_ns,0.008357
 sf_remap,multicycles,3
 sf_remap,period_ns,1.111
-sf_remap,power_mw,1.77899
-sf_remap,setup_slack_ns,0.0293
+sf_remap,power_mw,1.80242
+sf_remap,setup_slack_ns,0.030499
 sf_remap,synth_cells,17992
-sf_remap,timed_endpoints,8244
-sf_remap,wire_length_um,126036
+sf_remap,timed_endpoints,8274
+sf_remap,wire_length_um,127130

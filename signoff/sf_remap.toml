@@ -74,13 +74,23 @@ output_ns = [0.0, 4.5]
 
 [[allow]]
 what = "constant_output"
-names = ["cfg_rdata[8]", "cfg_rdata[9]", "cfg_rdata[10]", "cfg_rdata[11]", "cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
-reason = "the register access carries 32 data bits and remap's registers are at most 8 bits wide, so the upper read bits are zero, as the interface specifies"
+names = ["cfg_rdata[9]", "cfg_rdata[10]", "cfg_rdata[11]", "cfg_rdata[12]", "cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "the register access carries 32 data bits and remap's widest register, a bucket entry, is 9 bits wide, so the upper read bits are zero, as the interface specifies"
 
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
-reason = "the register access carries 32 data bits and remap's registers are at most 8 bits wide, so writes to the upper bits are ignored, as the interface specifies"
+names = ["cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the register access carries 32 data bits and remap's widest register, a bucket entry, is 9 bits wide, so writes to the upper bits are ignored, as the interface specifies"
+
+[[allow]]
+what = "constant_output"
+names = ["mr_status[2]"]
+reason = "remap answers only a lookup (status 0) or a misroute, unmapped bucket, dead core or bad opcode (8 to 11), none of which sets bit 2; the field is the response status, whose bit 2 only a bank sets"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "remap has no reset synchroniser, so test mode has nothing to bypass; the port keeps remap's test pins the same as the bank's"
 
 [[inserted]]
 hold = { scan_en = 0 }
