@@ -164,8 +164,8 @@ $(eval $(call partition_views,sf_remap))
 # TOP LEVEL
 top_VIEW_FILES := $(sf_bank_VIEW_FILES) $(sf_remap_VIEW_FILES)
 top_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_pins.tcl top_scan.tcl top_macros.tcl top_pdn.tcl)
-top_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_place.tcl spare_cells.tcl top_chains.tcl)
-top_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl)
+top_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_place.tcl top_columns.tcl spare_cells.tcl top_chains.tcl)
+top_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl top_pre_cts.tcl post_cts.tcl top_post_cts.tcl top_scan_order.tcl top_bridges.tcl)
 top_ROUTE_HOOKS := $(FLOW_SCRIPT_DIR)/route_layers.tcl
 top_CORES ?= 8
 

@@ -8,6 +8,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+source $::env(FLOW_SCRIPTS)/top_columns.tcl
 source $::env(FLOW_SCRIPTS)/spare_cells.tcl
 source $::env(FLOW_SCRIPTS)/top_chains.tcl
 

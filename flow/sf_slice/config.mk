@@ -73,23 +73,24 @@ export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
 export SPARE_AREA_PCT = 2
+# Nets with more pins than this (resets, enables) do not pull a cell across a
+# bank (top_columns.tcl).
+export COLUMN_NET_LIMIT = 40
 export SPARE_CLOCK_PORT = clk
 
 # CLOCK TREE
 # The partitions' timing models give their clock tree paths, and the tree
-# builder balances the top's registers against them.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+# builder balances the top's registers against them. Before the tree each
+# clock gate gets a copy for every bank column that its registers reach, and
+# after it the chains are stitched again by clock arrival and nets that reach
+# into two gaps are buffered in the channel (top_pre_cts.tcl,
+# top_post_cts.tcl, top_scan_order.tcl, top_bridges.tcl).
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export LEVEL_SDC := $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Hold repair after the tree needs about 5,600 buffers, most of them on scan
-# paths between neighbouring leaves, and with them global routing left 11,000
-# to 16,000 wires over capacity in the gaps beside u_bank1. This pass repairs
-# setup only, so that the tile reaches routing, and its hold misses stand in
-# the sign-off run.
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-export CTS_REPAIR_ARGS = -setup
 export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
 # Spare flops in the gaps stand far from any working register, so they are
@@ -97,6 +98,9 @@ export SETUP_SLACK_MARGIN = 20
 # buffered beyond this length.
 export SPARE_FLOPS_OFF_TREE = 1
 export SPARE_CLOCK_REACH = 60
+# Driver of each net's branch into a gap other than its driver's
+# (top_bridges.tcl).
+export BRIDGE_BUFFER = BUFx4f_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
@@ -108,11 +112,18 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.35 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export SKIP_INCREMENTAL_REPAIR = 1
+# The corner where the channel meets the notch stays over capacity after the
+# global router's extra iterations, so the tile is routed with its overflow and
+# the detailed router's passes are capped, so that the layout reaches sign-off
+# and shows where the remaining violations lie.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # LAYOUT
 # The partitions' own layouts are merged into the tile's.
 export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(PROJECT_DIR)/build/flow/$(partition)/results/asap7/$(partition)/eco/6_final.gds)
 
 # ECO
-# Hold margin for the threshold swaps on the routed database.
+# Setup and hold margins for the threshold swaps on the routed database.
+export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = 3
