@@ -392,3 +392,49 @@ After global placement the spare clusters are added on a grid over the channels 
 - The 77 clusters sit at the 25 um pitch limit, which gives 2.9% of the logic area, more than the 2% needed.
 - Chains 20 to 26 hold the ``clk`` flops, 635 to 637 each, and chain 27 the 169 ``ring_clk`` flops.
 - Each chain runs out from its pins on the west edge beside remap and back, and each synchroniser's second stage follows its first stage directly.
+- After the clock tree each chain keeps its flops but is stitched again leaf by leaf, latest leaf first (below).
+
+Clock tree and routing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Below the channel the banks cut the tile into columns, one for each gap, which only the channel joins.
+The top routes on M1 to M7 and the banks obstruct M1 to M6, so a wire between two gaps has no horizontal track over the bank between them and must climb one gap, cross in the channel and come down the other.
+The placer and the tree builder both measure a net by its bounding box, which runs straight over the bank, so the clock tree and the routing steps keep each net within one column where they can:
+
+- Before the tree every clock gate whose registers stand in more than one column gets a copy for each further column, placed among those registers, with the same clock, enable and test enable (``top_pre_cts.tcl``).
+  Without this the snoop queue's entry clocks, whose registers fill both gaps beside ``u_bank1``, got leaves that crossed the bank.
+- The spare flops are hung on the leaf of the nearest working flop, where the distance between two columns is taken through the channel (``top_post_cts.tcl``).
+- The chains, stitched by place before the tree, had neighbours on leaves up to 200 ps apart, and hold repair needed about 5,600 buffers on their shift paths.
+  Each chain is therefore stitched again by leaf, latest leaf first, with leaves within 15 ps of each other taken in order of place (``top_scan_order.tcl``).
+  A shift path then never runs into a much later clock, and the chains' wire fell by about 45%.
+- A signal net with pins low in two gaps gets a buffer in the channel above each gap but the driver's (``top_bridges.tcl``), so that each branch runs along one gap and the channel.
+- The tree's nets keep the default width and spacing, because the channel's tracks are the scarce resource there.
+
+The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floorplan.rst``), the second from the tile route run (``runs/2026-12-21-tile-route.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - clock nets that cross a bank
+     - 33
+     - 5
+   * - clock gate copies
+     - none
+     - 41
+   * - chain wire (placement estimate)
+     - 94,309 um
+     - 52,233 um
+   * - hold endpoints after the tree, buffers to repair them
+     - 2,480, about 5,600
+     - 1,095, 866
+   * - channel buffers
+     - none
+     - 50, on 49 nets
+   * - global route, wires over capacity after 10 extra iterations
+     - 18,001
+     - 6,146
+
+The remaining overflow lies in the channel at the notch corner, where the lookup bus, remap's target vector, the return bus and the queues' own wiring meet, and on about 24 nets that the router takes straight over ``u_bank1`` because the channel above it is full.

@@ -76,8 +76,9 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $(STAMPS)/$(1)_cts.sha
 	$$($(1)_ORFS) do-cts
 
+# A level may route globally with a script of its own ($(1)_GRT_SCRIPT).
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $(STAMPS)/$(1)_route.sha
-	$$($(1)_ORFS) do-5_1_grt
+	$$(if $$($(1)_GRT_SCRIPT),$$($(1)_ORFS) run RUN_SCRIPT=$$($(1)_GRT_SCRIPT) RUN_LOG_NAME_STEM=5_1_grt,$$($(1)_ORFS) do-5_1_grt)
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -166,7 +167,8 @@ top_VIEW_FILES := $(sf_bank_VIEW_FILES) $(sf_remap_VIEW_FILES)
 top_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_pins.tcl top_scan.tcl top_macros.tcl top_pdn.tcl)
 top_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_place.tcl top_columns.tcl spare_cells.tcl top_chains.tcl)
 top_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl top_pre_cts.tcl post_cts.tcl top_post_cts.tcl top_scan_order.tcl top_bridges.tcl)
-top_ROUTE_HOOKS := $(FLOW_SCRIPT_DIR)/route_layers.tcl
+top_ROUTE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,route_layers.tcl top_global_route.tcl)
+top_GRT_SCRIPT := $(FLOW_SCRIPT_DIR)/top_global_route.tcl
 top_CORES ?= 8
 
 $(eval $(call flow_level,top,sf_slice))

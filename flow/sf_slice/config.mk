@@ -112,11 +112,12 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.35 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 export SKIP_INCREMENTAL_REPAIR = 1
-# The corner where the channel meets the notch stays over capacity after the
-# global router's extra iterations, so the tile is routed with its overflow and
-# the detailed router's passes are capped, so that the layout reaches sign-off
-# and shows where the remaining violations lie.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The corner where the channel meets the notch stays over capacity, and more
+# of the global router's extra iterations make it worse (28,219 wires over
+# capacity after 20, 6,146 after 10). The tile is therefore routed with its
+# overflow (top_global_route.tcl) and the detailed router's passes are capped,
+# so that the layout reaches sign-off and shows where the violations lie.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 16
 
 # LAYOUT
