@@ -76,5 +76,6 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 
 # ECO
-# Hold margin for the threshold swaps on the routed database.
+# Setup and hold margins for the threshold swaps on the routed database.
+export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = 3

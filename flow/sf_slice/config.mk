@@ -118,7 +118,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # overflow (top_global_route.tcl) and the detailed router's passes are capped,
 # so that the layout reaches sign-off and shows where the violations lie.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 16
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # LAYOUT
 # The partitions' own layouts are merged into the tile's.
