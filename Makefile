@@ -46,7 +46,8 @@ ci: ci-function four-state ci-flow ci-early ci-checks-fail
 # The partitions are built and judged before the top, which reads their views
 # and their sign-off verdicts. Each step is a make of its own, because the
 # views are written from whichever database a level has when make starts.
-# The two partitions are built side by side.
+# The two partitions are built side by side, and judged side by side with
+# half the threads each, their logs kept next to their report folders.
 SIGNOFF_THREADS ?= 8
 
 signoff-layouts:
@@ -56,10 +57,16 @@ signoff-layouts:
 	$(MAKE) --no-print-directory handoff-sf_slice
 
 signoff-runs:
+	mkdir -p $(BUILD)/signoff
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_THREADS) || status=1; \
+	for level in sf_bank sf_remap; do \
+	  signoff run signoff/$$level.toml -j $$(( ($(SIGNOFF_THREADS) + 1) / 2 )) > $(BUILD)/signoff/$$level.log 2>&1 & \
 	done; \
+	for level in sf_bank sf_remap; do \
+	  wait -n || status=1; \
+	done; \
+	cat $(BUILD)/signoff/sf_bank.log $(BUILD)/signoff/sf_remap.log; \
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 signoff: signoff-layouts

@@ -79,6 +79,16 @@ lef = "build/views/sf_remap/sf_remap.lef"
 gds = "build/flow/sf_remap/results/asap7/sf_remap/$layout/6_final.gds"
 lib = { slow = "build/views/sf_remap/sf_remap_slow.lib", typical = "build/views/sf_remap/sf_remap_typical.lib", fast = "build/views/sf_remap/sf_remap_fast.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["rsp_flit[42]", "rsp_flit[43]", "rsp_flit[44]", "rsp_flit[45]", "rsp_flit[46]", "rsp_flit[47]", "rsp_flit[48]", "rsp_flit[49]", "rsp_flit[50]", "rsp_flit[51]", "rsp_flit[52]", "rsp_flit[53]", "rsp_flit[54]", "rsp_flit[55]", "rsp_flit[56]", "rsp_flit[57]", "rsp_flit[58]", "rsp_flit[59]", "rsp_flit[60]", "rsp_flit[61]", "rsp_flit[62]", "rsp_flit[63]"]
+reason = "response flit bits 63 to 42 are reserved and sent as 0, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["req_flit[66]", "req_flit[67]", "req_flit[68]", "req_flit[69]", "req_flit[70]", "req_flit[71]", "req_flit[72]", "req_flit[73]", "req_flit[74]", "req_flit[75]", "req_flit[76]", "req_flit[77]", "req_flit[78]", "req_flit[79]", "req_flit[80]", "req_flit[81]", "req_flit[82]", "req_flit[83]", "req_flit[84]", "req_flit[85]", "req_flit[86]", "req_flit[87]", "req_flit[88]", "req_flit[89]", "req_flit[90]", "req_flit[91]", "req_flit[92]", "req_flit[93]", "req_flit[94]", "req_flit[95]"]
+reason = "request flit bits 95 to 66 are reserved and ignored, as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -106,6 +116,11 @@ reason = "the ring node's request and acknowledge each cross through a two-flop 
 scheme = "qualified"
 from = ["u_ring_node.access_command_q*", "u_ring_node.access_address_q*", "u_ring_node.access_data_q*", "u_ring_node.read_data_q*", "u_ring_node.answer_error_q*"]
 reason = "the access and its answer are held steady from before the request or acknowledge is raised until the other side has taken them"
+
+[[crossing]]
+scheme = "static"
+from = ["u_remap.cfg_rdata", "u_remap.mr_status[2]"]
+reason = "remap drives read bits 31 to 9 and status bit 2 as constant 0 (its own structure allowances), and its timing view gives a constant output no clock"
 
 [files]
 synth = "build/flow/sf_slice/results/asap7/sf_slice/base/1_2_yosys.v"
