@@ -410,7 +410,7 @@ The placer and the tree builder both measure a net by its bounding box, which ru
 - A signal net with pins low in two gaps gets a buffer in the channel above each gap but the driver's (``top_bridges.tcl``), so that each branch runs along one gap and the channel.
 - The tree's nets keep the default width and spacing, because the channel's tracks are the scarce resource there.
 
-The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floorplan.rst``), the second from the tile route run (``runs/2026-12-21-tile-route.rst``).
+The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floorplan.rst``), the second from the tile built by ``make signoff`` in the tile route run (``runs/2026-12-21-tile-route.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +429,17 @@ The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floor
      - 52,233 um
    * - hold endpoints after the tree, buffers to repair them
      - 2,480, about 5,600
-     - 1,095, 866
+     - 1,100, 873
    * - channel buffers
      - none
-     - 50, on 49 nets
+     - 53, on 53 nets
    * - global route, wires over capacity after 10 extra iterations
      - 18,001
-     - 6,146
+     - 6,459
+   * - detailed router's violations after 8 passes
+     - not routed
+     - 1,792
 
 The remaining overflow lies in the channel at the notch corner, where the lookup bus, remap's target vector, the return bus and the queues' own wiring meet, and on about 24 nets that the router takes straight over ``u_bank1`` because the channel above it is full.
+The detailed router leaves most of its violations on those nets, which run straight across ``u_bank1`` between the two gaps beside it, and at the mouths of those gaps.
+The next floorplan step is to keep the registers of each unit in one of the two gaps, so that no net joins them.
