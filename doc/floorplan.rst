@@ -436,10 +436,10 @@ The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floor
    * - global route, wires over capacity after 10 extra iterations
      - 18,001
      - 6,459
-   * - detailed router's violations after 8 passes
+   * - detailed router's violations after 8 optimization passes
      - not routed
-     - 1,792
+     - 1,564
 
 The remaining overflow lies in the channel at the notch corner, where the lookup bus, remap's target vector, the return bus and the queues' own wiring meet, and on about 24 nets that the router takes straight over ``u_bank1`` because the channel above it is full.
-The detailed router leaves most of its violations on those nets, which run straight across ``u_bank1`` between the two gaps beside it, and at the mouths of those gaps.
-The next floorplan step is to keep the registers of each unit in one of the two gaps, so that no net joins them.
+The detailed router leaves almost all of its violations over ``u_bank1``, on nets from the gaps beside it to channel buffers and to ``u_return`` above the other gap, which it ran straight across the bank because the channel above it was full.
+The next floorplan step is to take load off that stretch of channel, for example by splitting the snoop queue by bit between the two gaps, so that its write data needs no channel buffers.

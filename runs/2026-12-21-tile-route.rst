@@ -80,9 +80,7 @@ Its global route left 4,844 wires over capacity (M4 3,295, M2 1,160, M6 300), an
 
 Of the 1,044, 667 are shorts and 538 lie on M6.
 Two thirds lie between x = 80 and 180 um above y = 220 um, that is over ``u_bank1`` and at the mouths of the gaps beside it, and 267 touch ``u_bank1``'s obstruction.
-The router's picture shows them as horizontal wires straight across ``u_bank1``: nets between the two gaps beside that bank, which the global router could not fit through the channel.
-
-.. image:: sf_slice_routed.png
+The router's picture shows them as horizontal wires straight across ``u_bank1``, which the global router could not fit through the channel above it (read in the next section).
 
 The ECO stage swapped 406 cells to a faster threshold and 132 to a slower one, which took the flow's setup from -280.0 to -78.8 ps and hold from -57.8 to -28.6 ps, on those tree views.
 
@@ -113,11 +111,54 @@ The tree hook calls ``repair_clock_nets`` for the spare flops it hangs far from 
 The same repeaters give the port skew, with ``spare_38_flop`` the latest port register.
 The slew misses are long nets and ``scan_mode``, which the tile's ECO stage cannot mend, since it only swaps thresholds.
 
+Tile built by make signoff
+--------------------------
+
+``make signoff SIGNOFF_THREADS=12`` was started at 15:34, once both partitions had their final layouts in the same build folder (partition rebuild record), so that it found them up to date.
+It wrote the partitions' views and hand-off files and built the tile from synthesis on the final views, at 8 threads.
+The tree and its hooks gave what the trials above had given on the closure views::
+
+  [INFO FLW-0944] 44 cells moved to the gap of the column that holds most of their pins
+  [INFO FLW-0939] 41 clock gate copies for registers in other columns
+  [INFO FLW-0964] 8 chains, 4621 scan flops stitched again by clock arrival, 39 idle buffers removed, chain wire 94309 um before and 52233 um after
+  [INFO FLW-0947] 53 channel buffers on 53 nets with pins in more than one gap
+  [INFO RSZ-0032] Inserted 873 hold buffers.
+
+Global routing left 6,459 wires over capacity (M4 3,364, M2 2,120, M6 783), with -75.9 ps of setup and -44.3 ps of hold on its parasitics.
+The detailed router took 67 minutes for its initial route and 8 optimization passes::
+
+  21,253  6,877  5,042  3,048  2,399  2,103  1,896  1,792  1,564
+
+Of the 1,564, 972 are shorts and 747 lie on M6, and 1,503 lie over ``u_bank1`` (x = 80 to 180 um, above y = 220 um); 366 touch the bank's obstruction.
+Reading the pins of the 27 signal nets in those markers:
+
+- 19 run from a cell in one gap beside ``u_bank1`` to a channel buffer in the channel's lowest row above the other gap, for instance ``net3939`` from ``place3940`` at (178, 226) to ``bridge_19`` at (90, 284);
+- 2 are clock nets between the two gaps (``clknet_3_5_0_clk_regs``, ``clknet_leaf_14_clk``);
+- 5 run from the west gap to ``u_return`` and its buffers in the channel above ``u_bank1``, at x = 131 to 142 um.
+
+Only 5 signal nets have cells in both gaps, so the channel buffers did their part, but the channel above ``u_bank1`` has no room left for the wires that reach them.
+The router then takes the short way, straight across the bank, which has no track for it.
+
+.. image:: sf_slice_routed.png
+
+The ECO stage swapped 269 cells to a faster threshold and 66 to a slower one::
+
+  worst slack max -213.26
+  worst slack min -37.79
+  worst slack max -28.64
+  worst slack min -18.31
+
+Flat timing on the final netlists and parasitics of all three levels (``scripts/flat_timing``) read, for func at SS::
+
+  FAIL setup/func/slow: worst -117.8 ps, total -2559.2 ps
+  FAIL hold/func/slow: worst -38.1 ps, total -5615.1 ps
+
+SIGNOFF_RESULTS
+
 Next
 ----
 
-- Keep every unit's registers in one gap beside ``u_bank1``, or give each gap a unit of its own, so that no net joins the two gaps; the router's violations and the LVS shorts lie on such nets.
+- Take load off the channel above ``u_bank1``: split the snoop queue by bit between the two gaps, so that each bit's write data, storage and read mux stand in one gap and need no channel buffer, and keep ``u_return`` out of that stretch of channel.
+- Keep clock trunks within one column, as the gate copies keep the leaves.
 - Hang a far spare flop on a copy of its leaf buffer placed beside it, as the bank does for its far leaves, and buffer only those copies' nets, so that no working flop waits behind repeaters.
 - Repair slew and hold after global routing, or in an ECO stage that inserts buffers and routes incrementally, once the global route converges.
-
-RESULTS

@@ -10,7 +10,7 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile as routed by `make signoff` (runs, tile route record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below, and the router's remaining violations (white) over `u_bank1`. The partitions' own layouts are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
 
-The design is **not signed off**. `sf_remap` signs off (SIGNOFF PASS), and `sf_bank` passes every check of its whole run. The tile is routed to GDS, but its detailed route keeps about 1,800 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew, so its whole sign-off run fails on the items listed in `signoff/pending`. The RTL is frozen at commit 3750ddb (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. `sf_remap` signs off (SIGNOFF PASS), and `sf_bank` passes every check of its whole run. The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew, so its whole sign-off run fails on the items listed in `signoff/pending`. The RTL is frozen at commit 3750ddb (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ The project needs these installed tools:
 
 Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile (`sf_slice`) is routed to GDS with its 8 detailed-routing passes capped, and keeps about 1,800 router violations, most on nets that join the two gaps beside `u_bank1` straight across that bank, which obstructs M1 to M6. Its global route leaves 6,459 wires over capacity after 10 extra iterations (tile route record). The next step is to keep the registers of each unit in one of the two gaps, so that no net joins them.
+- The tile (`sf_slice`) is routed to GDS with its detailed routing capped at 8 optimization passes, and keeps 1,564 router violations. Almost all lie over `u_bank1`, which obstructs M1 to M6: the channel above that bank is full, so nets from the gaps beside it to the channel buffers and to `u_return` above the other gap, and two clock nets, were routed straight across the bank. Its global route leaves 6,459 wires over capacity after 10 extra iterations (tile route record). The next step is to take load off that stretch of channel, for example by splitting the snoop queue by bit between the two gaps so that its write data needs no channel buffers.
 - The tile misses setup by about 110 ps on the lookup bus into `u_bank2`, whose detoured last wire is not buffered after routing, and hold by up to 92 ps on the banks' result bus into `u_return`, whose capturing leaves sit behind repeaters that `repair_clock_nets` put on the tree when the far spare flops were hung on it. The same repeaters give 233 ps of port skew. Repair after global routing is off and the ECO stage only swaps thresholds.
 - Flat timing across the levels misses setup and hold for the same reasons.
 - The tile's runs/signoff.csv row is missing, since its whole runs were made without `--record`.
