@@ -136,8 +136,8 @@ The first pass from RTL to GDS and sign-off (the bank, remap and top route recor
      - the tile's global route with the 11.94 um channel under the mesh stop left 11,441 wires over capacity, 98% of them horizontal, along that channel and in the gaps between the banks, and did not converge; the first placement with a 21 um channel had routed without overflow. With the queues at the notch corner and in the gaps beside ``u_bank1`` and the return bus merged in order, the placement routed globally with 550 wires over capacity after 10 extra iterations, and after the clock tree with 18,001. With the tree built by column, global routing leaves 6,459, and the detailed router 1,564 violations after 8 optimization passes, almost all of them on nets that the full channel above ``u_bank1`` pushes straight across that bank. Still open
      - top route record, tile floorplan record, tile route record
    * - R12
-     - every cluster has all seven cells (66 in the bank, 48 in remap, 78 at the top) and every logic cell has each type within 15.7 um; the clusters are 1.82% and 1.87% of the routed partitions' cell area, under the 2% required, and 2.54% of the placed top's, and some spare flops sit on leaves of their own (``signoff/pending``)
+     - every cluster has all seven cells (96 in the bank, 63 in remap, 78 at the top) and every logic cell has each type within 19.2 um; the clusters are 2.53%, 2.40% and 2.40% of the other cells' area in the final layouts of the bank, remap and tile, and some spare flops sit on clock nets of their own (``signoff/pending``)
      - ``scripts/spare_rule`` on the final databases
    * - R13
-     - sign-off's size check passes at every level: bank 18,909, remap 16,237 and top 12,228 logic cells against settings of 44,000, 40,000 and 24,000
+     - sign-off's size check passes at every level: bank 18,912, remap 16,237 and top 12,655 logic cells against settings of 44,000, 40,000 and 24,000
      - sign-off size check

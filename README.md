@@ -20,7 +20,7 @@ Figures from the partitions' rebuild (runs/2026-12-21-clean-rebuild.rst) and the
 |---|---|---|---|
 | Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +40.1 ps, remap +30.5 ps, tile -110.9 ps on 67 endpoints (**miss**) | sign-off runs of each level |
 | Hold at SS, TT and FF | 0 ps | bank +10.9, +9.4 and +1.3 ps, remap +27.5, +15.6 and +8.4 ps, tile -91.7, -79.0 and -75.3 ps on up to 586 endpoints (**miss**) | sign-off runs of each level |
-| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func at SS: setup -117.8 ps, hold -38.1 ps (**miss**) | scripts/flat_timing on the final netlists and parasitics of `make signoff` |
+| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func: setup -117.8 ps at SS (+165.3 at FF), hold -38.1 ps at SS and -34.9 ps at FF; shift: setup met, hold +18.8 ps at SS and -14.5 ps at FF, with 22,080 gated partition registers untimed in shift (**miss**) | scripts/flat_timing on the final netlists and parasitics of `make signoff` |
 | One-cycle stage and return path margin | 60 ps | remap one-cycle stage +65.0 ps, return +207.4 ps at placement; not measured after routing | runs/2026-12-20-remap-placement.rst |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
 | Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
@@ -30,10 +30,10 @@ Figures from the partitions' rebuild (runs/2026-12-21-clean-rebuild.rst) and the
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,838; sign-off's logic cells: bank 18,912, remap 16,237, top 12,655, 104,540 over all levels | sign-off size check |
 | Utilisation | bank 53%, remap 50% | routed: bank 56.1%, remap 56.1% | sign-off placement figures |
 | Channels at the top | at most 12 um | 11.97 um under remap, 11.94 um under the mesh stop, 11.99 um between them, 11.66 um between banks | scripts/utilisation, top route record |
-| SLVT share | at most 32% of cells | bank 11.7% of 26,891, remap 18.5% of 20,441 (closure layouts); top 6.6% (first pass, after its tree, not routed) | scripts/slvt_share on the final databases |
-| Spare cells | 2% of cell area, each type within 25 um | routed: bank 2.53%, remap 2.40% (closure runs); top 2.54% and 19.0 um (placed, first pass); 56 of the bank's 96 spare flops sit on clock leaves of their own (**miss**) | scripts/spare_rule on the final databases |
+| SLVT share | at most 32% of cells | bank 11.7% of 26,891, remap 18.5% of 20,441, tile 7.4% of 17,911 | scripts/slvt_share on the final databases of `make signoff` |
+| Spare cells | 2% of cell area, each type within 25 um | bank 2.53%, 15.2 um; remap 2.40%, 11.6 um; tile 2.40%, 19.2 um; spare flops on clock nets with no working flop: bank 56 of 96, tile 35 of 78 (**miss**) | scripts/spare_rule on the final databases of `make signoff` |
 | Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55% | sign-off ir check |
-| Scan chains | at most 1,000 flops, one domain | bank 4 x 908/909, remap 4 x 473, top 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of the partitions' final netlists, and through all 28 of the tile's chains end to end at its placement, with the partitions' final netlists | scripts/scan_shift_sim |
+| Scan chains | at most 1,000 flops, one domain | bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end, on the final netlists of `make signoff` | scripts/scan_shift_sim |
 | DRC and LVS | no class beyond a stock block's | bank and remap 0 DRC violations, LVS traced clean; tile 149 markers in 10 judged rules on the 260 of 1,296 windows the deck ran, and 31 shorts (**miss**) | sign-off drc and lvs |
 
 ## Building and testing
