@@ -87,3 +87,8 @@ Both rows were removed, and the bank's figures in runs/signoff.csv are this run'
 Shift mode has the same hold as func at every corner, and over 5.1 ns of setup.
 The bank's hold margin at FF is 1.3 ps, below the 4 to 6 ps by which flat timing has read a partition's hold worse than the partition alone, so flat timing may still show a miss there.
 The 56 bank spare flops on leaves of their own remain (``spare_flop_clocks`` in the pending list).
+
+``make signoff`` then judged both partitions again, side by side at 6 threads each, with those rows gone and these figures recorded::
+
+  SIGNOFF PASS sf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF PASS sf_remap: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults

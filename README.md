@@ -10,7 +10,7 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile as routed by `make signoff` (runs, tile route record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below, and the router's remaining violations (white) over `u_bank1`. The partitions' own layouts are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
 
-The design is **not signed off**. `sf_remap` signs off (SIGNOFF PASS), and `sf_bank` passes every check of its whole run. The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew, so its whole sign-off run fails on the items listed in `signoff/pending`. The RTL is frozen at commit 3750ddb (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. The partitions `sf_bank` and `sf_remap` each sign off (SIGNOFF PASS in `make signoff`). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew, so its whole sign-off run fails on the items listed in `signoff/pending`. The RTL is frozen at commit 3750ddb (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
