@@ -14,12 +14,12 @@ The design is **not signed off**. The partitions `sf_bank` and `sf_remap` each s
 
 ## Targets and results
 
-Figures from the partitions' rebuild (runs/2026-12-21-clean-rebuild.rst) and the tile route record (runs/2026-12-21-tile-route.rst), both from commit 9bb1850 with the sign-off configuration of this commit, and from earlier records where named. The tile's sign-off figures come from its first routed layout, built on the partitions' tree views (tile route record).
+Figures from the partitions' rebuild (runs/2026-12-21-clean-rebuild.rst) and the tile route record (runs/2026-12-21-tile-route.rst), both from commit 9bb1850 with the sign-off configuration of this commit, and from earlier records where named. The tile's figures come from its layout built by `make signoff`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +40.1 ps, remap +30.5 ps, tile -110.9 ps on 67 endpoints (**miss**) | sign-off runs of each level |
-| Hold at SS, TT and FF | 0 ps | bank +10.9, +9.4 and +1.3 ps, remap +27.5, +15.6 and +8.4 ps, tile -91.7, -79.0 and -75.3 ps on up to 586 endpoints (**miss**) | sign-off runs of each level |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +40.1 ps, remap +30.5 ps, tile -28.6 ps on 2 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
+| Hold at SS, TT and FF | 0 ps | bank +10.9, +9.4 and +1.3 ps, remap +27.5, +15.6 and +8.4 ps, tile -16.5, -14.5 and -18.3 ps on up to 175 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
 | Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func: setup -117.8 ps at SS (+165.3 at FF), hold -38.1 ps at SS and -34.9 ps at FF; shift: setup met, hold +18.8 ps at SS and -14.5 ps at FF, with 22,080 gated partition registers untimed in shift (**miss**) | scripts/flat_timing on the final netlists and parasitics of `make signoff` |
 | One-cycle stage and return path margin | 60 ps | remap one-cycle stage +65.0 ps, return +207.4 ps at placement; not measured after routing | runs/2026-12-20-remap-placement.rst |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
@@ -81,8 +81,8 @@ The project needs these installed tools:
 Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
 - The tile (`sf_slice`) is routed to GDS with its detailed routing capped at 8 optimization passes, and keeps 1,564 router violations. Almost all lie over `u_bank1`, which obstructs M1 to M6: the channel above that bank is full, so nets from the gaps beside it to the channel buffers and to `u_return` above the other gap, and two clock nets, were routed straight across the bank. Its global route leaves 6,459 wires over capacity after 10 extra iterations (tile route record). The next step is to take load off that stretch of channel, for example by splitting the snoop queue by bit between the two gaps so that its write data needs no channel buffers.
-- The tile misses setup by about 110 ps on the lookup bus into `u_bank2`, whose detoured last wire is not buffered after routing, and hold by up to 92 ps on the banks' result bus into `u_return`, whose capturing leaves sit behind repeaters that `repair_clock_nets` put on the tree when the far spare flops were hung on it. The same repeaters give 233 ps of port skew. Repair after global routing is off and the ECO stage only swaps thresholds.
-- Flat timing across the levels misses setup and hold for the same reasons.
+- The tile misses setup by 28.6 ps on 2 endpoints and hold by up to 18.3 ps on 175, from `u_return` into the snoop queue in the gaps beside `u_bank1`, and clock-pin slew and port skew (257 ps, at `spare_38_flop`), because far spare flops were hung on the tree through repeaters that `repair_clock_nets` also put on trunks and working leaves. Slew on long detoured nets and on `scan_mode` reaches 784 ps. Repair after global routing is off and the ECO stage only swaps thresholds.
+- Flat timing misses setup by 117.8 ps on the lookup bus into `u_bank3`, whose detoured wire the bank's timing view does not show at the top, and in shift mode leaves the partitions' gated registers untimed.
 - The tile's runs/signoff.csv row is missing, since its whole runs were made without `--record`.
 - 56 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
