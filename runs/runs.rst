@@ -167,3 +167,43 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 0
      - not run on this layout
      - not read
+   * - `partitions rebuilt <2026-12-21-clean-rebuild.rst>`_, bank, with setup and spare-leaf swaps in the ECO stage
+     - 9bb1850
+     - sf_bank
+     - GDS, whole sign-off run (PASS in make signoff)
+     - +40.1
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 56.1% of the core with the SRAMs
+   * - `partitions rebuilt <2026-12-21-clean-rebuild.rst>`_, remap
+     - 9bb1850
+     - sf_remap
+     - GDS, whole sign-off run (PASS in make signoff)
+     - +30.5
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 56.1%
+   * - `tile route <2026-12-21-tile-route.rst>`_, first routed tile, built on the partitions' tree views
+     - 9bb1850 (scratch checkout)
+     - sf_slice
+     - GDS, whole sign-off run (FAIL)
+     - -110.9
+     - -1,986
+     - -75.3
+     - 4,844 wires at the 10th extra iteration
+     - 1,044 router violations, 149 deck markers in 10 judged rules
+     - 76.9% of the core with the partitions
+   * - `tile route <2026-12-21-tile-route.rst>`_, tile built by make signoff on the final views
+     - 9bb1850
+     - sf_slice
+     - GDS, whole sign-off run (OPEN: every miss pending)
+     - -28.6
+     - -47.0
+     - -18.3
+     - 6,459 wires at the 10th extra iteration
+     - 1,564 router violations, 246 deck markers in 11 judged rules
+     - 76.9% of the core with the partitions

@@ -10,7 +10,7 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile as routed by `make signoff` (runs, tile route record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below, and the router's remaining violations (white) over `u_bank1`. The partitions' own layouts are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
 
-The design is **not signed off**. The partitions `sf_bank` and `sf_remap` each sign off (SIGNOFF PASS in `make signoff`). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew, so its whole sign-off run fails on the items listed in `signoff/pending`. The RTL is frozen at commit 3750ddb (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. The partitions `sf_bank` and `sf_remap` each sign off (SIGNOFF PASS in `make signoff`). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew. Its whole sign-off run in `make signoff` is SIGNOFF OPEN: every failure is on the pending list (`signoff/pending`). The RTL is frozen at commit 3750ddb (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
@@ -28,13 +28,13 @@ Figures from the partitions' rebuild (runs/2026-12-21-clean-rebuild.rst) and the
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,838; sign-off's logic cells: bank 18,912, remap 16,237, top 12,655, 104,540 over all levels | sign-off size check |
-| Utilisation | bank 53%, remap 50% | routed: bank 56.1%, remap 56.1% | sign-off placement figures |
+| Utilisation | bank 53%, remap 50% | routed: bank 56.1%, remap 56.1%; tile 76.9% of its core with the partitions | sign-off placement figures |
 | Channels at the top | at most 12 um | 11.97 um under remap, 11.94 um under the mesh stop, 11.99 um between them, 11.66 um between banks | scripts/utilisation, top route record |
 | SLVT share | at most 32% of cells | bank 11.7% of 26,891, remap 18.5% of 20,441, tile 7.4% of 17,911 | scripts/slvt_share on the final databases of `make signoff` |
 | Spare cells | 2% of cell area, each type within 25 um | bank 2.53%, 15.2 um; remap 2.40%, 11.6 um; tile 2.40%, 19.2 um; spare flops on clock nets with no working flop: bank 56 of 96, tile 35 of 78 (**miss**) | scripts/spare_rule on the final databases of `make signoff` |
-| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55% | sign-off ir check |
+| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
 | Scan chains | at most 1,000 flops, one domain | bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end, on the final netlists of `make signoff` | scripts/scan_shift_sim |
-| DRC and LVS | no class beyond a stock block's | bank and remap 0 DRC violations, LVS traced clean; tile 149 markers in 10 judged rules on the 260 of 1,296 windows the deck ran, and 31 shorts (**miss**) | sign-off drc and lvs |
+| DRC and LVS | no class beyond a stock block's | bank and remap 0 DRC violations, LVS traced clean; tile 246 markers in 11 judged rules on the 260 of 1,296 windows the deck ran, and 63 shorts (**miss**) | sign-off drc and lvs |
 
 ## Building and testing
 
@@ -51,7 +51,7 @@ Other targets:
 | `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement (also `-cts`, `-grt`, `-route`, `-gds`) |
 | `make bank-eco`, `make remap-eco`, `make top-eco` | one level to its final layout: routing, GDS and the timing repair on the routed database |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own checks, flat timing included |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile) and the project's own checks, flat timing included; from an empty build folder the two partitions' layouts took about 2 hours side by side and the rest about 3 hours (tile route record) |
 | `make checks` | the project's own checks on the built levels |
 
 `build/` is a scratch folder and may be a link to a cache folder.
@@ -88,4 +88,4 @@ Every miss of the last whole sign-off run of each level stands in `signoff/pendi
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
-- `make signoff` was run once from an empty build folder (tile route record); its outcome is recorded there.
+- `make signoff` was run once from an empty build folder on this machine, after `make bank-eco remap-eco` from the same commit had built the partitions, which it found up to date (partition rebuild and tile route records).
