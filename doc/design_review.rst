@@ -118,7 +118,7 @@ The covering runs named in the last column are in ``runs/`` and in *Snoop-filter
 First full pass
 ---------------
 
-The first pass from RTL to GDS and sign-off (the bank, remap and top route records in ``runs/``) measured what the review rows name.
+The first pass from RTL to GDS and sign-off (the bank, remap and top route records in ``runs/``), and the rebuild that ``make signoff`` judged (partition rebuild and tile route records), measured what the review rows name.
 
 .. list-table::
    :header-rows: 1
@@ -127,11 +127,11 @@ The first pass from RTL to GDS and sign-off (the bank, remap and top route recor
      - Measured
      - Run
    * - R9
-     - remap placed at 50.5% and routed at 54.5% of its 79 x 60 um core, with taps and hold buffers
-     - remap route record, sign-off placement figures
+     - remap placed at 50.5% and routed at 54.5% of its 79 x 60 um core in the first pass, and routed at 56.1% with the larger spare share and hold margin of its closure layout, with taps and hold buffers
+     - remap route record, partition rebuild record, sign-off placement figures
    * - R10
-     - bank placed at 53.8% and routed at 55.3% with the SRAMs counted
-     - bank route record, sign-off placement figures
+     - bank placed at 53.8% and routed at 55.3% with the SRAMs counted in the first pass, and routed at 56.1% in its closure layout
+     - bank route record, partition rebuild record, sign-off placement figures
    * - R11
      - the tile's global route with the 11.94 um channel under the mesh stop left 11,441 wires over capacity, 98% of them horizontal, along that channel and in the gaps between the banks, and did not converge; the first placement with a 21 um channel had routed without overflow. With the queues at the notch corner and in the gaps beside ``u_bank1`` and the return bus merged in order, the placement routed globally with 550 wires over capacity after 10 extra iterations, and after the clock tree with 18,001. With the tree built by column, global routing leaves 6,459, and the detailed router 1,564 violations after 8 optimization passes, almost all of them on nets that the full channel above ``u_bank1`` pushes straight across that bank. Still open
      - top route record, tile floorplan record, tile route record
