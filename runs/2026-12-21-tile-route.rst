@@ -153,7 +153,86 @@ Flat timing on the final netlists and parasitics of all three levels (``scripts/
   FAIL setup/func/slow: worst -117.8 ps, total -2559.2 ps
   FAIL hold/func/slow: worst -38.1 ps, total -5615.1 ps
 
-SIGNOFF_RESULTS
+Flat timing's worst setup path is the lookup bus from the scheduler into ``u_bank3`` (``lookup_txn[2]``): the wire from the last channel buffer to the bank's first input buffer takes 330 ps, and the bank's own hold buffers follow it, which the bank's timing view does not show at the top.
+In shift mode flat timing leaves 22,080 registers unconstrained, the partitions' gated registers (PLRU rows, remap's registers and the banks' gated flops), since sta passes no clock edge through an ICG whose test enable is held at 1; their shift paths are timed only in each partition's own run.
+
+Sign-off of the tile built by make signoff
+------------------------------------------
+
+``make signoff`` judged both partitions (SIGNOFF PASS each, partition rebuild record) and then the tile at 12 threads.
+With the partitions' final views the tile's slack is far better than on the first routed tile, since its tree was balanced to the same views that sign-off reads::
+
+  fail setup/func/SS: -0.028635 ns (at least 0), u_return.result_snoop$_DFF_P_/QN to u_out_queue.u_snoop.slot[0].u_gate.u_icg/ENA; 2 of 9730 endpoints miss
+  fail hold/func/SS: -0.016451 ns (at least 0), u_return.result_line[19]$_DFF_P_/QN to u_out_queue.u_snoop.slot[5].word_q[83]$_DFF_P_/D; 82 of 9726 endpoints miss
+  fail hold/func/FF: -0.018306 ns (at least 0), u_return.result_line[26]$_DFF_P_/QN to u_out_queue.u_snoop.slot[0].word_q[90]$_DFF_P_/D; 175 of 9726 endpoints miss
+  fail port_skew/func/SS/clk: 0.25741 ns (at most 0.05555), spare_38_flop/CLK at 0.9571, mean 0.6997; 27 of 737 port registers over
+  fail slew/func/TT: 84.93 ps (at most 60), u_out_queue.u_snoop.slot[0].word_q[59]$_DFF_P_/CLK; 126 of 4625 pins over
+  fail slew/func/SS: 195 pins over; worst _18429_/A 0.7842 ns (at most 0.32), scan_mode 0.7416 ns (at most 0.32)
+
+Structure and crossings now pass with the allowances for the reserved flit bits and remap's constant outputs, and equivalence, gate-level simulation, mutants, power, IR drop, placement, grid, macros, corners and parasitics pass as before.
+
+The layout itself fails as the first routed tile did, on the router's leftovers::
+
+  OPEN  routing      3 of 33 items passed, 415 s
+  OPEN  lvs          6 of 7 items passed, 1043 s
+          fail shorts: 63 shorts: VDD to VSS to _00707_ to _00711_, _01057_ to rsp_flit[47] to rsp_flit[48], net3211 to scan_mode, ...
+  OPEN  drc          3 of 14 items passed, 2312 s
+          note: the deck ran on 260 of the die's 1296 windows; --seed draws others
+
+The deck judged 246 markers in 11 rules (M4 to M7 spacing and bends, V4 to V6 spacing), 180 of them at x = 90 to 180 um above y = 250 um, that is over the top of ``u_bank1``, in the gaps beside it and in the channel above it, and sign-off counted 1,903 router violations.
+IR drop is 0.55% against the top's 2% share, and the partitions' whole runs (levels) and the planted fault both pass.
+Since runs/signoff.csv has no row for the tile, the record check could not compare, and the next whole run of the tile must be made with ``--record``.
+The verdict, with every failure on the pending list::
+
+  SIGNOFF OPEN sf_slice (not signed off): 24 passed; open: routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt
+
+.. list-table:: The tile before and after this record
+   :header-rows: 1
+
+   * - Item
+     - Tile floorplan record
+     - First routed tile (tree views)
+     - make signoff tile
+   * - global route, wires over capacity
+     - 18,001
+     - 4,844
+     - 6,459
+   * - detailed router's violations at the end
+     - not routed
+     - 1,044
+     - 1,564
+   * - setup at SS, sign-off
+     - +17.4 ps after the tree, estimated
+     - -110.9 ps
+     - -28.6 ps
+   * - hold at FF, sign-off
+     - -150.7 ps after the tree, estimated
+     - -75.3 ps
+     - -18.3 ps
+   * - port skew at SS
+     - not measured
+     - 233 ps
+     - 257 ps
+   * - DRC markers judged, LVS shorts
+     - not run
+     - 149, 31
+     - 246, 63
+   * - sign-off verdict
+     - not run
+     - FAIL (stale pending rows)
+     - OPEN
+
+After the tile, ``make signoff`` ran the project's own checks and flat timing, which had also been run on the same layouts beside it, with the same results.
+Four-state simulation (RTL and the three netlists), SLVT share, scan shift through every chain of every level, IR split and the channel check pass, and the spare rule fails on the bank and the tile for their spare flops on clock nets of their own::
+
+  spare_rule FAIL
+  make[1]: *** [mk/checks.mk:39: spare-rule-sf_bank] Error 1
+  spare_rule FAIL
+  make[1]: *** [mk/checks.mk:39: spare-rule-sf_slice] Error 1
+  flat_timing FAIL
+  make: *** [Makefile:66: signoff] Error 1
+
+``make signoff`` ran from 15:34 to 18:44, 3 hours 10 minutes after the partitions' 2 hours, and ended with exit status 1: both partitions SIGNOFF PASS, the tile SIGNOFF OPEN, and the spare rule and flat timing failing as listed in the pending list.
 
 Next
 ----

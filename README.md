@@ -51,7 +51,7 @@ Other targets:
 | `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement (also `-cts`, `-grt`, `-route`, `-gds`) |
 | `make bank-eco`, `make remap-eco`, `make top-eco` | one level to its final layout: routing, GDS and the timing repair on the routed database |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile) and the project's own checks, flat timing included; from an empty build folder the two partitions' layouts took about 2 hours side by side and the rest about 3 hours (tile route record) |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile) and the project's own checks, flat timing included; from an empty build folder the two partitions' layouts took about 2 hours side by side and the rest 3 hours 10 minutes (tile route record) |
 | `make checks` | the project's own checks on the built levels |
 
 `build/` is a scratch folder and may be a link to a cache folder.
