@@ -114,6 +114,16 @@ The covering runs named in the last column are in ``runs/`` and in *Snoop-filter
      - high
      - A response never leaves before, or in the same cycle as, a snoop that entered the snoop queue ahead of it, and each response entry counts the older snoops still queued. With the rule of R15 both links are in lookup order, except that a lookup's response and its own snoop can leave together, and a stream in which every lookup snoops still runs at one lookup a cycle.
      - message model, and bench run test=ordering
+   * - R21
+     - The return fields bound for the queues ran west to the merge beside ``u_bank0`` and back east over ``u_bank1`` and ``u_bank2`` (tile channel record). The first version of the fix merged them towards ``u_bank2``, which sent the error flags from ``u_bank0`` east and back west to the registers, and the line bits under the snoop pins west of the ``u_bank2`` cut east and back.
+     - medium
+     - The return bus is merged towards its readers: the expander's fields, the error flags and the set go west, the queues' fields go east with their last OR at the first-stage register, and the error log has its own registers (plan, section RTL freeze).
+     - equivalence of the old and new ``sf_return`` by Yosys (475 of 475 points), the bench, and the wire budget at the tile's placement (tile return record)
+   * - R22
+     - A lookup bus for each bank, driven beside its queue, would carry the new lookup once along the channel. But each of the queues of ``u_bank1`` to ``u_bank3`` then exchanges its count, push, pop and valid with the central issue logic, so the fewest nets that can cross the notch corner rise from 75 to 84 to 91, and the saving comes only if every queue sits over its own bank.
+     - medium
+     - Withdrawn. Unguided, the placer put the queues of ``u_bank2`` and ``u_bank3`` over ``u_bank1`` and in the gap beside it, and the placement overflowed by 6,778 wires. With the queues' registers held over their banks, global placement diverged three times. The shared bus stays.
+     - the tile return record
 
 First full pass
 ---------------

@@ -379,7 +379,12 @@ Measured on the tile's layouts (tile channel record, ``runs/2026-12-21-tile-chan
 The earlier tile's channel was 12.94 um tall, with about 10% more tracks.
 Spreading the links moved the load off the gaps beside ``u_bank1`` but spread it along the whole channel, and the tree added clock nets and hold buffers to a channel that was already near its limit, so the tile still overflows after the tree.
 The measured loads exceed the inherent 313 nets at the corner by the scheduler's cells east of the corner (up to 144 lookup nets), by result fields that run west to the return bus's merge and back east to the queues (up to 201 return nets over ``u_bank2``), and by the misroute fields that run the whole channel to the response queue.
-A 12 um channel therefore cannot carry the tile's traffic with the queues in it, and the next step changes what feeds it, for example feedthroughs in the banks' north band or a return merge that runs towards the queues.
+A 12 um channel therefore cannot carry the tile's traffic with the queues in it, and the next step changes what feeds it, for example feedthroughs in the banks' north band.
+
+The return bus now merges each field towards its readers (tile return record, ``runs/2026-12-22-tile-return.rst``), which took the return nets over ``u_bank2`` from 201 to 164 after the tree.
+The overflow after the tree still rose to 14,065 wires, with 481 nets (98%) over ``u_bank1``, because the scheduler and the snoop queue landed across other cuts.
+A lookup bus for each bank would save up to 70 nets at remap's edge and the corner, but only with each queue held over its bank, and global placement diverged whenever the queues were held.
+So the load stays above 90% wherever the placer puts the units, and what feeds the channel must change.
 
 Power grid
 ~~~~~~~~~~
@@ -415,7 +420,7 @@ The placement is now steered by the data flow alone:
 - the snoop and response links are spread along the notch's whole south-facing edge, so that each queue is placed bit by bit under its pins, and the channel under the mesh stop takes the queues' cells,
 - partial placement blockages hold global placement to 5% in the gaps and the ring strip more than 60 um below the channel, and are removed before legalisation, and the few cells left there are lifted to that depth,
 - the placement density is 0.45,
-- the return bus is merged one bank at a time from the east (``sf_return_merge``), so that every cut through the channel carries one copy of each result field.
+- the return bus is merged towards its readers in kit OR cells (``sf_return_merge``): the expander's fields, the error flags and the set from the east towards remap, and the queues' fields from both ends towards ``u_bank2``, so that no field crosses a cut twice (plan, section RTL freeze).
 
 Routability-driven placement is left off, because it inflated the cells at the notch corner until the placer diverged (overflow rising from 0.3 to 0.87, wirelength growing 25-fold), and the channels are judged by a global route instead.
 ``make top-review`` times the placement, routes it globally, counts the wires across the notch corner and draws the cells by unit.

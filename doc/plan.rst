@@ -677,3 +677,10 @@ The first full pass called for two changes, each made before the freeze:
 - The return bus is merged one bank at a time from the east in kit OR cells, so that each gap along the channel carries one copy of every result field. At the tile's placement 189 nets from synthesis's OR3 merge gates crossed the channel twice (tile floorplan record).
 
 From here on an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
+
+After the freeze the tile's wire budget (tile channel record, ``runs/2026-12-21-tile-channels.rst``) called for one change to the top, reviewed as R21 and R22 in *Snoop-filter slice design review*:
+
+- The return bus is merged towards its readers. The expander's fields (valid, snoop, snoop type, presence, live index), the error flags and the set go west to remap and the registers, from ``u_bank3`` first. The queues' fields go east, ``u_bank0`` with ``u_bank1`` and ``u_bank3`` with ``u_bank2``, and their last OR stands at the first-stage register. The error log takes its own registers from the westbound fields, so that no field crosses the channel twice.
+
+Every output of ``sf_return`` is the same function of its inputs as before, which Yosys's equivalence check proves, and the bench passes.
+A lookup bus for each bank, driven beside its queue, was tried as well and withdrawn (R22).

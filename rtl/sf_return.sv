@@ -43,22 +43,43 @@ module sf_return
 );
 
   localparam int BANK_W = $clog2(BANKS);
+  localparam int EXPANDER_W = 1 + 1 + SNP_TYPE_W + LIVE + CORE_W + 3 + SET_W;
+  localparam int QUEUE_W = 1 + STATUS_W + 1 + SNP_TYPE_W + TAG_W + SET_W + TXN_W + CORE_W + STOP_W;
+
+  logic [BANKS-1:0][EXPANDER_W-1:0] expander_result;
+  logic [BANKS-1:0][EXPANDER_W-1:0] expander_chain;
+  logic [BANKS-1:0][QUEUE_W-1:0]    queue_result;
+  logic [QUEUE_W-1:0]               queue_west;
+  logic [QUEUE_W-1:0]               queue_east;
+  logic [QUEUE_W-1:0]               queue_merged;
+
+  logic                  expander_valid;
+  logic                  expander_snoop;
+  logic [SNP_TYPE_W-1:0] expander_snoop_type;
+  logic [LIVE-1:0]       expander_presence;
+  logic [CORE_W-1:0]     expander_live;
+  logic                  expander_corrected;
+  logic                  expander_uncorrectable;
+  logic                  expander_parity;
+  logic [SET_W-1:0]      expander_set;
 
   logic                  merged_valid;
   logic [STATUS_W-1:0]   merged_status;
   logic                  merged_snoop;
   logic [SNP_TYPE_W-1:0] merged_snoop_type;
-  logic [LIVE-1:0]       merged_presence;
-  logic [CORE_W-1:0]     merged_live;
   logic [TAG_W-1:0]      merged_tag;
   logic [SET_W-1:0]      merged_set;
   logic [TXN_W-1:0]      merged_txn;
   logic [CORE_W-1:0]     merged_core;
   logic [STOP_W-1:0]     merged_stop;
-  logic                  merged_corrected;
-  logic                  merged_uncorrectable;
-  logic                  merged_parity;
   logic [BANK_W-1:0]     merged_bank;
+
+  logic                  error_valid_q;
+  logic                  error_corrected_q;
+  logic                  error_uncorrectable_q;
+  logic                  error_parity_q;
+  logic [BANK_W-1:0]     error_bank_q;
+  logic [SET_W-1:0]      error_set_q;
 
   logic                  first_valid_q;
   logic                  first_snoop_q;
@@ -70,9 +91,6 @@ module sf_return
   logic [TXN_W-1:0]      first_txn_q;
   logic [CORE_W-1:0]     first_core_q;
   logic [STOP_W-1:0]     first_stop_q;
-  logic                  first_corrected_q;
-  logic                  first_uncorrectable_q;
-  logic                  first_parity_q;
   logic [LINE_W-1:0]     first_line;
 
   logic                  second_valid_q;
@@ -86,39 +104,65 @@ module sf_return
 
   // BANK MERGE
   // Every field of an idle bank is zero, so the four result registers are ORed.
-  // The buses are merged one bank at a time from the east, u_bank3 first, so
-  // that each gap along the channel carries one copy of every field towards
-  // remap and the queues near the notch corner.
-  localparam int RESULT_W = 1 + STATUS_W + 1 + SNP_TYPE_W + LIVE + CORE_W + TAG_W + SET_W + TXN_W + CORE_W + STOP_W + 3;
-
-  logic [BANKS-1:0][RESULT_W-1:0] result;
-  logic [BANKS-1:0][RESULT_W-1:0] merge_chain;
-
+  // The channel above the banks is the tile's only east-west route, so each
+  // field is merged towards the units that read it. The expander's fields and
+  // the error log go west to remap and the registers, u_bank3 first. The
+  // queues' fields go east, u_bank0 with u_bank1 and u_bank3 with u_bank2,
+  // and the last OR stands at the reading register.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      result[bank] = {rs_valid[bank], rs_status[bank], rs_snoop[bank], rs_snoop_type[bank],
-                      rs_presence[bank], rs_live[bank], rs_tag[bank], rs_set[bank], rs_txn[bank],
-                      rs_core[bank], rs_stop[bank],
-                      rs_err_corrected[bank], rs_err_uncorrectable[bank], rs_err_parity[bank]};
+      expander_result[bank] = {rs_valid[bank], rs_snoop[bank], rs_snoop_type[bank],
+                               rs_presence[bank], rs_live[bank],
+                               rs_err_corrected[bank], rs_err_uncorrectable[bank], rs_err_parity[bank],
+                               rs_set[bank]};
+      queue_result[bank] = {rs_valid[bank], rs_status[bank], rs_snoop[bank], rs_snoop_type[bank],
+                            rs_tag[bank], rs_set[bank], rs_txn[bank], rs_core[bank], rs_stop[bank]};
     end
   end
 
-  assign merge_chain[BANKS-1] = result[BANKS-1];
+  // WESTBOUND FIELDS
+  assign expander_chain[BANKS-1] = expander_result[BANKS-1];
 
-  for (genvar bank = 0; bank < BANKS - 1; bank++) begin : g_merge
+  for (genvar bank = 0; bank < BANKS - 1; bank++) begin : g_expander
     sf_return_merge #(
-      .WIDTH(RESULT_W)
+      .WIDTH(EXPANDER_W)
     ) u_merge (
-      .bank_result(result[bank]),
-      .east(merge_chain[bank+1]),
-      .merged(merge_chain[bank])
+      .bank_result(expander_result[bank]),
+      .chain(expander_chain[bank+1]),
+      .merged(expander_chain[bank])
     );
   end
 
+  assign {expander_valid, expander_snoop, expander_snoop_type, expander_presence, expander_live,
+          expander_corrected, expander_uncorrectable, expander_parity, expander_set} = expander_chain[0];
+
+  // EASTBOUND FIELDS
+  sf_return_merge #(
+    .WIDTH(QUEUE_W)
+  ) u_queue_west (
+    .bank_result(queue_result[1]),
+    .chain(queue_result[0]),
+    .merged(queue_west)
+  );
+
+  sf_return_merge #(
+    .WIDTH(QUEUE_W)
+  ) u_queue_east (
+    .bank_result(queue_result[2]),
+    .chain(queue_result[3]),
+    .merged(queue_east)
+  );
+
+  sf_return_merge #(
+    .WIDTH(QUEUE_W)
+  ) u_queue_last (
+    .bank_result(queue_east),
+    .chain(queue_west),
+    .merged(queue_merged)
+  );
+
   assign {merged_valid, merged_status, merged_snoop, merged_snoop_type,
-          merged_presence, merged_live, merged_tag, merged_set, merged_txn,
-          merged_core, merged_stop,
-          merged_corrected, merged_uncorrectable, merged_parity} = merge_chain[0];
+          merged_tag, merged_set, merged_txn, merged_core, merged_stop} = queue_merged;
 
   always_comb begin
     merged_bank = '0;
@@ -127,10 +171,33 @@ module sf_return
   end
 
   // EXPANDER REQUEST
-  assign ret_valid = merged_valid & merged_snoop;
-  assign ret_hit = (merged_snoop_type == SNP_SHARED) | (merged_snoop_type == SNP_INVALIDATE);
-  assign ret_presence = merged_presence;
-  assign ret_live = merged_live;
+  assign ret_valid = expander_valid & expander_snoop;
+  assign ret_hit = (expander_snoop_type == SNP_SHARED) | (expander_snoop_type == SNP_INVALIDATE);
+  assign ret_presence = expander_presence;
+  assign ret_live = expander_live;
+
+  // ERROR REPORT
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      error_valid_q <= 1'b0;
+    else
+      error_valid_q <= expander_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    error_corrected_q <= expander_corrected;
+    error_uncorrectable_q <= expander_uncorrectable;
+    error_parity_q <= expander_parity;
+    error_bank_q <= merged_bank;
+    error_set_q <= expander_set;
+  end
+
+  assign err_corrected = error_corrected_q;
+  assign err_uncorrectable = error_uncorrectable_q;
+  assign err_parity = error_parity_q;
+  assign err_valid = error_valid_q & (error_corrected_q | error_uncorrectable_q | error_parity_q);
+  assign err_bank = error_bank_q;
+  assign err_set = error_set_q;
 
   // FIRST STAGE
   always_ff @(posedge clk) begin
@@ -150,9 +217,6 @@ module sf_return
     first_txn_q <= merged_txn;
     first_core_q <= merged_core;
     first_stop_q <= merged_stop;
-    first_corrected_q <= merged_corrected;
-    first_uncorrectable_q <= merged_uncorrectable;
-    first_parity_q <= merged_parity;
   end
 
   // LINE ADDRESS
@@ -162,14 +226,6 @@ module sf_return
     .bank(first_bank_q),
     .line(first_line)
   );
-
-  // ERROR REPORT
-  assign err_corrected = first_corrected_q;
-  assign err_uncorrectable = first_uncorrectable_q;
-  assign err_parity = first_parity_q;
-  assign err_valid = first_valid_q & (first_corrected_q | first_uncorrectable_q | first_parity_q);
-  assign err_bank = first_bank_q;
-  assign err_set = first_set_q;
 
   // SECOND STAGE
   // Lines the result up with remap's snoop-target register.

@@ -267,3 +267,23 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not run (ECO route of 64 nets)
      - 0 router violations, 14 corner-spacing markers in sign-off
      - 56.1% (unchanged cells)
+   * - `tile return <2026-12-22-tile-return.rst>`_, a lookup bus for each bank, unguided placement (withdrawn)
+     - f8d827a with the per-bank buses
+     - sf_slice
+     - detailed placement, global route for congestion
+     - not read
+     - not read
+     - not read
+     - 6,778 wires at the 10th extra iteration
+     - not routed
+     - not read
+   * - `tile return <2026-12-22-tile-return.rst>`_, return bus merged towards its readers
+     - this record's commit
+     - sf_slice
+     - clock tree, global route for congestion
+     - -31.0 (flow, placement parasitics after the tree)
+     - not read
+     - -6.1 (flow, after the tree)
+     - 510 at placement, 14,065 after the tree
+     - not routed
+     - 96,703 um2 design area with the partitions (77%)
