@@ -96,15 +96,20 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(STAMPS)/$(1)_layout
 # extracted parasitics, as a flow variant of its own. Its final database,
 # netlist, parasitics and GDS are the level's hand-off.
 # A level with $(1)_ECO_REPAIR set first inserts and sizes buffers for slew,
-# capacitance, fanout, setup and hold, and routes the changed nets again. Its
-# threshold swaps then read the parasitics extracted after that repair.
-$$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl $$(if $$($(1)_ECO_REPAIR),$(FLOW_SCRIPT_DIR)/eco_repair.tcl),$$(call config_section,$(2),ECO)))
+# capacitance, fanout, setup and hold (eco_repair.tcl), routes the changed nets
+# in a scratch layout with every other wire held (eco_route.tcl) and splices
+# their wiring back (eco_splice.tcl). Its threshold swaps then read the
+# parasitics extracted after that repair.
+$(1)_ECO_REPAIR_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,eco_repair.tcl eco_route.tcl eco_splice.tcl)
+$$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl $$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_REPAIR_SCRIPTS)),$$(call config_section,$(2),ECO)))
 $(1)_ECO_ORFS = $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$$($(1)_ORFS))
 
 $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.gds $(STAMPS)/$(1)_eco.sha
 	mkdir -p $$($(1)_ECO_RESULTS)
 	cp $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PARASITICS=$$($(1)_RESULTS)/6_final.spef)
+	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route)
+	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_splice)
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) do-6_report)
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))/6_final.spef
 	$$($(1)_ECO_ORFS) do-6_report do-gds

@@ -13,12 +13,15 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 # NET SNAPSHOT
 # A net whose pins change keeps its old wire, which no longer fits its pins,
-# so its wire is removed and the net routed again.
+# so its wire is removed and the net routed again. A pin also changes when its
+# shapes move, as they do for a resized or moved cell. A threshold swap keeps
+# them, and its nets keep their wires.
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set box [$iterm getBBox]
+    lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -56,7 +59,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-set rerouted 0
+# CHANGED NETS
+set changed {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
@@ -67,24 +71,20 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr rerouted
+    lappend changed $name
   }
 }
 global_route -end_incremental
-utl::info FLW 947 "$rerouted nets changed by the repair and routed again"
+utl::info FLW 947 "[llength $changed] nets changed by the repair and routed again"
 
-# ROUTING
-# The detailed router keeps every wire that is left and routes the rest.
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# PATCHED LAYOUT
+# The changed nets are routed by eco_route.tcl in a session of its own, from
+# this DEF and these guides, and their wiring is spliced back into this
+# database by eco_splice.tcl.
+set names [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
+puts $names [join $changed \n]
+close $names
+write_guides $::env(RESULTS_DIR)/6_0_eco_patch.guide
+write_def $::env(RESULTS_DIR)/6_0_eco_patch.def
+write_db $::env(RESULTS_DIR)/6_0_eco_patch.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
