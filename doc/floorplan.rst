@@ -489,7 +489,9 @@ The placer and the tree builder both measure a net by its bounding box, which ru
   A shift path then never runs into a much later clock, and the chains' wire fell by about 45%.
 - A signal net with pins low in two gaps gets a buffer in the channel above each gap but the driver's (``top_bridges.tcl``), so that each branch runs along one gap and the channel.
 - The repair after the tree runs in a session of its own (``top_cts_repair.tcl``), on the database that the tree stage wrote, because a repair in the tree stage's own session stopped on a stale pin (ORD-2018) after the hooks' netlist edits, while the same database repaired cleanly once loaded afresh.
-- Slew, capacitance, fanout, setup and hold are repaired again on global-route parasitics, with an incremental route after each repair (``top_global_route.tcl``), and the ECO stage on the routed tile inserts and sizes buffers and routes the changed nets before its threshold swaps (``eco_repair.tcl``).
+- Slew, capacitance, fanout, setup and hold are repaired again on global-route parasitics, with an incremental route after each repair (``top_global_route.tcl``), and the ECO stage on the routed tile inserts and sizes buffers before its threshold swaps (``eco_repair.tcl``).
+  Given the whole routed database, the detailed router works over every region of the die (ECO route record).
+  Only the nets whose pins changed are therefore routed again, in a scratch layout where every other wire is held as special wiring (``eco_route.tcl``), and their wiring is spliced back and checked against the whole layout (``eco_splice.tcl``).
 - The tree's nets keep the default width and spacing, because the channel's tracks are the scarce resource there.
 
 The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floorplan.rst``), the second from the tile built by ``make signoff`` in the tile route run (``runs/2026-12-21-tile-route.rst``).

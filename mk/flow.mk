@@ -24,6 +24,17 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# ECO ROUTE
+# $(1) ORFS command, $(2) log folder. A round routes the changed nets and
+# splices their wiring back. The route or the splice fails with FLW-0978 when
+# it releases held nets beside a violation, which the next round routes as
+# well.
+eco_route_rounds = for round in 1 2 3 4; do \
+  $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$round && \
+  $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_splice_$$round && break; \
+  grep -qs FLW-0978 $(2)/6_0_eco_route_$$round.log $(2)/6_0_eco_splice_$$round.log && test $$round -lt 4 || exit 1; \
+  done
+
 # LEVEL RULES
 # $(1) short name, $(2) design. Each stage restarts ORFS from the stage before
 # it, so an edited hook reruns only its own stage and those after it.
@@ -33,6 +44,7 @@ $(1)_RESULTS := $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/base
 $(1)_LOGS := $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/base
 $(1)_CORES ?= 4
 $(1)_ECO_RESULTS := $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/eco
+$(1)_ECO_LOGS := $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco
 $(1)_ORFS = $$(MAKE) -j1 --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/build/flow/$(2) FLOW_VARIANT=base NUM_CORES=$$($(1)_CORES) DONT_USE_CELLS='$$(FLOW_DONT_USE)'
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-gp $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds $(1)-eco
@@ -108,11 +120,24 @@ $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.gds $(STAMPS)/$(1)_ec
 	mkdir -p $$($(1)_ECO_RESULTS)
 	cp $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PARASITICS=$$($(1)_RESULTS)/6_final.spef)
-	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route)
-	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_splice)
+	$$(if $$($(1)_ECO_REPAIR),$$(call eco_route_rounds,$$($(1)_ECO_ORFS),$$($(1)_ECO_LOGS)))
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) do-6_report)
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))/6_final.spef
 	$$($(1)_ECO_ORFS) do-6_report do-gds
+
+# The ECO stage's routing check must fail on the routed wiring moved one M2
+# track north, spliced into the same patched database.
+$(1)_ECO_FAILS := $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/eco_fails
+.PHONY: $(1)-eco-check-fails
+$(1)-eco-check-fails: $$($(1)_ECO_RESULTS)/6_final.gds
+	mkdir -p $$($(1)_ECO_FAILS)
+	rm -f $$($(1)_ECO_FAILS)/6_0_eco_release.txt
+	cp $$(addprefix $$($(1)_ECO_RESULTS)/,6_0_eco_patch.odb 6_1_fill.sdc 6_0_eco_nets.txt) $$($(1)_ECO_FAILS)/
+	python3 tests/cases/eco_shift_wiring.py $$($(1)_ECO_RESULTS)/6_0_eco_routed.def $$($(1)_ECO_FAILS)/6_0_eco_routed.def
+	if $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco_fails,$$($(1)_ORFS)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_splice; then \
+	  echo "the ECO routing check passed wiring moved off its pins"; exit 1; \
+	fi
+	grep -E "FLW-097[678]" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_splice.log
 
 $(1)-flow-checks: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks CHECK_ODB=3_3_place_gp.odb

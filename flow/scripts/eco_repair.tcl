@@ -14,8 +14,7 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # NET SNAPSHOT
 # A net whose pins change keeps its old wire, which no longer fits its pins,
 # so its wire is removed and the net routed again. A pin also changes when its
-# shapes move, as they do for a resized or moved cell. A threshold swap keeps
-# them, and its nets keep their wires.
+# shapes move, as they do for a resized or moved cell.
 set block [ord::get_db_block]
 proc net_pins {net} {
   set pins {}
@@ -75,12 +74,27 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
-utl::info FLW 947 "[llength $changed] nets changed by the repair and routed again"
+
+# A cell swapped for its twin of another threshold keeps its pins, but its
+# nets lose their wires in the repair, so every net left without a wire is
+# routed again as well.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [$net getName] in $changed} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend changed [$net getName]
+    incr unwired
+  }
+}
+utl::info FLW 947 "[llength $changed] nets to route again, $unwired of them left without a wire by the repair"
 
 # PATCHED LAYOUT
 # The changed nets are routed by eco_route.tcl in a session of its own, from
 # this DEF and these guides, and their wiring is spliced back into this
 # database by eco_splice.tcl.
+file delete $::env(RESULTS_DIR)/6_0_eco_release.txt
 set names [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
 puts $names [join $changed \n]
 close $names

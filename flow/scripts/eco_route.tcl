@@ -11,18 +11,32 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 read_def $::env(RESULTS_DIR)/6_0_eco_patch.def
 read_guides $::env(RESULTS_DIR)/6_0_eco_patch.guide
 
+# NETS TO ROUTE
+# The changed nets, and the held nets that eco_splice.tcl released after an
+# earlier round, which lose their wires here.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set names [open $::env(RESULTS_DIR)/6_0_eco_nets.txt]
 set routed {}
-foreach name [split [string trim [read $names]] \n] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 970 "net $name is not in the patched layout"
+foreach list {6_0_eco_nets.txt 6_0_eco_release.txt} {
+  if {![file exists $::env(RESULTS_DIR)/$list]} {
+    continue
   }
-  dict set routed $net 1
+  set names [open $::env(RESULTS_DIR)/$list]
+  foreach name [split [read $names] \n] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 970 "net $name is not in the patched layout"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set routed $net 1
+  }
+  close $names
 }
-close $names
 
 # WINDOWS
 proc net_box {net} {
@@ -116,15 +130,36 @@ utl::info FLW 972 "[dict size $routed] nets to route, $held routed nets held in 
 set vias [lmap via [$block getVias] {$via getName}]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
+  -droute_end_iter 10 \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -verbose 1
+
+# A violation left against a held wire cannot be mended in this round, since
+# the router keeps that wire. A signal net held there is released, to be
+# routed again in the next round with the others.
 set violations [detailed_route_num_drvs]
 if {$violations} {
-  utl::error FLW 973 "the detailed router left $violations violations on the changed nets"
+  set file [open $::env(REPORTS_DIR)/eco_route_drc.rpt]
+  set text [read $file]
+  close $file
+  set released {}
+  foreach name [regexp -all -inline {net:\S+} $text] {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net ne "NULL" && ![dict exists $routed $net] && [$net getSigType] eq "SIGNAL"} {
+      dict set released [$net getName] 1
+    }
+  }
+  if {[dict size $released]} {
+    set file [open $::env(RESULTS_DIR)/6_0_eco_release.txt a]
+    puts $file [join [dict keys $released] \n]
+    close $file
+    utl::error FLW 978 "[dict size $released] held nets beside $violations router violations released for another round"
+  }
+  utl::error FLW 973 "the detailed router left $violations violations on the routed nets"
 }
 
-# CHANGED WIRING
-# Only the changed nets carry wires now. Their wiring is taken from a DEF of
+# ROUTED WIRING
+# Only the routed nets carry wires now. Their wiring is taken from a DEF of
 # this layout, with the vias that the router added, for eco_splice.tcl.
 write_def $::env(RESULTS_DIR)/6_0_eco_scratch.def
 set scratch [open $::env(RESULTS_DIR)/6_0_eco_scratch.def]
