@@ -133,11 +133,12 @@ $(1)-eco-check-fails: $$($(1)_ECO_RESULTS)/6_final.gds
 	mkdir -p $$($(1)_ECO_FAILS)
 	rm -f $$($(1)_ECO_FAILS)/6_0_eco_release.txt
 	cp $$(addprefix $$($(1)_ECO_RESULTS)/,6_0_eco_patch.odb 6_1_fill.sdc 6_0_eco_nets.txt) $$($(1)_ECO_FAILS)/
+	test ! -f $$($(1)_ECO_RESULTS)/6_0_eco_release.txt || cp $$($(1)_ECO_RESULTS)/6_0_eco_release.txt $$($(1)_ECO_FAILS)/
 	python3 tests/cases/eco_shift_wiring.py $$($(1)_ECO_RESULTS)/6_0_eco_routed.def $$($(1)_ECO_FAILS)/6_0_eco_routed.def
 	if $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco_fails,$$($(1)_ORFS)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_splice; then \
 	  echo "the ECO routing check passed wiring moved off its pins"; exit 1; \
 	fi
-	grep -E "FLW-097[678]" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_splice.log
+	grep -E "FLW-097[78]" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_splice.log
 
 $(1)-flow-checks: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks CHECK_ODB=3_3_place_gp.odb
