@@ -12,8 +12,8 @@ read_def $::env(RESULTS_DIR)/6_0_eco_patch.def
 read_guides $::env(RESULTS_DIR)/6_0_eco_patch.guide
 
 # NETS TO ROUTE
-# The changed nets, and the held nets that eco_splice.tcl released after an
-# earlier round, which lose their wires here.
+# The changed nets, and the held nets released in an earlier round, which
+# lose their wires here.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set routed {}
