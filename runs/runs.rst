@@ -267,3 +267,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not run (ECO route of 64 nets)
      - 0 router violations, 14 corner-spacing markers in sign-off
      - 56.1% (unchanged cells)
+   * - `ECO route <2026-12-22-eco-route.rst>`_, bank's hold repair at 8 ps with only the changed nets routed
+     - this record's
+     - sf_bank
+     - GDS, whole sign-off run (FAIL: record, setup 25.6 ps below the recorded figure)
+     - +14.5
+     - 0
+     - +3.2
+     - not run (ECO route of 32 nets)
+     - 0 router violations, 0 in the splice's check
+     - 12 hold buffers added
