@@ -155,6 +155,7 @@ What failed or went unchecked
 
 - The bank still lacks the 6 ps of hold at FF that flat timing needs inside the partition: the stage at a margin of 8 ps gives +3.2 ps. A second repair on the routed layout's own parasitics, or a larger margin, has not been tried.
 - Sign-off fails the record: setup at SS is 25.6 ps lower than in the signed-off layout (see above), and the record allows 22.2 ps. The stage is not ready for the bank until its setup repair keeps the slack that the threshold swaps used to give.
+- The threshold swaps that follow the repair (``eco_timing.tcl``) swapped nothing at a hold of +3.2 ps against their 8 ps margin, nor, run again on the result with ``ECO_SETUP_MARGIN=20``, at a setup of +14.5 ps. Their margins are scaled by 1e-12 as if the time unit were seconds, while the flow's is the picosecond, so they act only on negative slack. This was left as it is, because the remap's and the bank's signed-off layouts were built with it.
 - The rounds cost most of the stage's time, because the router checks no corner spacing against held wires and a released net can run into the next one. The stage took 39 minutes here. The first try of the new stage, which left the four nets of the swapped cell unrouted and so needed no release, took 8.
 - The scratch layout keeps the cells within 10 um of a routed net's guides. A route that strays further than that from its guide would meet cells that the router did not see; the splice's check against the whole layout covers that case, but it was not seen here.
 - Sign-off ran in the worktree, where there is no ``../shared/lock``, so its lock check was not applicable.
