@@ -287,3 +287,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 510 at placement, 14,065 after the tree
      - not routed
      - 96,703 um2 design area with the partitions (77%)
+   * - `ECO route <2026-12-22-eco-route.rst>`_, bank's hold repair at 8 ps with only the changed nets routed
+     - this record's
+     - sf_bank
+     - GDS, whole sign-off run (FAIL: record, setup 25.6 ps below the recorded figure)
+     - +14.5
+     - 0
+     - +3.2
+     - not run (ECO route of 32 nets)
+     - 0 router violations, 0 in the splice's check
+     - 12 hold buffers added
