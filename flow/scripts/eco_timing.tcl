@@ -20,7 +20,7 @@ report_worst_slack -min
 set faster {R L L SL}
 set setup_swaps 0
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_SETUP_MARGIN) * 1e-12}]]
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN)]
   if {![llength $paths]} {
     break
   }
@@ -62,7 +62,7 @@ utl::info FLW 945 "$setup_swaps cells swapped to a faster threshold"
 set slower {SL L L R}
 set swaps 0
 for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]]
+  set paths [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)]
   if {![llength $paths]} {
     break
   }
@@ -101,7 +101,7 @@ utl::info FLW 941 "$swaps cells swapped to a slower threshold"
 # buffer drives spare flops only (and the tree builder's dummy load), it is
 # swapped to a slower threshold, which delays that leaf alone.
 set leaf_swaps 0
-foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]] {
+foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_MARGIN)] {
   set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
   if {![string match spare_*_flop $start]} {
     continue

@@ -70,6 +70,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export ROUTE_LAYER_ADJUSTMENTS = M2 0.55 M3 0.45 M4 0.25 M5 0.15 M6 0.15
 
 # ECO
-# Setup and hold margins for the threshold swaps on the routed database.
+# Setup and hold margins in ps for the threshold swaps on the routed
+# database. The hold margin keeps the 4 to 6 ps by which flat timing reads a
+# partition's hold worse than the partition alone.
 export ECO_SETUP_MARGIN = 2
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 8
