@@ -124,6 +124,11 @@ The covering runs named in the last column are in ``runs/`` and in *Snoop-filter
      - medium
      - Withdrawn. Unguided, the placer put the queues of ``u_bank2`` and ``u_bank3`` over ``u_bank1`` and in the gap beside it, and the placement overflowed by 6,778 wires. With the queues' registers held over their banks, global placement diverged three times. The shared bus stays.
      - the tile return record
+   * - R23
+     - The tile's channel overflows after the tree in every arrangement of the top's logic (R11, R19, R21), yet each bank leaves M6 almost empty. Giving the top M6 lanes between the bank's straps was reviewed before use, and two faults were shown: the lane obstructions were computed in the grid script, which runs before pdngen, so the bank's floorplan stopped (FLW-0981); and the abstract edit matched the first M6 rectangle in the LEF, which belongs to the VSS pin, so VSS grew over the VDD straps while the obstruction stayed whole.
+     - high
+     - The bank's M6 obstructions over the lanes are made after the grid (``POST_PDN_TCL``), and the abstract edit works only inside ``OBS`` and fails unless M6 ends with one strip more than there are lanes. A net that drops from the channel to the lowest lane (y = 201 um) adds about 170 um of wire, up to 150 ps, against the 60 ps reserved on the lookup and return paths; the global router chooses lanes by congestion, so the repair on global-route parasitics and sign-off must show these paths, and keeping the budgeted buses in the channel is left open.
+     - the views step's own checks (FLW-0982 fails on the bank routed without the obstructions: 73 nets on M6 in the lanes), the tile's global route with lanes (tile lanes record), and the tile's sign-off timing once routed
 
 First full pass
 ---------------

@@ -1,5 +1,5 @@
-Floorplans
-==========
+Snoop-filter slice floorplans
+=============================
 
 Each partition's outline is derived from its own synthesised area, and the tile from the partitions' real outlines.
 
@@ -80,6 +80,21 @@ Keep-outs and pins
      - they go east to the snoop and response queues
 
 The partition routes on M1 to M6.
+
+Lanes for the top
+~~~~~~~~~~~~~~~~~
+
+The bank's own routing leaves M6 almost empty: on its routed layout M6 carries 0.1 to 4% of its tracks at any height and M4 9 to 17%, while the tile's channel above the banks overflowed after the tree (tile return record, ``runs/2026-12-22-tile-return.rst``).
+We therefore give the top the M6 tracks between the bank's M6 straps in the upper third of the bank, from y = 196 to 283 um (``PARTITION_LANES``):
+
+- each gap between two strap pairs, less one M6 pitch from the straps on either side, is a lane 4.6 um tall across the core's width, 15 lanes from y = 201.4 to 281.6 um,
+- after the grid is built, an M6 routing obstruction over each lane keeps the bank's own routing out (``partition_lane_blockages.tcl``),
+- the bank's abstract cuts its M6 obstruction into strips that leave the lanes open, and the views step fails if any signal wire or via of the bank lies on M6 in a lane (``partition_views.tcl``, ``partition_lanes.tcl``),
+- the top reaches a lane on M7, its own north-south layer, and its M6 supply straps stay in the channel and the gaps.
+
+The lanes run under the bank's north band of registers and through it, so a top net that uses the highest lane drops about 8 um below the channel, and one that uses the lowest about 88 um.
+Sign-off times the top with the detour, and the bank's timing view does not change, since no bank wire shares a lane.
+The coupling between a top wire in a lane and the bank's M5 wires below it is in neither level's parasitics, which we accept because the lanes cover a third of the bank's height and the bank's M5 wires there are sparse.
 
 Power grid
 ~~~~~~~~~~
@@ -240,7 +255,7 @@ Tile floorplan
 --------------
 
 The tile is built on its partitions' abstracts, so its outline follows from their sizes and from the mesh stop, a 260 x 60 um hard block of the neighbouring tile in the north-east corner.
-Every long wire between the west and east parts of the slice runs through the channel below the notch corner, because the partitions route only up to M6 and the top cannot cross them horizontally.
+Every long wire between the west and east parts of the slice runs through the channel below the notch corner or through the lanes that the banks leave open on M6 (Lanes for the top, below), because the partitions route up to M6.
 The floorplan therefore keeps that channel as short and as empty as the partitions allow.
 
 Outline
@@ -311,7 +326,7 @@ They used to be packed over the 38 um next to the corner, which drew both queues
 Wire budget
 ~~~~~~~~~~~
 
-The banks obstruct M1 to M6 and the top's only layer above them, M7, runs north to south, so every east-west wire of the top runs in the channel above the banks, on M2, M4 and M6.
+The banks obstruct M1 to M5 and most of M6, and the top's only layer above them, M7, runs north to south, so every east-west wire of the top runs in the channel above the banks, on M2, M4 and M6, or in the banks' M6 lanes, which it reaches on M7.
 The channel is 11.86 um tall under the mesh stop, where the notch corner and the two cuts over ``u_bank1`` and ``u_bank2`` are the narrowest points of the tile.
 ``flow/scripts/top_wire_budget.tcl`` counts, at global route, the nets whose guides cross each cut, by bus, against the tracks that the global router may use there after the supply straps and the layer adjustments.
 ``make top-review`` prints it for any stage, and the global-route stage prints it for the layout that is routed.
@@ -479,8 +494,8 @@ Their port buffers are moved up to 6 um below the channel, the output buffers si
 Clock tree and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Below the channel the banks cut the tile into columns, one for each gap, which only the channel joins.
-The top routes on M1 to M7 and the banks obstruct M1 to M6, so a wire between two gaps has no horizontal track over the bank between them and must climb one gap, cross in the channel and come down the other.
+Below the channel the banks cut the tile into columns, one for each gap, which the channel and the banks' M6 lanes join.
+The top routes on M1 to M7 and the banks obstruct M1 to M6 outside their lanes, so a wire between two gaps must climb one gap and cross in the channel or a lane, and the steps below keep such wires few.
 The placer and the tree builder both measure a net by its bounding box, which runs straight over the bank, so the clock tree and the routing steps keep each net within one column where they can:
 
 - Before the tree every clock gate whose registers stand in more than one column gets a copy for each further column, placed among those registers, with the same clock, enable and test enable (``top_pre_cts.tcl``).

@@ -440,8 +440,8 @@ At 96 nm apart they take 6.8 um of those 8 um.
 The bank's scan pins sit just west of them, at x = 65 to 70 um, also east of the corner.
 The presence vector and the live index are placed at the west end of the edge, and the lookup bus between them.
 
-The partitions route on M1 to M6 and the top on M1 to M7, so the top cannot route horizontally over a bank or over remap.
-Every horizontal wire between the west and east parts of the slice therefore passes through the 12 um channel beside the notch corner.
+The partitions route on M1 to M6 and the top on M1 to M7, so the top cannot route horizontally over a bank or over remap, except on the M6 lanes that each bank leaves open for it (*Snoop-filter slice floorplans*, section Lanes for the top).
+Every other horizontal wire between the west and east parts of the slice passes through the 12 um channel beside the notch corner.
 There the channel has 250 M4 tracks (48 nm pitch) and 187 M6 tracks (64 nm pitch).
 We count only M4 and M6 for long wires and leave M2 to the local connections of the top's cells.
 The platform derates the global-routing capacity by a quarter, leaving 0.75 x 437 = 328 usable tracks, about 330.

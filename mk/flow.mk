@@ -158,7 +158,7 @@ $(1)-early: $$($(1)_RESULTS)/$$(or $$(EARLY_ODB),3_3_place_gp.odb)
 endef
 
 # HOOKS BY STAGE
-bank_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl bank_macros.tcl partition_pdn.tcl)
+bank_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl bank_macros.tcl partition_pdn.tcl partition_lanes.tcl partition_lane_blockages.tcl)
 bank_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,bank_pins.tcl post_global_place.tcl spare_cells.tcl scan_chains.tcl)
 bank_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl bank_post_cts.tcl)
 bank_CORES ?= 8
@@ -188,7 +188,7 @@ $(1)_VIEWS := $(CURDIR)/build/views/$(1)
 $(1)_VIEW_SOURCE := $$(firstword $$(wildcard $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/eco/6_final.odb $(addprefix $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base/,6_final.odb 3_place.odb 3_3_place_gp.odb 2_floorplan.odb)))
 $(1)_VIEW_FILES := $$($(1)_VIEWS)/$(1).lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_VIEWS)/$(1)_$$(corner).lib)
 
-$$(eval $$(call content_stamp,$(1)_views,constraints/$(1).sdc $(FLOW_SCRIPT_DIR)/partition_views.tcl))
+$$(eval $$(call content_stamp,$(1)_views,constraints/$(1).sdc $(FLOW_SCRIPT_DIR)/partition_views.tcl $(FLOW_SCRIPT_DIR)/partition_lanes.tcl,grep PARTITION_LANES flow/$(1)/config.mk || true))
 
 $$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEW_SOURCE) $(STAMPS)/$(1)_views.sha
 	test -n "$$($(1)_VIEW_SOURCE)" || { echo "$(1) has no placed or floorplan database"; exit 1; }

@@ -75,3 +75,50 @@ if {$stage < 4} {
 if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# LANES FOR THE TOP
+# The M6 obstruction is cut into strips that leave the top's lanes open
+# (partition_lanes.tcl), once the layout is shown to have nothing there.
+if {[info exists ::env(VIEW_LEF)] && $::env(VIEW_LEF) ne "" && [info exists ::env(PARTITION_LANES)] && $stage >= 2} {
+  source $::env(FLOW_SCRIPTS)/partition_lanes.tcl
+  set lanes [partition_lanes $block]
+  set intruders [lane_intruders $block $lanes]
+  if {[llength $intruders]} {
+    utl::error FLW 982 "[llength $intruders] nets have M6 wires in the top's lanes: [lrange $intruders 0 9]"
+  }
+
+  set abstract [open $::env(VIEW_LEF)]
+  set text [read $abstract]
+  close $abstract
+  set dbu [$block getDbUnitsPerMicron]
+  set obs [string first "\n  OBS\n" $text]
+  set pins [string range $text 0 $obs]
+  set obstructions [string range $text [expr {$obs + 1}] end]
+  if {$obs < 0 || ![regexp {\n( *)LAYER M6 ;\n( *)RECT +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) +([-0-9.]+) *;} $obstructions whole layer_indent rect_indent x0 y0 x1 y1]} {
+    utl::error FLW 983 "no single M6 obstruction in [file tail $::env(VIEW_LEF)]"
+  }
+  set strips {}
+  set bottom $y0
+  foreach lane [lsort -integer -index 1 $lanes] {
+    set lane_y0 [expr {double([lindex $lane 1]) / $dbu}]
+    set lane_y1 [expr {double([lindex $lane 3]) / $dbu}]
+    lappend strips "${rect_indent}RECT  $x0 $bottom $x1 $lane_y0 ;"
+    set bottom $lane_y1
+  }
+  lappend strips "${rect_indent}RECT  $x0 $bottom $x1 $y1 ;"
+  set obstructions [string map [list $whole "\n${layer_indent}LAYER M6 ;\n[join $strips "\n"]"] $obstructions]
+  set abstract [open $::env(VIEW_LEF) w]
+  puts -nonewline $abstract "$pins$obstructions"
+  close $abstract
+
+  # the obstruction's M6 now holds one strip more than there are lanes
+  regexp {LAYER M6 ;\n((?: *RECT[^\n]*\n)+)} $obstructions - m6_rects
+  set strip_count [llength [regexp -all -inline {RECT} $m6_rects]]
+  if {$strip_count != [llength $lanes] + 1} {
+    utl::error FLW 985 "the abstract has $strip_count M6 obstructions, expected [expr {[llength $lanes] + 1}]"
+  }
+
+  lassign [lindex $lanes 0] - first_y0
+  lassign [lindex $lanes end] - - - last_y1
+  utl::info FLW 984 [format "%d M6 lanes left open for the top from y = %.3f to %.3f um" [llength $lanes] [expr {double($first_y0) / $dbu}] [expr {double($last_y1) / $dbu}]]
+}

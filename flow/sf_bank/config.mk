@@ -46,6 +46,11 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/bank_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(FLOW_SCRIPTS)/partition_pdn.tcl
+# The gaps between the M6 straps from y = 196 to 283 um, the upper third
+# of the bank, are the top's east-west lanes over it
+# (partition_lanes.tcl).
+export PARTITION_LANES = 196 283
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/partition_lane_blockages.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
@@ -76,6 +81,8 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 
 # ECO
-# Setup and hold margins for the threshold swaps on the routed database.
+# Setup and hold margins in ps for the threshold swaps on the routed
+# database. The hold margin keeps the 4 to 6 ps by which flat timing reads a
+# partition's hold worse than the partition alone.
 export ECO_SETUP_MARGIN = 2
-export ECO_HOLD_MARGIN = 3
+export ECO_HOLD_MARGIN = 8
