@@ -278,7 +278,7 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not routed
      - not read
    * - `tile return <2026-12-22-tile-return.rst>`_, return bus merged towards its readers
-     - this record's commit
+     - b203d25
      - sf_slice
      - clock tree, global route for congestion
      - -31.0 (flow, placement parasitics after the tree)
@@ -288,7 +288,7 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not routed
      - 96,703 um2 design area with the partitions (77%)
    * - `ECO route <2026-12-22-eco-route.rst>`_, bank's hold repair at 8 ps with only the changed nets routed
-     - this record's
+     - 5c2dafb
      - sf_bank
      - GDS, whole sign-off run (FAIL: record, setup 25.6 ps below the recorded figure)
      - +14.5
@@ -297,3 +297,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not run (ECO route of 32 nets)
      - 0 router violations, 0 in the splice's check
      - 12 hold buffers added
+   * - `tile lanes <2026-12-22-tile-lanes.rst>`_, the tree database of the tile return record with 15 M6 lanes over each bank (hand-edited abstract)
+     - b203d25 with the lanes of 912715b
+     - sf_slice
+     - global route after the tree, with repair
+     - -25.1 (flow, global-route parasitics, before repair)
+     - not read
+     - -95.5 (flow, before repair)
+     - 1,533 (750 on M7)
+     - not routed
+     - unchanged

@@ -84,11 +84,11 @@ The project needs these installed tools:
 
 Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile (`sf_slice`) is routed to GDS with its detailed routing capped at 8 optimization passes, and keeps 1,564 router violations, almost all over `u_bank1`, whose channel was full (tile route record). Its floorplan has since been redrawn (tile channel record, runs/2026-12-21-tile-channels.rst): the channel is measured to the mesh stop's own edge (11.86 um), both links are spread along the notch edge, the deep gaps are held empty, and a wire budget counts the nets across each channel cut. That layout routes globally with 310 wires over capacity at placement but 9,146 after the clock tree, with the cuts at the notch corner and over `u_bank1` and `u_bank2` at 91 to 95% of their usable tracks, so it was not detailed-routed. The return bus now merges each field towards its readers, which cut the return nets over `u_bank2`, but the tile still overflows by 14,065 wires after the tree with 98% of the tracks over `u_bank1` in use, and a lookup bus for each bank was withdrawn when global placement could not hold the queues over their banks (tile return record, runs/2026-12-22-tile-return.rst). A 12 um channel cannot carry the tile's east-west traffic with the queues in it; the next step changes what feeds the channel (feedthroughs in the banks' north band, or the queues' storage moved out of it).
+- The tile (`sf_slice`) is routed to GDS with its detailed routing capped at 8 optimization passes, and keeps 1,564 router violations, almost all over `u_bank1`, whose channel was full (tile route record). Its floorplan has since been redrawn (tile channel record, runs/2026-12-21-tile-channels.rst): the channel is measured to the mesh stop's own edge (11.86 um), both links are spread along the notch edge, the deep gaps are held empty, and a wire budget counts the nets across each channel cut. That layout routes globally with 310 wires over capacity at placement but 9,146 after the clock tree, with the cuts at the notch corner and over `u_bank1` and `u_bank2` at 91 to 95% of their usable tracks, so it was not detailed-routed. The return bus now merges each field towards its readers, which cut the return nets over `u_bank2`, but the tile still overflows by 14,065 wires after the tree with 98% of the tracks over `u_bank1` in use, and a lookup bus for each bank was withdrawn when global placement could not hold the queues over their banks (tile return record, runs/2026-12-22-tile-return.rst). A 12 um channel cannot carry the tile's east-west traffic with the queues in it, so each bank now leaves the top 15 lanes on M6 between its supply straps, where its own routing used under 4% of the tracks (*Snoop-filter slice floorplans*, Lanes for the top). On the same tree database the lanes took the global route from 14,065 wires over capacity to 1,533, most of them now on M7 where the nets come down to the lanes (tile lanes record, runs/2026-12-22-tile-lanes.rst); the bank rebuilt with its lanes and the tile routed on it are the next run.
 - The tile built by `make signoff` misses setup by 28.6 ps on 2 endpoints and hold by up to 18.3 ps on 175, and clock-pin slew and port skew (257 ps, at `spare_38_flop`), because far spare flops were hung on the tree through repeaters that `repair_clock_nets` also put on trunks and working leaves. Slew on long detoured nets and on `scan_mode` reaches 784 ps. The flow now hangs no spare flop through repeaters, repairs on global-route parasitics, and has an ECO stage that inserts buffers and routes the changed nets; none of this has been through `make signoff` yet.
 - Flat timing misses setup by 117.8 ps on the lookup bus into `u_bank3`, whose detoured wire the bank's timing view does not show at the top, and hold by 38.1 ps; in shift mode it now times the registers behind clock gates, and misses hold by 40.8 ps at SS from `req_flit` into the request queue's words.
 - Revision B is not signed off at any level: remap's layout keeps 14 corner-spacing violations next to the wires it held, and its M1 differs from the base's in 94 via landing slivers (respin remap record); the top's part is not run, and the banks are unchanged.
-- The bank's hold slack at FF is +1.3 ps in its own sign-off, below the 4 to 6 ps by which flat timing reads a partition worse. A tree repair with a 20 ps margin (bank spares record) and an ECO repair with an 8 ps margin (tile channel record) were tried; neither reached a routed layout.
+- The bank's hold slack at FF is +1.3 ps in its own sign-off, below the 4 to 6 ps by which flat timing reads a partition worse. The ECO stage's threshold swaps had read their margins 1e12 times too small, so they only mended negative slack; they now keep 8 ps in both partitions, not yet through `make signoff`. The ECO stage can also insert hold buffers and route only the nets they change (runs/2026-12-22-eco-route.rst): on the bank that reached +3.2 ps at FF with 0 router violations, but its setup repair cost 25.6 ps of setup, which sign-off's record check refuses, so the partitions keep the threshold swaps alone.
 - The tile's runs/signoff.csv row is missing, since its whole runs were made without `--record`.
 - 56 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile's new flow all 55 spare flops share working leaves at the tree, but the clusters fell to 1.73% of the logic after it and are now sized for 2.5%.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
