@@ -63,16 +63,20 @@ $(REMAP_RESPIN)/1_2_yosys.v: $(RESPIN)/design.json
 	$(remap_RESPIN_ORFS) VERILOG_FILES='$(REMAP_RESPIN_SOURCES)' do-yosys-canonicalize do-yosys
 
 # The base's final layout is copied in as the variant's start, since ORFS
-# reads a stage's files from the variant's own results.
+# reads a stage's files from the variant's own results. The route runs on
+# cut-back cell pins, and its DEF is read again with the kit's LEFs.
 .PHONY: respin-remap-eco
 
 respin-remap-eco: $(REMAP_RESPIN)/6_final.gds
 
-$(REMAP_RESPIN)/6_final.gds: $(REMAP_BASE)/6_final.def $(FLOW_SCRIPT_DIR)/respin_remap.tcl
+REMAP_RESPIN_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,respin_remap.tcl respin_finish.tcl respin_geometry.tcl respin_access_lef.py)
+
+$(REMAP_RESPIN)/6_final.gds: $(REMAP_BASE)/6_final.def $(REMAP_RESPIN_SCRIPTS)
 	mkdir -p $(REMAP_RESPIN)
 	cp $(REMAP_BASE)/6_final.def $(REMAP_RESPIN)/6_0_base.def
 	cp $(REMAP_BASE)/6_1_fill.sdc $(REMAP_RESPIN)/6_0_base.sdc
 	$(remap_RESPIN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/respin_remap.tcl RUN_LOG_NAME_STEM=6_0_respin
+	$(remap_RESPIN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/respin_finish.tcl RUN_LOG_NAME_STEM=6_0_finish
 	$(remap_RESPIN_ORFS) do-6_report do-gds
 
 # METAL-ONLY CHECKS

@@ -5,11 +5,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # the detailed router's access-point writer crashes (signal 11 in
 # setAccessPoint) once the held nets below are special, and the DEF is the
 # same layout, written by the same final step.
+# The router lands V1 on an M1 pin wherever the via's M1 pad keeps the pin
+# legal, also with the via centred on a pin end, a tab or a bar's edge, where
+# the pad reaches up to 11 nm past the pin and is new M1. This session
+# therefore reads copies of the cell LEFs in which each M1 rect of a signal
+# pin is cut back by the pad's reach and the tabs, lower than the pad, are
+# left out, so that a via centred on what is left keeps its pad inside the
+# real pin. The routed layout is read again with the kit's LEFs
+# (respin_finish.tcl).
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) {
-  read_lef $lef
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  set access $::env(OBJECTS_DIR)/[file rootname [file tail $lef]]_access.lef
+  exec python3 $::env(FLOW_SCRIPTS)/respin_access_lef.py $lef $access
+  read_lef $access
 }
 read_def $::env(RESULTS_DIR)/6_0_base.def
 read_sdc $::env(RESULTS_DIR)/6_0_base.sdc
@@ -138,35 +147,148 @@ for {set bit 0} {$bit < 7} {incr bit} {
 # CHANGED NETS
 # A net whose pins changed keeps a wire that no longer fits them, and a tie
 # net's old wire still touches the inputs that left it, so both are routed
-# again.
+# again. The M1 pad of each of their V1 vias is part of the frozen M1 mask,
+# so its box is kept with the pins that the net had.
+source $::env(FLOW_SCRIPTS)/respin_geometry.tcl
+
+proc release {net pins} {
+  upvar 1 base_pads base_pads
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return
+  }
+  foreach pad [via_pads $wire M1] {
+    lappend base_pads [list $pad $pins]
+  }
+  odb::dbWire_destroy $wire
+}
+
 set changed {}
+set base_pads {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_pins $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {![dict exists $before $name]} {
+    lappend changed $net
+  } elseif {[dict get $before $name] ne [net_pins $net]} {
+    release $net [dict get $before $name]
     lappend changed $net
   }
 }
-utl::info FLW 963 "[llength $changed] nets changed and routed again"
+utl::info FLW 963 "[llength $changed] nets changed and routed again, [llength $base_pads] V1 pads on their pins"
+
+# NEIGHBOURS
+# A changed pin can only take V1 where the via's M1 pad stays inside the pin
+# (see BASE LAYOUT), and on an output such as the AOI22's Y that is one short
+# bar, whose M2 tracks held wires of other nets may fill. Signal nets with M2
+# within a track of a changed pin are therefore routed again as well. Clock
+# nets stay held.
+set window_x 54
+set window_y 45
+set bin 1000
+set windows {}
+foreach net $changed {
+  foreach iterm [$net getITerms] {
+    foreach box [m1_boxes $iterm] {
+      lassign $box x0 y0 x1 y1
+      set window [list [expr {$x0 - $window_x}] [expr {$y0 - $window_y}] [expr {$x1 + $window_x}] [expr {$y1 + $window_y}]]
+      lassign $window wx0 wy0 wx1 wy1
+      for {set bx [expr {$wx0 / $bin}]} {$bx <= $wx1 / $bin} {incr bx} {
+        for {set by [expr {$wy0 / $bin}]} {$by <= $wy1 / $bin} {incr by} {
+          dict lappend windows $bx,$by $window
+        }
+      }
+    }
+  }
+}
+
+proc near_window {box} {
+  upvar 1 windows windows bin bin
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $windows $bx,$by]} {
+        continue
+      }
+      foreach window [dict get $windows $bx,$by] {
+        if {[overlaps $box $window]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set neighbours {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set shapes [odb::dbWirePathItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || $wire eq "NULL" || $net in $changed} {
+    continue
+  }
+  set near 0
+  $shapes begin $wire
+  while {!$near && [$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        lassign [$shape getViaXY] x y
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          if {[[$box getTechLayer] getName] eq "M2"
+              && [near_window [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]} {
+            set near 1
+          }
+        }
+      } elseif {[[$shape getTechLayer] getName] eq "M2"
+                && [near_window [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]} {
+        set near 1
+      }
+      if {$near} {
+        break
+      }
+    }
+  }
+  if {$near} {
+    lappend neighbours $net
+  }
+}
+foreach net $neighbours {
+  release $net [net_pins $net]
+  lappend changed $net
+}
+set routed {}
+foreach net $changed {
+  dict set routed $net 1
+}
+utl::info FLW 969 "[llength $neighbours] neighbouring nets routed again, [llength $base_pads] V1 pads on the pins of all routed nets"
 
 # HELD WIRES
 # Given the whole routed block, the detailed router works over every region
 # and rips up neighbours. Each other routed net, clock nets included, is
-# therefore made special for the route, with its shapes copied as special wires, which the router keeps as
-# they are. Its own wire is detached meanwhile and put back afterwards.
+# therefore made special for the route, with its shapes copied as special
+# wires, which the router keeps as they are. Its own wire is detached
+# meanwhile and put back afterwards.
+# The router reads a special wire of shape NONE as a centre line and extends
+# both its ends by half a width, so it saw each held wire 9 nm longer than
+# drawn and left corner-to-corner gaps under 20 nm beside the real ends. The
+# copies are therefore given a shape type (COREWIRE), which it reads as the
+# drawn box.
 set held {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set shapes [odb::dbWirePathItr]
 foreach net [$block getNets] {
   set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL" || $net in $changed} {
+  if {[$net isSpecial] || $wire eq "NULL" || [dict exists $routed $net]} {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
@@ -182,7 +304,7 @@ foreach net [$block getNets] {
         }
         odb::dbSBox_create $special $via $x $y NONE
       } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] COREWIRE
       }
     }
   }
@@ -201,6 +323,7 @@ dict for {net wire} $held {
 }
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/respin_route_drc.rpt \
+  -drc_report_iter_step 5 \
   -verbose 1
 
 dict for {net wire} $held {
@@ -211,14 +334,10 @@ dict for {net wire} $held {
   $wire attach $net
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/respin_antennas.log
-global_connect
-check_placement
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# ROUTED LAYOUT
+set pads [open $::env(RESULTS_DIR)/6_0_base_pads.txt w]
+foreach item $base_pads {
+  puts $pads $item
+}
+close $pads
+write_def $::env(RESULTS_DIR)/6_0_routed.def
