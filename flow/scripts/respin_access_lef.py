@@ -24,13 +24,11 @@ def shorten(port, reach_x, reach_y):
             x0, y0, x1, y1 = (round(float(value) * 1000) for value in rect.groups()[1:])
             if x1 - x0 < 2 * reach_x or y1 - y0 <= 2 * reach_y:
                 continue
-            # A bar exactly as wide as the pad keeps a strip 2 nm wide on its
-            # centre line, which lies on an M1 track or half track. Left at
-            # full width, it took vias centred on its edge.
+            # A bar exactly as wide as the pad keeps its width, since the
+            # router finds no access on a narrower rect. It can still centre
+            # a via on the bar's edge where an M1 track runs there.
             if x1 - x0 > 2 * reach_x:
                 x0, x1 = x0 + reach_x, x1 - reach_x
-            else:
-                x0, x1 = x0 + reach_x - 1, x0 + reach_x + 1
             y0, y1 = y0 + reach_y, y1 - reach_y
             line = f"{rect.group(1)}RECT {x0 / 1000:.3f} {y0 / 1000:.3f} {x1 / 1000:.3f} {y1 / 1000:.3f} ;\n"
             kept += 1

@@ -282,6 +282,30 @@ utl::info FLW 969 "[llength $neighbours] neighbouring nets routed again, [llengt
 # drawn and left corner-to-corner gaps under 20 nm beside the real ends. The
 # copies are therefore given a shape type (COREWIRE), which it reads as the
 # drawn box.
+# The wire path iterator skips a wire's RECT patches (the router's min-area
+# patches), so the held copies missed them and new wires came within corner
+# and end-of-line spacing of them. Each held net's patches are therefore read
+# from the base DEF as well.
+set patches {}
+set def [open $::env(RESULTS_DIR)/6_0_base.def]
+set in_nets 0
+while {[gets $def line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [string match "NETS *" $line]
+    continue
+  }
+  if {[string match "END NETS*" $line]} {
+    break
+  }
+  if {[regexp {^\s*- (\S+)} $line -> name]} {
+    set net_name [string map {\\ {}} $name]
+  }
+  if {[regexp {(M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
+    dict lappend patches $net_name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+}
+close $def
+
 set held {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
@@ -292,6 +316,12 @@ foreach net [$block getNets] {
     continue
   }
   set special [odb::dbSWire_create $net ROUTED]
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] {
+      lassign $patch layer x0 y0 x1 y1
+      odb::dbSBox_create $special [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
+    }
+  }
   $shapes begin $wire
   while {[$shapes getNextPath $path]} {
     while {[$shapes getNextShape $path_shape]} {
