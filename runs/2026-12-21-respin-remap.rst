@@ -194,6 +194,6 @@ Frozen (49 changes excepted), equiv and rtl against the patched RTL, bench, cove
 Not checked
 -----------
 
-- The M1 slivers and the corner-spacing violations above are not fixed, so remap's respin is not signed off.
+- The M1 slivers and the corner-spacing violations above are not fixed here. Their causes and the changed route are in the respin remap route record (``runs/2026-12-22-respin-remap-route.rst``).
 - The top's part of change 1 (``make respin-top-eco``) is written but not run. The top's routed base is not signed off.
 - The tile's flat timing and the partition views were not written from the respin.
