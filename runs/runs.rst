@@ -267,3 +267,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not run (ECO route of 64 nets)
      - 0 router violations, 14 corner-spacing markers in sign-off
      - 56.1% (unchanged cells)
+   * - `respin remap route <2026-12-22-respin-remap-route.rst>`_, held wires read as drawn, 170 neighbours routed again on cut-back pins, base V1 pads kept
+     - 2488f9f (18 nm bars at full width)
+     - sf_remap (revision B)
+     - GDS, whole sign-off run (FAIL: record; open: routing, drc), M1 XOR 11 differences
+     - +28.3
+     - 0
+     - +8.3
+     - not run (ECO route of 234 nets)
+     - 0 router violations, 43 routing and 2 deck markers in sign-off
+     - 56.1% (unchanged cells)
