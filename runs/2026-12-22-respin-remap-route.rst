@@ -134,7 +134,7 @@ Its respin half reads the flow's own SPEF of a layout loaded from DEF, whose ins
 Not checked
 -----------
 
-- The fix for the held patches is committed but not signed off. Its route (flow variant ``respin2``, same script) is reported below as far as it ran.
+- The fix for the held patches is committed but not signed off. Its route ran as the flow variant ``respin2`` (the three ORFS steps of ``make respin-remap-eco`` with ``FLOW_VARIANT=respin2``), so that it could not disturb the files under sign-off. The router went 903, 118, 65, 13, 13 and 0, ``eco_gate_count`` passes with 2 and 29 gates, and the base-layer XOR finds 10 M1 differences, all new pads of the kind above. Whether sign-off's routing check now passes was not run, since it would have started after the time set for long runs.
 - The 11 M1 slivers of off-centre vias on 18 nm bars are not fixed, so the base-layer XOR still fails and the M1 mask is not frozen. A fix has to keep the router's vias on those bars to the centre line.
 - The M4 end-of-line site beside the held clock net ``clknet_0_u_registers/g_bucket[69].gated_clk`` is not explained.
 - The DRC deck ran on 36 of the die's 48 windows.
