@@ -10,7 +10,7 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile as routed by `make signoff` (runs, tile route record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below, and the router's remaining violations (white) over `u_bank1`. The partitions' own layouts are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and passes equivalence against the patched RTL, timing (setup +28.4 ps at SS, hold +8.6 ps at FF) and LVS, but its sign-off is SIGNOFF FAIL on 14 corner-spacing violations, and the base-layer XOR finds 94 slivers on M1 (runs/2026-12-21-respin-remap.rst). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and passes equivalence against the patched RTL, timing (setup +28.4 ps at SS, hold +8.6 ps at FF) and LVS, but its sign-off is not passed: its route now keeps every base V1 pad and reaches the router with the held wires as drawn, which cleared the 14 corner-spacing violations and took the base-layer XOR from 94 differences on M1 to 11, but it leaves 43 routing markers beside held nets and at pads that leak off narrow pin bars (runs/2026-12-22-respin-remap-route.rst). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
 
 The design is **not signed off**. The partitions `sf_bank` and `sf_remap` each sign off (SIGNOFF PASS in `make signoff`). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew. Its whole sign-off run in `make signoff` is SIGNOFF OPEN: every failure is on the pending list (`signoff/pending`). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
@@ -87,7 +87,7 @@ Every miss of the last whole sign-off run of each level stands in `signoff/pendi
 - The tile (`sf_slice`) is routed to GDS with its detailed routing capped at 8 optimization passes, and keeps 1,564 router violations, almost all over `u_bank1`, whose channel was full (tile route record). Its floorplan has since been redrawn (tile channel record, runs/2026-12-21-tile-channels.rst): the channel is measured to the mesh stop's own edge (11.86 um), both links are spread along the notch edge, the deep gaps are held empty, and a wire budget counts the nets across each channel cut. That layout routes globally with 310 wires over capacity at placement but 9,146 after the clock tree, with the cuts at the notch corner and over `u_bank1` and `u_bank2` at 91 to 95% of their usable tracks, so it was not detailed-routed. The return bus now merges each field towards its readers, which cut the return nets over `u_bank2`, but the tile still overflows by 14,065 wires after the tree with 98% of the tracks over `u_bank1` in use, and a lookup bus for each bank was withdrawn when global placement could not hold the queues over their banks (tile return record, runs/2026-12-22-tile-return.rst). A 12 um channel cannot carry the tile's east-west traffic with the queues in it, so each bank now leaves the top 15 lanes on M6 between its supply straps, where its own routing used under 4% of the tracks (*Snoop-filter slice floorplans*, Lanes for the top). On the same tree database the lanes took the global route from 14,065 wires over capacity to 1,533, most of them now on M7 where the nets come down to the lanes (tile lanes record, runs/2026-12-22-tile-lanes.rst); the bank rebuilt with its lanes and the tile routed on it are the next run.
 - The tile built by `make signoff` misses setup by 28.6 ps on 2 endpoints and hold by up to 18.3 ps on 175, and clock-pin slew and port skew (257 ps, at `spare_38_flop`), because far spare flops were hung on the tree through repeaters that `repair_clock_nets` also put on trunks and working leaves. Slew on long detoured nets and on `scan_mode` reaches 784 ps. The flow now hangs no spare flop through repeaters, repairs on global-route parasitics, and has an ECO stage that inserts buffers and routes the changed nets; none of this has been through `make signoff` yet.
 - Flat timing misses setup by 117.8 ps on the lookup bus into `u_bank3`, whose detoured wire the bank's timing view does not show at the top, and hold by 38.1 ps; in shift mode it now times the registers behind clock gates, and misses hold by 40.8 ps at SS from `req_flit` into the request queue's words.
-- Revision B is not signed off at any level: remap's layout keeps 14 corner-spacing violations next to the wires it held, and its M1 differs from the base's in 94 via landing slivers (respin remap record); the top's part is not run, and the banks are unchanged.
+- Revision B is not signed off at any level: remap's layout keeps 43 routing markers and 2 M4 spacing markers in sign-off, and its M1 differs from the base's in 11 new via pads (respin remap route record); the top's part is not run, and the banks are unchanged.
 - The bank's hold slack at FF is +1.3 ps in its own sign-off, below the 4 to 6 ps by which flat timing reads a partition worse. The ECO stage's threshold swaps had read their margins 1e12 times too small, so they only mended negative slack; they now keep 8 ps in both partitions, not yet through `make signoff`. The ECO stage can also insert hold buffers and route only the nets they change (runs/2026-12-22-eco-route.rst): on the bank that reached +3.2 ps at FF with 0 router violations, but its setup repair cost 25.6 ps of setup, which sign-off's record check refuses, so the partitions keep the threshold swaps alone.
 - The tile's runs/signoff.csv row is missing, since its whole runs were made without `--record`.
 - 56 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile's new flow all 55 spare flops share working leaves at the tree, but the clusters fell to 1.73% of the logic after it and are now sized for 2.5%.
