@@ -317,3 +317,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not run (ECO route of 234 nets)
      - 0 router violations, 43 routing and 2 deck markers in sign-off
      - 56.1% (unchanged cells)
+   * - `bank spines <2026-12-22-bank-spines.rst>`_, spines routed again on M4 to M6, spine leaf swap in the ECO stage (trial, not kept)
+     - aa0750e
+     - sf_bank
+     - GDS, whole sign-off run (FAIL: clocks, 64.95 ps of clock-pin slew at TT on two spine working flops)
+     - +9.6
+     - 0
+     - +1.8
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 56% (design area 12,205 um2)
