@@ -130,6 +130,8 @@ endef
 bank_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl bank_macros.tcl partition_pdn.tcl)
 bank_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,bank_pins.tcl post_global_place.tcl spare_cells.tcl scan_chains.tcl)
 bank_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl bank_post_cts.tcl)
+bank_ROUTE_HOOKS := $(FLOW_SCRIPT_DIR)/bank_global_route.tcl
+bank_GRT_SCRIPT := $(FLOW_SCRIPT_DIR)/bank_global_route.tcl
 bank_CORES ?= 8
 
 $(eval $(call flow_level,bank,sf_bank))

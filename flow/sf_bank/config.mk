@@ -74,6 +74,15 @@ export CTS_LEAF_REACH = 45
 # hold inside a partition reads 4 to 6 ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
+# Spare flops far from every ungated working flop share a leaf with one
+# (bank_post_cts.tcl), in pieces of six on a moved leaf buffer.
+export SPARE_SPINE_FLOPS = 6
+export SPARE_SPINE_BUFFER = BUFx24_ASAP7_75t_L
+
+# ROUTING
+# The spines are routed again on the layers that the tree's trunks get
+# (bank_global_route.tcl).
+export SPINE_ROUTING_LAYERS = M4-M6
 
 # ECO
 # Setup and hold margins for the threshold swaps on the routed database.
