@@ -98,8 +98,8 @@ utl::info FLW 941 "$swaps cells swapped to a slower threshold"
 # SPARE FLOP LEAVES
 # A spare flop on a leaf of its own can launch a shift path before the next
 # flop's leaf arrives, with nothing between them to swap. Where such a leaf
-# buffer drives spare flops only (and the tree builder's dummy load), it is
-# swapped to a slower threshold, which delays that leaf alone.
+# buffer drives spare flops only (and the tree builder's dummy load), or is a
+# spine's, it is swapped to a slower threshold, which delays that leaf alone.
 set leaf_swaps 0
 foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$::env(ECO_HOLD_MARGIN) * 1e-12}]] {
   set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
@@ -115,7 +115,10 @@ foreach path [find_timing_paths -path_delay min -group_path_count 200 -endpoint_
       set spares_only 0
     }
   }
-  if {!$spares_only || [llength $driver] != 1} {
+  # A spine of the bank's tree hook also drives one working flop, which that
+  # hook chose off every port path and with hundreds of ps of setup slack.
+  set spine [expr {[odb::dbBoolProperty_find [sta::sta_to_db_net $clock_net] bank_spine] ne "NULL"}]
+  if {!($spares_only || $spine) || [llength $driver] != 1} {
     continue
   }
   set buffer [get_cells -of_objects $driver]
