@@ -109,6 +109,36 @@ Global routing leaves M3 the fullest layer at 37% and M6 almost empty, and the d
 The figures are in the bank route record (``runs/2026-12-20-bank-route.rst``): latency 340 ps and skew 76 ps in sign-off, 55.3% utilisation with the SRAMs, 0 router markers and 0 DRC violations.
 Two leaves of the ``store_clock`` branch drive flops 120 um from their buffer, and the spare flops beside the SRAMs share leaves with the SRAM clock pins, which leaves 12 clock pins with 60 to 131 ps of slew at TT against 60 ps.
 
+Spare flop spines
+~~~~~~~~~~~~~~~~~
+
+Every spare flop must share its clock net with an ungated working flop, and all 171 ungated working flops lie north of y = 140 um, while the spare clusters reach down to y = 7 um.
+A spare flop in the south half can therefore share a net with a working flop only on a net about 140 um tall.
+We build such nets as spines in the bank's tree hook:
+
+- Spare flops beyond 25 um of every ungated working flop are taken in runs along their column of clusters and cut into pieces of at most six (``SPARE_SPINE_FLOPS``).
+- Each piece shares one leaf net with the nearest free ungated working flop that is on no port path and leaves another working flop on its old leaf.
+- The net is driven from the middle of the piece and its working flop by the tree's own leaf buffer of the piece, moved there and made a BUFx24 (``SPARE_SPINE_BUFFER``). No buffer is added to a working leaf or trunk.
+- Spare flops within 25 um of a working flop join the nearest ungated leaf that is not a spine.
+
+The bank gets 13 spines for 56 spare flops, four of them 137 to 139 um tall.
+A spine's wire sets the slew at its ends, so its resistance per micron decides whether it meets the 60 ps clock-pin limit at TT.
+A double width is not an option, because each layer's width table steps from one track to five.
+The global router gives the clock layers (M4 to M6) only to non-leaf clock nets, so the bank's global route stage routes the spines a second time on their own on M4 to M6, where the vertical layer M5 has 19 ohm/um against 36 on M3.
+On M3 the tallest spine read 81 ps at TT with global-route parasitics, and on M5 it reads 46 ps.
+Extracted after detailed routing, the spare flops' ends read at most 32 ps, but the working flops' ends of two spines read 61 and 65 ps, because the driver stands at the middle of the extent while the working flop's arm is the slower one.
+The driver should stand at the point of equal delay instead, which the tree hook does not do yet.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold inside a partition reads 4 to 6 ps worse in flat timing than the partition alone, so the bank should keep at least 6 ps of hold at every corner in its own sign-off.
+The tree step repairs hold to 15 ps (``HOLD_SLACK_MARGIN``) on placement parasitics, and global routing repairs to the same margin on its own parasitics.
+On the spine layout one path loses that margin, the scan hop from ``spare_0_flop`` at the far end of a spine to ``write_presence_word[15]`` behind ``u_write_gate``, whose clock arrives 51 ps later.
+It read +16.9 ps at FF with global-route parasitics and -1.8 ps extracted, because the global route gave its scan net 10.0 fF against 5.7 fF extracted and the spine 39.9 ps of slew at that flop against 27.2, so the launch is 17 ps faster than the repair saw.
+The ECO stage slows the spine's leaf buffer to RVT, as it does for a leaf of spare flops, which gives +1.8 ps, so the 6 ps goal is not yet met on that path.
+Note that the ECO stage passes its margins to the timer in seconds while the timer reads picoseconds, so ``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN`` act as 0 ps.
+
 Remap floorplan
 ---------------
 
