@@ -89,10 +89,14 @@ Routing and sign-off
 The detailed router was clean after seven passes (7,866, 1,414, 1,007, 28, 4, 4 and 0 violations) in about 2 h 45 min on five loaded cores, with no violation on a spine net at any pass.
 ``scripts/spare_rule`` passes on the final database (96 of 96 spare flops on 26 nets that also clock working flops, every spare type within 15.2 um of every cell, spares 2.52% of the other cells).
 
-Sign-off fails on the clock-pin slew of two spine working flops::
+``signoff run signoff/sf_bank.toml -j 5 --record`` took 34 minutes and fails on the clock-pin slew of two spine working flops alone::
 
   FAIL  clocks       8 of 10 items passed, 1298 s
           fail slew/func/TT: 64.95 ps (at most 60), presence_from_write[2]$_DFF_P_/CLK; 2 of 3664 pins over
+  SIGNOFF FAIL sf_bank (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Equivalence, RTL, bench, gate-level simulation, slack, electrical, routing, DRC (47 windows), LVS, IR, power and mutants pass.
+The run's figures are in the run table of sign-off figures; the lock check had no shared lock beside the work tree.
 
 Extracted at TT, the spare flops' ends of the four tallest spines read 24 to 32 ps and the working flops' ends 43 to 65 ps::
 

@@ -267,3 +267,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not run (ECO route of 64 nets)
      - 0 router violations, 14 corner-spacing markers in sign-off
      - 56.1% (unchanged cells)
+   * - `bank spines <2026-12-22-bank-spines.rst>`_, spines routed again on M4 to M6, spine leaf swap in the ECO stage
+     - aa0750e
+     - sf_bank
+     - GDS, whole sign-off run (FAIL: clocks, 64.95 ps of clock-pin slew at TT on two spine working flops)
+     - +9.6
+     - 0
+     - +1.8
+     - 0
+     - 0 router violations, 0 judged DRC markers
+     - 56% (design area 12,205 um2)
