@@ -148,8 +148,8 @@ The first pass from RTL to GDS and sign-off (the bank, remap and top route recor
      - bank placed at 53.8% and routed at 55.3% with the SRAMs counted in the first pass, and routed at 56.1% in its closure layout
      - bank route record, partition rebuild record, sign-off placement figures
    * - R11
-     - the tile's global route with the 11.94 um channel under the mesh stop left 11,441 wires over capacity, 98% of them horizontal, along that channel and in the gaps between the banks, and did not converge; the first placement with a 21 um channel had routed without overflow. With the queues at the notch corner and in the gaps beside ``u_bank1`` and the return bus merged in order, the placement routed globally with 550 wires over capacity after 10 extra iterations, and after the clock tree with 18,001. With the tree built by column, global routing leaves 6,459, and the detailed router 1,564 violations after 8 optimization passes, almost all of them on nets that the full channel above ``u_bank1`` pushes straight across that bank. With the channel measured to the mesh stop's edge (11.86 um) and both links spread along the notch edge, the wire budget counts 411 nets at the corner cut at placement (85% of 486 usable tracks) and 441 after the tree (91%), with 455 and 470 over ``u_bank1`` and ``u_bank2``, and the global route leaves 310 wires over capacity at placement and 9,146 after the tree. The inherent load at the corner is 313 nets (64%), so the finding stands: a 12 um channel needs less traffic than the queues in it bring. Still open
-     - top route record, tile floorplan record, tile route record, tile channel record
+     - the tile's global route with the 11.94 um channel under the mesh stop left 11,441 wires over capacity, 98% of them horizontal, along that channel and in the gaps between the banks, and did not converge; the first placement with a 21 um channel had routed without overflow. With the queues at the notch corner and in the gaps beside ``u_bank1`` and the return bus merged in order, the placement routed globally with 550 wires over capacity after 10 extra iterations, and after the clock tree with 18,001. With the tree built by column, global routing leaves 6,459, and the detailed router 1,564 violations after 8 optimization passes, almost all of them on nets that the full channel above ``u_bank1`` pushes straight across that bank. With the channel measured to the mesh stop's edge (11.86 um) and both links spread along the notch edge, the wire budget counts 411 nets at the corner cut at placement (85% of 486 usable tracks) and 441 after the tree (91%), with 455 and 470 over ``u_bank1`` and ``u_bank2``, and the global route leaves 310 wires over capacity at placement and 9,146 after the tree. The inherent load at the corner is 313 nets (64%), so the finding stands: a 12 um channel needs less traffic than the queues in it bring. The return bus merged towards its readers (R21) left 14,065 after the tree, and with 15 M6 lanes over each bank (R23) the same tree routed globally with 1,493, most of them on M7 where nets come down to the lanes. Still open
+     - top route record, tile floorplan record, tile route record, tile channel record, tile return record, tile lanes record
    * - R12
      - every cluster has all seven cells (96 in the bank, 63 in remap, 78 at the top) and every logic cell has each type within 19.2 um; the clusters are 2.53%, 2.40% and 2.40% of the other cells' area in the final layouts of the bank, remap and tile, and some spare flops sit on clock nets of their own (``signoff/pending``)
      - ``scripts/spare_rule`` on the final databases
