@@ -109,9 +109,9 @@ export BRIDGE_BUFFER = BUFx4f_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
-# The channel under the mesh stop is the tile's only east-west route, and the
-# gaps between the banks its only north-south routes below it, so every layer
-# keeps most of its capacity. M2 is cut harder, because the cells' pins are
+# The channel under the mesh stop and the banks' M6 lanes are the tile's only
+# east-west routes, and the gaps and M7 its only north-south routes below it,
+# so every layer keeps most of its capacity. M2 is cut harder, because the cells' pins are
 # reached there. With the platform's cut of a quarter on every layer, the
 # gaps ran out of vertical tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
