@@ -60,7 +60,18 @@ Most of what is left is vertical, on M7 over the top 10 um of the banks (548 of 
 
 The first global-route stage on the copied database routed with no overflow, but on every layer up to M9: the DEF had not carried the routing layers that the floorplan sets, and the detailed router then found 92,790 violations in its first pass, 60,880 of them on the pad layer.
 That route was stopped and the stage run again with ``set_routing_layers -signal M2-M7``, which gave the 1,533 above.
-M7's capacity reads 812,100 on the copied database against 362,934 on the flow's own, which was not explained, so the flow's own database may leave less room on M7 than this trial.
+M7's capacity reads 812,100 with the lanes against 362,934 without them.
+The tile was then built again from synthesis with the lane abstract (ORFS's own steps in the scratch folder, 4 threads), which gave the same capacity and the same 1,493 wires over capacity after the tree, so the copy did not distort the result.
+The global router appears to take capacity off M7 over a block whose M6 is wholly obstructed, and to give it back once M6 has openings.
+
+That build's global-route stage, on global-route parasitics before its repair::
+
+  Total          3483662        529241           15.19%            12 / 15 / 1508
+  worst slack max -191.7
+  worst slack min -56.5
+
+so the detours to the lanes and round the remaining overflow cost up to about 220 ps of setup against the 30.5 ps that the tree database had before routing.
+Its repair and incremental route were still running when this record was written, and no detailed route was made on it.
 
 The bank
 --------
@@ -74,6 +85,6 @@ The bank was therefore rebuilt from its floorplan with the obstructions; its fig
 What is left
 ------------
 
-- The tile has not been routed in detail with lanes, and its timing with the detours is not known. The reviewed risk is up to 150 ps on a net that uses the lowest lane, against the 60 ps reserved on the lookup and return paths.
+- The tile has not been routed in detail with lanes. At global route its setup fell to -191.7 ps before repair, which bears out the reviewed risk of up to 150 ps on a net that uses the lowest lane. The budgeted buses (lookup, return, target vector) should be kept to the channel and the highest lanes, for example by routing them first or by a layer and region restriction on their nets.
 - The M7 overflow over the banks' top edge may call for lanes that start lower in the gaps, or for the nets to reach the lanes through the gaps.
 - The wire budget counts only the channel, not the lanes.
