@@ -96,7 +96,7 @@ The detailed router was clean after seven passes (7,866, 1,414, 1,007, 28, 4, 4 
   SIGNOFF FAIL sf_bank (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Equivalence, RTL, bench, gate-level simulation, slack, electrical, routing, DRC (47 windows), LVS, IR, power and mutants pass.
-The run's figures are in the run table of sign-off figures; the lock check had no shared lock beside the work tree.
+The run's figures were recorded in a scratch checkout and are not kept, since the layout is not the flow's; the lock check was not applicable there.
 
 Extracted at TT, the spare flops' ends of the four tallest spines read 24 to 32 ps and the working flops' ends 43 to 65 ps::
 
@@ -163,6 +163,6 @@ Open and unchecked
 - Hold at FF is +1.8 ps against the 6 ps that flat timing needs, on the one scan hop described above.
 - The ECO stage's margins act as 0 ps (unit), which is not mended here because the script is shared with remap and the tile.
 - Setup at SS fell from +40.1 to +9.6 ps, on ``lk_valid`` to the enable of ``u_lookup_gate``, a port path whose budget counts from the registers' mean clock arrival. It was not looked into.
-- ``make checks`` and flat timing were not rerun, and the lock check was not applicable in the work tree (no shared lock beside it).
+- ``make checks`` and flat timing were not rerun, and the lock check was not applicable in the scratch checkout.
 - The pending row ``spare_flop_clocks`` and the README were not changed.
 - The flow keeps the bank's tree hook and route stage of commit f8d827a, because this layout fails sign-off's clock check where the kept layout passes, and its setup at SS is 30 ps lower. The spine hook, the spines' own route stage and the spine leaf swap stay on the trial's commit 6bf0679 and are not in the flow. The ECO margins were mended separately (commit 83e94f8).

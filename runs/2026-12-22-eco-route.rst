@@ -5,7 +5,7 @@ The ECO stage repairs slew, capacitance, setup and hold on a routed layout by in
 On the bank's routed layout of the clean rebuild, with a hold margin of 8 ps, the detailed router worked over the whole bank instead (tile channel record, section ECO repair tried on the bank).
 This run finds why, routes only what changed, and signs off the result.
 
-Commands, on a copy of the bank's build folder in a worktree, with ORFS at 2 threads::
+Commands, on a copy of the bank's build folder in a scratch checkout, with ORFS at 2 threads::
 
   make bank-eco bank_ECO_REPAIR=1 bank_CORES=2 ECO_HOLD_MARGIN=8 ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 \
     -o $PWD/build/flow/sf_bank/results/asap7/sf_bank/base/6_final.gds
@@ -158,6 +158,6 @@ What failed or went unchecked
 - The threshold swaps that follow the repair (``eco_timing.tcl``) swapped nothing at a hold of +3.2 ps against their 8 ps margin, nor, run again on the result with ``ECO_SETUP_MARGIN=20``, at a setup of +14.5 ps. Their margins are scaled by 1e-12 as if the time unit were seconds, while the flow's is the picosecond, so they act only on negative slack. This was left as it is, because the remap's and the bank's signed-off layouts were built with it.
 - The rounds cost most of the stage's time, because the router checks no corner spacing against held wires and a released net can run into the next one. The stage took 39 minutes here. The first try of the new stage, which left the four nets of the swapped cell unrouted and so needed no release, took 8.
 - The scratch layout keeps the cells within 10 um of a routed net's guides. A route that strays further than that from its guide would meet cells that the router did not see; the splice's check against the whole layout covers that case, but it was not seen here.
-- Sign-off ran in the worktree, where there is no ``../shared/lock``, so its lock check was not applicable.
+- Sign-off ran in a scratch checkout without the lock, so its lock check was not applicable.
 - Flat timing, the hand-off views and the tile were not run on this layout, and ``mk/flow.mk`` still leaves ``bank_ECO_REPAIR`` unset, so ``make bank-eco`` keeps the threshold-swap ECO until the bank's configuration takes this stage.
 - The run before this fix was not repeated with the fix at 6 threads, so the times before and after are at different thread counts.
