@@ -71,7 +71,7 @@ That build's global-route stage, on global-route parasitics before its repair::
   worst slack min -56.5
 
 so the detours to the lanes and round the remaining overflow cost up to about 220 ps of setup against the 30.5 ps that the tree database had before routing.
-Its repair and incremental route were still running when this record was written, and no detailed route was made on it.
+Its incremental route after the design repair had not ended after 15 minutes, as in the tile channel record, and the run was stopped at the end of the session, so no detailed route was made on it.
 
 The bank
 --------
@@ -80,7 +80,7 @@ The views step's check fails on the bank routed before the lanes existed::
 
   [ERROR FLW-0982] 73 nets have M6 wires in the top's lanes: _01704_ clknet_0_lookup_clock ...
 
-The bank was therefore rebuilt from its floorplan with the obstructions; its figures and the tile's route on its real abstract were not ready when this record was written.
+The bank was therefore rebuilt from its floorplan with the obstructions. Its detailed route began at 7,884 violations and was in its second pass when the session ended, so the bank with lanes is neither routed nor signed off, and the tile has not been built on its real abstract.
 
 What is left
 ------------
