@@ -84,7 +84,7 @@ The partition routes on M1 to M6.
 Lanes for the top
 ~~~~~~~~~~~~~~~~~
 
-The bank's own routing leaves M6 almost empty: on its routed layout M6 carries 0.1 to 4% of its tracks at any height and M4 9 to 17%, while the tile's channel above the banks overflowed after the tree (tile return record, ``runs/2026-12-22-tile-return.rst``).
+The bank's own routing leaves M6 almost empty: on its routed layout of the clean rebuild (commit 9bb1850) M6 carries 0.1 to 4% of its tracks at any height and M4 9 to 17% (tile lanes record, ``runs/2026-12-22-tile-lanes.rst``), while the tile's channel above the banks overflowed after the tree (tile return record, ``runs/2026-12-22-tile-return.rst``).
 We therefore give the top the M6 tracks between the bank's M6 straps in the upper third of the bank, from y = 196 to 283 um (``PARTITION_LANES``):
 
 - each gap between two strap pairs, less one M6 pitch from the straps on either side, is a lane 4.6 um tall across the core's width, 15 lanes from y = 201.4 to 281.6 um,
@@ -92,6 +92,7 @@ We therefore give the top the M6 tracks between the bank's M6 straps in the uppe
 - the bank's abstract cuts its M6 obstruction into strips that leave the lanes open, and the views step fails if any signal wire or via of the bank lies on M6 in a lane (``partition_views.tcl``, ``partition_lanes.tcl``),
 - the top reaches a lane on M7, its own north-south layer, and its M6 supply straps stay in the channel and the gaps.
 
+On the tile's tree database the lanes took the global route from 14,065 wires over capacity to 1,493, and setup on global-route parasitics fell to -191.7 ps before repair (tile lanes record, commit 0b0878a).
 The lanes run under the bank's north band of registers and through it, so a top net that uses the highest lane drops about 8 um below the channel, and one that uses the lowest about 88 um.
 Sign-off times the top with the detour, and the bank's timing view does not change, since no bank wire shares a lane.
 The coupling between a top wire in a lane and the bank's M5 wires below it is in neither level's parasitics, which we accept because the lanes cover a third of the bank's height and the bank's M5 wires there are sparse.

@@ -682,5 +682,5 @@ After the freeze the tile's wire budget (tile channel record, ``runs/2026-12-21-
 
 - The return bus is merged towards its readers. The expander's fields (valid, snoop, snoop type, presence, live index), the error flags and the set go west to remap and the registers, from ``u_bank3`` first. The queues' fields go east, ``u_bank0`` with ``u_bank1`` and ``u_bank3`` with ``u_bank2``, and their last OR stands at the first-stage register. The error log takes its own registers from the westbound fields, so that no field crosses the channel twice.
 
-Every output of ``sf_return`` is the same function of its inputs as before, which Yosys's equivalence check proves, and the bench passes.
+Every output of ``sf_return`` is the same function of its inputs as before, which Yosys's equivalence check proves (475 of 475 points), and the bench passes (tile return record, ``runs/2026-12-22-tile-return.rst``, commit b203d25).
 A lookup bus for each bank, driven beside its queue, was tried as well and withdrawn (R22).

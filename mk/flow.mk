@@ -225,7 +225,7 @@ $(top_RESULTS)/1_synth.odb: $(top_VIEW_FILES)
 top_REVIEW_ODB = $(or $(CHECK_ODB),3_3_place_gp.odb)
 top-review: $(top_RESULTS)/$(top_REVIEW_ODB)
 	$(top_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/top_review.tcl RUN_LOG_NAME_STEM=review_$(basename $(top_REVIEW_ODB)) CHECK_ODB=$(top_REVIEW_ODB)
-	$${PYTHON_EXE:-python3} $(FLOW_SCRIPT_DIR)/top_image.py $(top_WORK)/reports/asap7/sf_slice/base/$(top_REVIEW_ODB).boxes $(top_WORK)/sf_slice_$(basename $(top_REVIEW_ODB)).png
+	$${PYTHON_EXE:-python3} $(FLOW_SCRIPT_DIR)/top_image.py $(top_WORK)/reports/asap7/sf_slice/base/$(top_REVIEW_ODB).boxes $(top_WORK)/sf_slice_$(basename $(top_REVIEW_ODB)).png $(top_WORK)/reports/asap7/sf_slice/base/top_congestion.rpt
 
 # CI
 # The floorplan check must be seen to fail on a layout with known faults.

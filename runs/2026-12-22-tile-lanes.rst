@@ -58,6 +58,10 @@ Most of what is left is vertical, on M7 over the top 10 um of the banks (548 of 
   M7              812100         15300            1.88%             1 /  2 / 750
   Total          3483662        527315           15.14%            12 / 13 / 1533
 
+.. image:: sf_slice_lanes_tree.png
+
+The picture shows the tile rebuilt on the lane abstract after the tree, with its cells by unit and the global cells that its global route left over capacity in magenta (``make top-review`` now draws them): they sit just below the channel over ``u_bank1`` to ``u_bank3`` and in a few columns of M7 that run down to the lanes.
+
 The first global-route stage on the copied database routed with no overflow, but on every layer up to M9: the DEF had not carried the routing layers that the floorplan sets, and the detailed router then found 92,790 violations in its first pass, 60,880 of them on the pad layer.
 That route was stopped and the stage run again with ``set_routing_layers -signal M2-M7``, which gave the 1,533 above.
 M7's capacity reads 812,100 with the lanes against 362,934 without them.
@@ -79,6 +83,9 @@ The bank
 The views step's check fails on the bank routed before the lanes existed::
 
   [ERROR FLW-0982] 73 nets have M6 wires in the top's lanes: _01704_ clknet_0_lookup_clock ...
+
+The abstract edit's two other checks were made to fail by hand, on copies of the bank's abstract run through the same code: an abstract whose M6 had already been cut into strips gave ``[ERROR FLW-0985] the abstract has 31 M6 obstructions, expected 16``, and one without an M6 obstruction gave ``[ERROR FLW-0983] no single M6 obstruction in sf_bank.lef``.
+None of the three has a make target of its own.
 
 The bank was therefore rebuilt from its floorplan with the obstructions. Its detailed route began at 7,884 violations and was in its second pass when the session ended, so the bank with lanes is neither routed nor signed off, and the tile has not been built on its real abstract.
 

@@ -1,9 +1,10 @@
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-boxes_file, png_file = sys.argv[1:]
+boxes_file, png_file, *congestion_file = sys.argv[1:]
 
 # COLOURS BY GROUP
 colours = {
@@ -18,6 +19,7 @@ colours = {
     "u_regs": 0xc0a000,
     "spare": 0x000000,
     "other": 0xa0a0a0,
+    "overflow": 0xff00ff,
 }
 
 layout = db.Layout()
@@ -31,6 +33,16 @@ with open(boxes_file) as boxes:
             number = len(layers) + 1
             layers[group] = (number, layout.layer(number, 0, group))
         top.shapes(layers[group][1]).insert(db.Box(*map(int, corners)))
+
+# GLOBAL-ROUTE OVERFLOW
+# Each global cell that the router reports over capacity, on top of the cells.
+if congestion_file:
+    with open(congestion_file[0]) as report:
+        corners = re.findall(r"bbox = \(\s*([\d.]+),\s*([\d.]+)\s*\) - \(\s*([\d.]+),\s*([\d.]+)\s*\)", report.read())
+    number = len(layers) + 1
+    layers["overflow"] = (number, layout.layer(number, 0, "overflow"))
+    for corner in corners:
+        top.shapes(layers["overflow"][1]).insert(db.Box(*[round(float(value) * 1000) for value in corner]))
 
 # VIEW
 # Outlines are hollow, the notch is hatched and cells are solid.
