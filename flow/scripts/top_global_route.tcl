@@ -6,6 +6,7 @@ load_design 4_cts.odb 4_cts.sdc
 # so that a tile with a few crowded global cells still reaches the repair on
 # global-route parasitics and the detailed router.
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
+source $::env(FLOW_SCRIPTS)/top_route_layers.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
@@ -13,20 +14,24 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Slew, capacitance and fanout first, then setup and hold, each followed by
-# legalisation and an incremental route of the nets that it changed.
+# legalisation and a new global route of the whole tile. An incremental route
+# does not end while overflow is left in the channel, since it keeps ripping
+# up the nets there, so the tile is routed again from scratch, after the
+# pins' access points are found again for the cells that moved.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 # Timing repair may remove buffers, so the channel buffers are held while it
 # runs. The design repair only adds buffers, and a held load stops it
 # (RSZ-3006), so they are free then.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 estimate_parasitics -global_routing
 set bridge_cells [get_cells -quiet bridge_*]
@@ -34,19 +39,37 @@ if {[llength $bridge_cells]} {
   set_dont_touch $bridge_cells
 }
 repair_timing_helper
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 if {[llength $bridge_cells]} {
   unset_dont_touch $bridge_cells
 }
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
 source $::env(FLOW_SCRIPTS)/top_wire_budget.tcl
+
+# LAYERS FOR THE DETAILED ROUTER
+# M8 had no capacity, so no guide may use it.
+set guides_on_m8 0
+set m8 [[ord::get_db_tech] findLayer M8]
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide getLayer] == $m8} {
+      incr guides_on_m8
+    }
+  }
+}
+if {$guides_on_m8} {
+  utl::error FLW 986 "$guides_on_m8 global-route guides on M8, above the tile's top layer"
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 write_guides $::env(RESULTS_DIR)/route.guide
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -36,6 +36,7 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
 }
+source $::env(FLOW_SCRIPTS)/top_route_layers.tcl
 global_route -congestion_report_file $::env(REPORTS_DIR)/top_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 source $::env(FLOW_SCRIPTS)/top_wire_budget.tcl
