@@ -285,7 +285,8 @@ utl::info FLW 969 "[llength $neighbours] neighbouring nets routed again, [llengt
 # The wire path iterator skips a wire's RECT patches (the router's min-area
 # patches), so the held copies missed them and new wires came within corner
 # and end-of-line spacing of them. Each held net's patches are therefore read
-# from the base DEF as well.
+# from the base DEF as well. A clock net's patch may carry TAPER (drawn at
+# the default width rather than its rule's), which is read the same way.
 set patches {}
 set def [open $::env(RESULTS_DIR)/6_0_base.def]
 set in_nets 0
@@ -300,13 +301,14 @@ while {[gets $def line] >= 0} {
   if {[regexp {^\s*- (\S+)} $line -> name]} {
     set net_name [string map {\\ {}} $name]
   }
-  if {[regexp {(M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
+  if {[regexp {(M\d+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
     dict lappend patches $net_name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
   }
 }
 close $def
 
 set held {}
+set held_patches 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set shapes [odb::dbWirePathItr]
@@ -320,6 +322,7 @@ foreach net [$block getNets] {
     foreach patch [dict get $patches [$net getName]] {
       lassign $patch layer x0 y0 x1 y1
       odb::dbSBox_create $special [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
+      incr held_patches
     }
   }
   $shapes begin $wire
@@ -342,7 +345,7 @@ foreach net [$block getNets] {
   $net setSpecial
   dict set held $net $wire
 }
-utl::info FLW 964 "[dict size $held] routed nets held"
+utl::info FLW 964 "[dict size $held] routed nets held, with $held_patches router patches"
 
 # ROUTING
 # The database keeps the flow's routing layers, M2 to M6, so vias start at V1.
