@@ -7,12 +7,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # same layout, written by the same final step.
 # The router lands V1 on an M1 pin wherever the via's M1 pad keeps the pin
 # legal, also with the via centred on a pin end, a tab or a bar's edge, where
-# the pad reaches up to 11 nm past the pin and is new M1. This session
-# therefore reads copies of the cell LEFs in which each M1 rect of a signal
-# pin is cut back by the pad's reach and the tabs, lower than the pad, are
-# left out, so that a via centred on what is left keeps its pad inside the
-# real pin. The routed layout is read again with the kit's LEFs
-# (respin_finish.tcl).
+# the pad reaches up to 11 nm past the pin and is new M1. The route therefore
+# takes via-in-pin on M1 (M1 ACCESS below), which refuses such a pad but does
+# not measure its height within three M1 widths of a cell's left or right
+# edge. This session reads copies of the cell LEFs in which the M1 rects of
+# signal pins there are cut back at their ends by the pad's reach, and tabs
+# lower than the pad are left out. The routed layout is read again with the
+# kit's LEFs (respin_finish.tcl).
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -354,9 +355,18 @@ global_route
 dict for {net wire} $held {
   $net clearGuides
 }
+
+# M1 ACCESS
+# Pin access offers V1 on M1 tracks and half tracks before a rect's centre,
+# and on an 18 nm bar such a track can lie up to 9 nm off the bar's centre
+# line, where the via's pad leaks past the bar's side. Via-in-pin on M1
+# refuses every access point whose pad reaches outside the pin, so a via on
+# such a bar is centred on it.
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/respin_route_drc.rpt \
   -drc_report_iter_step 5 \
+  -via_in_pin_bottom_layer M1 \
+  -via_in_pin_top_layer M1 \
   -verbose 1
 
 dict for {net wire} $held {
