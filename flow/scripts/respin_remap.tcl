@@ -7,12 +7,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # same layout, written by the same final step.
 # The router lands V1 on an M1 pin wherever the via's M1 pad keeps the pin
 # legal, also with the via centred on a pin end, a tab or a bar's edge, where
-# the pad reaches up to 11 nm past the pin and is new M1. This session
-# therefore reads copies of the cell LEFs in which each M1 rect of a signal
-# pin is cut back by the pad's reach and the tabs, lower than the pad, are
-# left out, so that a via centred on what is left keeps its pad inside the
-# real pin. The routed layout is read again with the kit's LEFs
-# (respin_finish.tcl).
+# the pad reaches up to 11 nm past the pin and is new M1. The route therefore
+# takes via-in-pin on M1 (M1 ACCESS below), which refuses such a pad but does
+# not measure its height within three M1 widths of a cell's left or right
+# edge. This session reads copies of the cell LEFs in which the M1 rects of
+# signal pins there are cut back at their ends by the pad's reach, and tabs
+# lower than the pad are left out. The routed layout is read again with the
+# kit's LEFs (respin_finish.tcl).
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -285,7 +286,8 @@ utl::info FLW 969 "[llength $neighbours] neighbouring nets routed again, [llengt
 # The wire path iterator skips a wire's RECT patches (the router's min-area
 # patches), so the held copies missed them and new wires came within corner
 # and end-of-line spacing of them. Each held net's patches are therefore read
-# from the base DEF as well.
+# from the base DEF as well. A clock net's patch may carry TAPER (drawn at
+# the default width rather than its rule's), which is read the same way.
 set patches {}
 set def [open $::env(RESULTS_DIR)/6_0_base.def]
 set in_nets 0
@@ -300,13 +302,14 @@ while {[gets $def line] >= 0} {
   if {[regexp {^\s*- (\S+)} $line -> name]} {
     set net_name [string map {\\ {}} $name]
   }
-  if {[regexp {(M\d+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
+  if {[regexp {(M\d+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
     dict lappend patches $net_name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
   }
 }
 close $def
 
 set held {}
+set held_patches 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set shapes [odb::dbWirePathItr]
@@ -320,6 +323,7 @@ foreach net [$block getNets] {
     foreach patch [dict get $patches [$net getName]] {
       lassign $patch layer x0 y0 x1 y1
       odb::dbSBox_create $special [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
+      incr held_patches
     }
   }
   $shapes begin $wire
@@ -342,7 +346,7 @@ foreach net [$block getNets] {
   $net setSpecial
   dict set held $net $wire
 }
-utl::info FLW 964 "[dict size $held] routed nets held"
+utl::info FLW 964 "[dict size $held] routed nets held, with $held_patches router patches"
 
 # ROUTING
 # The database keeps the flow's routing layers, M2 to M6, so vias start at V1.
@@ -351,9 +355,18 @@ global_route
 dict for {net wire} $held {
   $net clearGuides
 }
+
+# M1 ACCESS
+# Pin access offers V1 on M1 tracks and half tracks before a rect's centre,
+# and on an 18 nm bar such a track can lie up to 9 nm off the bar's centre
+# line, where the via's pad leaks past the bar's side. Via-in-pin on M1
+# refuses every access point whose pad reaches outside the pin, so a via on
+# such a bar is centred on it.
 detailed_route \
   -output_drc $::env(REPORTS_DIR)/respin_route_drc.rpt \
   -drc_report_iter_step 5 \
+  -via_in_pin_bottom_layer M1 \
+  -via_in_pin_top_layer M1 \
   -verbose 1
 
 dict for {net wire} $held {
