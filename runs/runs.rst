@@ -327,3 +327,33 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 0
      - 0 router violations, 0 judged DRC markers
      - 56% (design area 12,205 um2)
+   * - `tile M7 <2026-12-22-tile-m7.rst>`_, M8 named as the global router's top layer at no capacity, on the scratch tile's tree database
+     - 5278426
+     - sf_slice
+     - global route after the tree, with repair
+     - +12.7 (flow, global-route parasitics, after repair)
+     - 0
+     - -31.1 (flow, after repair)
+     - 422 first route, 477 after repair
+     - detailed route stopped in its first iteration
+     - unchanged
+   * - `tile M7 <2026-12-22-tile-m7.rst>`_, bank rebuilt with its M6 lanes on a new machine
+     - 76807b2
+     - sf_bank
+     - GDS, whole sign-off run (FAIL: slack, electrical)
+     - +7.7
+     - 0
+     - -3.2
+     - not read
+     - 0 router violations
+     - 22,152 (die)
+   * - `tile M7 <2026-12-22-tile-m7.rst>`_, tile built by make on the rebuilt bank's lane abstract
+     - 76807b2
+     - sf_slice
+     - global route after the tree, stopped in hold repair (RSZ-3009)
+     - -151.5 (flow, global-route parasitics, before repair)
+     - not read
+     - -178.4 (flow, before repair)
+     - 625 first route, 619 after design repair
+     - not routed
+     - not read

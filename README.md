@@ -12,7 +12,7 @@ The tile as routed by `make signoff` (runs, tile route record): remap in the nor
 
 Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and passes equivalence against the patched RTL, timing (setup +28.4 ps at SS, hold +8.6 ps at FF) and LVS, but its sign-off is not passed: its route now keeps every base V1 pad and reaches the router with the held wires as drawn, which cleared the 14 corner-spacing violations and took the base-layer XOR from 94 differences on M1 to 11, but it leaves 43 routing markers beside held nets and at pads that leak off narrow pin bars (runs/2026-12-22-respin-remap-route.rst). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
 
-The design is **not signed off**. The partitions `sf_bank` and `sf_remap` each sign off (SIGNOFF PASS in `make signoff`). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew. Its whole sign-off run in `make signoff` is SIGNOFF OPEN: every failure is on the pending list (`signoff/pending`). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. `sf_remap` signs off. `sf_bank`, rebuilt with M6 lanes that its abstract leaves open for the top, misses hold by 3.2 ps at FF on one scan hop from a spare flop and slew by 4.9 ps on 13 pins (SIGNOFF FAIL, runs/2026-12-22-tile-m7.rst). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew. Its whole sign-off run in `make signoff` is SIGNOFF OPEN: every failure is on the pending list (`signoff/pending`). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
@@ -20,8 +20,8 @@ Figures from the partitions' rebuild (runs/2026-12-21-clean-rebuild.rst) and the
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +40.1 ps, remap +30.5 ps, tile -28.6 ps on 2 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
-| Hold at SS, TT and FF | 0 ps | bank +10.9, +9.4 and +1.3 ps, remap +27.5, +15.6 and +8.4 ps, tile -16.5, -14.5 and -18.3 ps on up to 175 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +7.7 ps (tile M7 record), remap +30.5 ps, tile -28.6 ps on 2 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
+| Hold at SS, TT and FF | 0 ps | bank +13.8, +5.4 and -3.2 ps on 1 endpoint (**miss**, tile M7 record), remap +27.5, +15.6 and +8.4 ps, tile -16.5, -14.5 and -18.3 ps on up to 175 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
 | Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func: setup -117.8 ps at SS (+165.3 at FF), hold -38.1 ps at SS and -34.9 ps at FF; shift, with the 22,080 endpoints that the clock gates had left unconstrained now timed: setup +793.1 ps at SS and +957.1 ps at FF, hold -40.8 ps at SS and -30.2 ps at FF (**miss**) | scripts/flat_timing on the final netlists and parasitics of `make signoff` |
 | One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +732.9 ps, +620.2 ps on remap alone; into `u_return`'s line registers +664.7 ps. At placement the whole remap one-cycle stage had +65.0 ps and the return path +207.4 ps | scripts/flat_timing on the final netlists and parasitics of `make signoff`; runs/2026-12-20-remap-placement.rst |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
