@@ -94,3 +94,11 @@ The tile's global-route stage on the real lane abstract did not reach its end:
    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'u_return.result_line\[8\]$_DFF_P_/QN'.
 
 After the tree's own repair on placement parasitics the tile read -29.1 ps of setup and +4.4 ps of hold, so global-route parasitics move hold by about 180 ps. The paths behind that drop were not read in this session, and they are the first thing to read in the next run. The hold repair on global-route parasitics then failed on a register of ``u_return`` and the stage wrote no database.
+
+.. image:: sf_slice_m7_tree.png
+   :width: 360
+
+The picture is the tile's tree database from make, drawn by ``make top-review CHECK_ODB=4_cts.odb`` with its global route's crowded cells; its wire budget reads 68% of the usable tracks at the mouth of the gap east of ``u_bank3`` and 78% at the channel cut above it.
+
+The bank's buffer-repair variant did not finish: its ECO route ended with ``[ERROR FLW-0973] the detailed router left 1 violations on the routed nets``, so it was not judged.
+Revision B's remap was rebuilt on the new base (``make respin-remap-eco respin-remap-checks``): its base-layer XOR passed, but its whole sign-off run failed almost every item and was not read before the session ended, so no figure of it is kept.
