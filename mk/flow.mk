@@ -209,7 +209,7 @@ top_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_pins.tcl top_scan.tcl
 top_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,top_place.tcl top_columns.tcl spare_cells.tcl top_chains.tcl)
 top_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl top_pre_cts.tcl top_post_cts.tcl top_scan_order.tcl top_bridges.tcl top_cts_repair.tcl)
 top_CTS_REPAIR_SCRIPT := $(FLOW_SCRIPT_DIR)/top_cts_repair.tcl
-top_ROUTE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,route_layers.tcl top_route_layers.tcl top_global_route.tcl)
+top_ROUTE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,route_layers.tcl top_route_layers.tcl top_global_route.tcl top_guide_check.tcl)
 top_GRT_SCRIPT := $(FLOW_SCRIPT_DIR)/top_global_route.tcl
 top_CORES ?= 8
 top_ECO_REPAIR := 1
@@ -226,6 +226,14 @@ top_REVIEW_ODB = $(or $(CHECK_ODB),3_3_place_gp.odb)
 top-review: $(top_RESULTS)/$(top_REVIEW_ODB)
 	$(top_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/top_review.tcl RUN_LOG_NAME_STEM=review_$(basename $(top_REVIEW_ODB)) CHECK_ODB=$(top_REVIEW_ODB)
 	$${PYTHON_EXE:-python3} $(FLOW_SCRIPT_DIR)/top_image.py $(top_WORK)/reports/asap7/sf_slice/base/$(top_REVIEW_ODB).boxes $(top_WORK)/sf_slice_$(basename $(top_REVIEW_ODB)).png $(top_WORK)/reports/asap7/sf_slice/base/top_congestion.rpt
+
+# The guide check must refuse a tree database with one guide put on M8.
+.PHONY: top-guide-check-fails
+top-guide-check-fails: $(top_RESULTS)/4_cts.odb
+	if INPUT_ODB=$< FLOW_SCRIPTS=$(FLOW_SCRIPT_DIR) openroad -no_init -no_splash -exit tests/cases/guide_on_m8.tcl > $(top_LOGS)/guide_on_m8.log 2>&1; then \
+	  echo "the guide check passed a guide on M8"; exit 1; \
+	fi
+	grep "FLW-0986" $(top_LOGS)/guide_on_m8.log
 
 # CI
 # The floorplan check must be seen to fail on a layout with known faults.

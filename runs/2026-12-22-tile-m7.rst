@@ -18,6 +18,7 @@ Fix
 
 ``top_route_layers.tcl`` names M8 as the global router's top layer, with its whole capacity taken away, so that M7 is no longer the top layer and keeps its tracks over the partitions.
 The stage sets the signal layers back to M2 to M7 before it writes the guides and the database, and it fails (FLW-0986) if any guide lies on M8.
+``make top-guide-check-fails`` puts one guide on M8 in the tile's tree database and expects that failure; on the database built by make it gave ``[ERROR FLW-0986] 1 global-route guides on M8, above the tile's top layer``, and the same database without that guide passed.
 The repairs on global-route parasitics are now followed by detailed placement, a new pin access and a full global route.
 An incremental route after the repair did not end while overflow was left in the channel, and a route on stale access points left pins without a route (EST-0026), which read 131 ps of hold where the same database with fresh access read 68 ps.
 
@@ -53,7 +54,6 @@ Unchecked
 ---------
 
 - The detailed route on this global route was started and stopped at the end of the session, in its first iteration, so whether the 477 wires over capacity route clean is not known.
-- FLW-0986 has not yet been seen to fail on a database with a guide on M8.
 - The figures above were measured on the scratch tile built on the bank's abstract before the bank was rebuilt with its lanes.
 
 Build by make on a new machine
@@ -101,4 +101,16 @@ After the tree's own repair on placement parasitics the tile read -29.1 ps of se
 The picture is the tile's tree database from make, drawn by ``make top-review CHECK_ODB=4_cts.odb`` with its global route's crowded cells; its wire budget reads 68% of the usable tracks at the mouth of the gap east of ``u_bank3`` and 78% at the channel cut above it.
 
 The bank's buffer-repair variant did not finish: its ECO route ended with ``[ERROR FLW-0973] the detailed router left 1 violations on the routed nets``, so it was not judged.
-Revision B's remap was rebuilt on the new base (``make respin-remap-eco respin-remap-checks``): its base-layer XOR passed, but its whole sign-off run failed almost every item and was not read before the session ended, so no figure of it is kept.
+Revision B's remap was rebuilt on the new base (``make respin-remap-eco respin-remap-checks``): its gate count (29 gates for the misroute log) and its base-layer XOR passed.
+Its first whole sign-off run errored on nearly every item, because ``make respin`` and ``make respin-remap-synth`` had not been run before it, so the patched design files and netlist were missing. Run again after both:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 6 items passed, 252 s
+           fail rules/Lef58EolKeepOut/M4: 3 ... clknet_0_u_registers/g_bucket[69].gated_clk and u_lookup/net1867 at 73.337 36.480 um
+   FAIL  drc          3 of 4 items passed, 374 s
+           fail pending/*: nothing fails under the pending row sf_remap_respin:drc: remove the row
+   SIGNOFF FAIL sf_remap_respin (not signed off): 26 passed; failed: drc, record; open: routing
+
+Setup was +28.7 ps at SS and hold +8.4 ps at FF. The drc and record items failed only on pending rows that no longer fail, which were removed afterwards, together with the base-layer XOR row. The run was not repeated after that edit.
+The four M4 markers are the ones that the held router patches were meant to remove. They came back on this base, and the cause was not read.

@@ -56,19 +56,7 @@ report_check_types -max_slew -max_capacitance -max_fanout
 source $::env(FLOW_SCRIPTS)/top_wire_budget.tcl
 
 # LAYERS FOR THE DETAILED ROUTER
-# M8 had no capacity, so no guide may use it.
-set guides_on_m8 0
-set m8 [[ord::get_db_tech] findLayer M8]
-foreach net [[ord::get_db_block] getNets] {
-  foreach guide [$net getGuides] {
-    if {[$guide getLayer] == $m8} {
-      incr guides_on_m8
-    }
-  }
-}
-if {$guides_on_m8} {
-  utl::error FLW 986 "$guides_on_m8 global-route guides on M8, above the tile's top layer"
-}
+source $::env(FLOW_SCRIPTS)/top_guide_check.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 write_guides $::env(RESULTS_DIR)/route.guide

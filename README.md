@@ -10,7 +10,7 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile as routed by `make signoff` (runs, tile route record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below, and the router's remaining violations (white) over `u_bank1`. The partitions' own layouts are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and passes equivalence against the patched RTL, timing (setup +28.4 ps at SS, hold +8.6 ps at FF) and LVS, but its sign-off is not passed: its route now keeps every base V1 pad and reaches the router with the held wires as drawn, which cleared the 14 corner-spacing violations and took the base-layer XOR from 94 differences on M1 to 11, but it leaves 43 routing markers beside held nets and at pads that leak off narrow pin bars (runs/2026-12-22-respin-remap-route.rst). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout. Rebuilt on the base of the tile M7 record (commit 76807b2), its gate count and base-layer XOR pass, and its whole sign-off run passes equivalence, timing (setup +28.7 ps at SS, hold +8.4 ps at FF), LVS and the function checks, but leaves 4 M4 end-of-line markers between a held clock net and one rerouted net (SIGNOFF FAIL, because that run still carried two pending rows that no longer fail and were then removed; runs/2026-12-22-tile-m7.rst). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
 
 The design is **not signed off**. `sf_remap` signs off. `sf_bank`, rebuilt with M6 lanes that its abstract leaves open for the top, misses hold by 3.2 ps at FF on one scan hop from a spare flop and slew by 4.9 ps on 13 pins (SIGNOFF FAIL, runs/2026-12-22-tile-m7.rst). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew. Its whole sign-off run in `make signoff` is SIGNOFF OPEN: every failure is on the pending list (`signoff/pending`). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
