@@ -511,9 +511,9 @@ The placer and the tree builder both measure a net by its bounding box, which ru
 - A signal net with pins low in two gaps gets a buffer in the channel above each gap but the driver's (``top_bridges.tcl``), so that each branch runs along one gap and the channel.
 - The repair after the tree runs in a session of its own (``top_cts_repair.tcl``), on the database that the tree stage wrote, because a repair in the tree stage's own session stopped on a stale pin (ORD-2018) after the hooks' netlist edits, while the same database repaired cleanly once loaded afresh.
 - Slew, capacitance, fanout, setup and hold are repaired again on global-route parasitics, with an incremental route after each repair (``top_global_route.tcl``), and the ECO stage on the routed tile inserts and sizes buffers before its threshold swaps (``eco_repair.tcl``).
-  Given the whole routed database, the detailed router works over every region of the die (ECO route record).
-  Only the nets that the repair changed are therefore routed again, in a scratch layout where every other wire is held as special wiring (``eco_route.tcl``), and their wiring is spliced back and checked against the whole layout (``eco_splice.tcl``).
-  A held net found beside a violation is routed again with them in a further round, because the router checks no corner spacing against held wiring.
+  The detailed router is given the whole patched database (``eco_route.tcl``). It keeps every wire without a violation, so it routes the nets that the repair changed and moves only the neighbours they meet. On the bank 238 nets changed their wiring, 143 of them neighbours (bank ECO record).
+  The stage then fails on any net left without a wire (``eco_finish.tcl``) and leaves spacing and end-of-line rules to sign-off's routing and DRC checks, because ``drt::check_drc`` reports markers there that sign-off does not (335 over the whole ECO-routed bank, 6 of them on nets that the route changed, where sign-off's routing and DRC checks pass).
+  An earlier scratch layout that held every other net as special wiring was dropped, because the router checked no corner spacing or end of line against held wiring and each round left new violations beside it.
 - The tree's nets keep the default width and spacing, because the channel's tracks are the scarce resource there.
 
 The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floorplan.rst``), the second from the tile built by ``make signoff`` in the tile route run (``runs/2026-12-21-tile-route.rst``).

@@ -138,6 +138,197 @@ The slice has 470 signal pins.
 ``clk`` and ``rst_n`` are on the notch edge because the mesh stop shares them.
 The notch holds no cell, wire or pin of the slice.
 
+Port timing
+-----------
+
+The slice is timed in two modes, ``func`` and ``shift``.
+The constraints of each mode set the clocks, hold the test controls by case analysis and state the port budgets that the die must meet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``ring_clk``
+     - ``scan_en``, ``scan_mode``
+   * - ``func``
+     - 1,111 ps (900 MHz)
+     - 10,000 ps (100 MHz), asynchronous to ``clk``
+     - held at 0
+   * - ``shift``
+     - 10,000 ps (100 MHz)
+     - 10,000 ps (100 MHz)
+     - held at 1
+
+In ``func`` the test controls are held at 0 because scan shift is off and the reset synchronisers are in use.
+The 200 ps input delay that ``func`` also gives them on ``clk`` therefore has no path to time.
+In ``shift`` they are held at 1, so that every scan flop takes its scan input and the reset synchronisers are bypassed.
+
+The budgets are set at the slow corner (SS, 0.63 V, 100 C), with a clock uncertainty of 33 ps for setup and 8 ps for hold on both clocks in both modes.
+A port delay counts from the mean clock arrival at the slice's registers on its clock after the clock tree, as the sign-off tool counts it, so it leaves the slice's clock latency out.
+The hand-off SDC is written from the routed layout, and its delays are plain numbers on that basis (section Hand-off views).
+The delay is the part of the period left to the die, and the slice's part is the period less the delay and the setup uncertainty.
+The minimum delays are all 0, and the inputs are driven by ``BUFx2_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Die (ps)
+     - Slice (ps)
+     - Output load (fF)
+   * - ``func``
+     - ``req_valid``, ``req_flit``, ``req_credit``
+     - ``clk``
+     - 500
+     - 578
+     - 5
+   * - ``func``
+     - ``snp_valid``, ``snp_flit``, ``snp_credit``
+     - ``clk``
+     - 560
+     - 518
+     - 5
+   * - ``func``
+     - ``rsp_valid``, ``rsp_flit``, ``rsp_credit``
+     - ``clk``
+     - 500
+     - 578
+     - 5
+   * - ``func``
+     - ``scan_in[26:0]``, ``scan_out[26:0]``
+     - ``clk``
+     - 200
+     - 878
+     - 10
+   * - ``func``
+     - ``ring_in_valid``, ``ring_in_packet``, ``ring_out_valid``, ``ring_out_packet``
+     - ``ring_clk``
+     - 4,000
+     - 5,967
+     - 10
+   * - ``func``
+     - ``scan_in[27]``, ``scan_out[27]``
+     - ``ring_clk``
+     - 200
+     - 9,767
+     - 10
+   * - ``func``
+     - ``rst_n``
+     - none
+     -
+     - at most 1,111 from the port
+     -
+   * - ``func``
+     - ``ring_rst_n``
+     - none
+     -
+     - at most 10,000 from the port
+     -
+   * - ``shift``
+     - ``req_*``, ``rsp_*``
+     - ``clk``
+     - 500
+     - 9,467
+     - 5
+   * - ``shift``
+     - ``snp_*``
+     - ``clk``
+     - 560
+     - 9,407
+     - 5
+   * - ``shift``
+     - ``scan_in[26:0]``, ``scan_out[26:0]``
+     - ``clk``
+     - 4,000
+     - 5,967
+     - 10
+   * - ``shift``
+     - ``ring_in_*``, ``ring_out_*``, ``scan_in[27]``, ``scan_out[27]``
+     - ``ring_clk``
+     - 4,000
+     - 5,967
+     - 10
+   * - ``shift``
+     - ``rst_n``, ``ring_rst_n``
+     - none
+     -
+     - at most 10,000 from the port
+     -
+
+Each reset is asserted without a clock and captured by its synchroniser, so its path is bounded to one period of its own clock, with clock latency ignored, instead of being timed to a clock edge.
+Neither reset has a hold check, because both change with no relation to either clock.
+The other exceptions in the constraints cover the crossings between ``clk`` and ``ring_clk`` in the ring node and the two-cycle register access into ``sf_remap``, and both lie inside the slice.
+
+Scan
+----
+
+The slice has 28 scan chains, one for each bit of ``scan_in`` and ``scan_out``.
+Bits 0 to 19 are wired to the partitions' chains, four for each partition with its chain 0 on the lowest bit, and the top's own flops form chains 20 to 27.
+A chain holds flops of one clock domain only.
+The bit assignment is also given in *Snoop-filter slice interface*, section Scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Clock
+     - Flops a chain
+     - Pins
+   * - 3:0
+     - ``u_bank0``, chains 0 to 3
+     - ``clk``
+     - 916
+     - south edge, between ``u_bank0`` and ``u_bank1``
+   * - 7:4
+     - ``u_bank1``, chains 0 to 3
+     - ``clk``
+     - 916
+     - south edge, between ``u_bank0`` and ``u_bank1``
+   * - 11:8
+     - ``u_bank2``, chains 0 to 3
+     - ``clk``
+     - 916
+     - south edge, between ``u_bank1`` and ``u_bank2``
+   * - 15:12
+     - ``u_bank3``, chains 0 to 3
+     - ``clk``
+     - 916
+     - south edge, between ``u_bank2`` and ``u_bank3``
+   * - 19:16
+     - ``u_remap``, chains 0 to 3
+     - ``clk``
+     - 476 or 477
+     - west edge, beside remap
+   * - 26:20
+     - top
+     - ``clk``
+     - 635 to 637
+     - west edge, beside remap
+   * - 27
+     - top
+     - ``ring_clk``
+     - 169
+     - west edge, beside remap
+
+The lengths are those of the final netlists of ``make signoff`` and include the spare flops, which sit in the chains.
+The scan flops are ``SDFH`` cells with only an inverted output, and a chain with an odd number of flops therefore delivers its bits inverted.
+The top's chains start and end at the west edge beside remap.
+Within them each synchroniser's second stage follows its first stage directly, and the flops are ordered by clock arrival, latest leaf first, so that no shift path runs into a much later clock.
+
+``scan_en`` drives the scan enable of the scan flops and the test enable of the clock gates, which opens the gates during shift.
+``scan_mode`` makes the top's two reset synchronisers pass ``rst_n`` and ``ring_rst_n`` straight through, so that the tester drives the resets directly.
+It has no load in the partitions, which have no reset synchroniser.
+The four capture flops of the synchronisers keep their asynchronous clear, which no scan flop has, and are in no chain.
+
+In ``shift`` both clocks run at 10,000 ps, and the constraints time the shift paths and the scan ports against the budgets above.
+Only ``func`` and ``shift`` are constrained, and both hold ``scan_en`` constant in the hand-off constraints, which leaves its own switching untimed there.
+The constraints assume that it switches only between shift and capture, at the 10 ns test clock.
+A shift simulation of the final netlists of ``make signoff`` passed through each chain of both partitions and through all 28 of the tile's chains end to end (*Tile clock tree by column and first routed tile*, section Sign-off of the tile built by make signoff).
+
 Power
 -----
 

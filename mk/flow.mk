@@ -25,15 +25,10 @@ endef
 FORCE:
 
 # ECO ROUTE
-# $(1) ORFS command, $(2) log folder. A round routes the changed nets and
-# splices their wiring back. The route or the splice fails with FLW-0978 when
-# it releases held nets beside a violation, which the next round routes as
-# well.
-eco_route_rounds = for round in 1 2 3 4; do \
-  $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route_$$round && \
-  $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_splice_$$round && break; \
-  grep -qs FLW-0978 $(2)/6_0_eco_route_$$round.log $(2)/6_0_eco_splice_$$round.log && test $$round -lt 4 || exit 1; \
-  done
+# $(1) ORFS command. The changed nets are routed on the patched layout, which
+# is then checked for nets without wires and filled.
+eco_route = $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
+  $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 
 # LEVEL RULES
 # $(1) short name, $(2) design. Each stage restarts ORFS from the stage before
@@ -109,10 +104,10 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(STAMPS)/$(1)_layout
 # netlist, parasitics and GDS are the level's hand-off.
 # A level with $(1)_ECO_REPAIR set first inserts and sizes buffers for slew,
 # capacitance, fanout, setup and hold (eco_repair.tcl), routes the changed nets
-# in a scratch layout with every other wire held (eco_route.tcl) and splices
-# their wiring back (eco_splice.tcl). Its threshold swaps then read the
+# on the patched layout (eco_route.tcl), then checks that every net has a wire
+# and fills the rows (eco_finish.tcl). Its threshold swaps then read the
 # parasitics extracted after that repair.
-$(1)_ECO_REPAIR_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,eco_repair.tcl eco_route.tcl eco_splice.tcl)
+$(1)_ECO_REPAIR_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,eco_repair.tcl eco_route.tcl eco_finish.tcl)
 $$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl $$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_REPAIR_SCRIPTS)),$$(call config_section,$(2),ECO)))
 $(1)_ECO_ORFS = $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$$($(1)_ORFS))
 
@@ -120,25 +115,24 @@ $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.gds $(STAMPS)/$(1)_ec
 	mkdir -p $$($(1)_ECO_RESULTS)
 	cp $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PARASITICS=$$($(1)_RESULTS)/6_final.spef)
-	$$(if $$($(1)_ECO_REPAIR),$$(call eco_route_rounds,$$($(1)_ECO_ORFS),$$($(1)_ECO_LOGS)))
+	$$(if $$($(1)_ECO_REPAIR),$$(call eco_route,$$($(1)_ECO_ORFS)))
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) do-6_report)
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))/6_final.spef
 	$$($(1)_ECO_ORFS) do-6_report do-gds
 
-# The ECO stage's routing check must fail on the routed wiring moved one M2
-# track north, spliced into the same patched database.
+# The ECO stage's wire check must fail on the routed layout with the wire of
+# one repaired net removed.
 $(1)_ECO_FAILS := $(CURDIR)/build/flow/$(2)/results/asap7/$(2)/eco_fails
 .PHONY: $(1)-eco-check-fails
 $(1)-eco-check-fails: $$($(1)_ECO_RESULTS)/6_final.gds
 	mkdir -p $$($(1)_ECO_FAILS)
-	rm -f $$($(1)_ECO_FAILS)/6_0_eco_release.txt
-	cp $$(addprefix $$($(1)_ECO_RESULTS)/,6_0_eco_patch.odb 6_1_fill.sdc 6_0_eco_nets.txt) $$($(1)_ECO_FAILS)/
-	test ! -f $$($(1)_ECO_RESULTS)/6_0_eco_release.txt || cp $$($(1)_ECO_RESULTS)/6_0_eco_release.txt $$($(1)_ECO_FAILS)/
-	python3 tests/cases/eco_shift_wiring.py $$($(1)_ECO_RESULTS)/6_0_eco_routed.def $$($(1)_ECO_FAILS)/6_0_eco_routed.def
-	if $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco_fails,$$($(1)_ORFS)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_splice.tcl RUN_LOG_NAME_STEM=6_0_eco_splice; then \
-	  echo "the ECO routing check passed wiring moved off its pins"; exit 1; \
+	cp $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_FAILS)/
+	INPUT_ODB=$$($(1)_ECO_RESULTS)/6_0_eco_routed.odb OUTPUT_ODB=$$($(1)_ECO_FAILS)/6_0_eco_routed.odb NETS=$$($(1)_ECO_RESULTS)/6_0_eco_nets.txt \
+	  openroad -no_init -no_splash -exit tests/cases/eco_drop_wire.tcl
+	if $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco_fails,$$($(1)_ORFS)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish; then \
+	  echo "the ECO wire check passed a net without its wire"; exit 1; \
 	fi
-	grep -E "FLW-097[78]" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_splice.log
+	grep -E "FLW-0975" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_finish.log
 
 $(1)-flow-checks: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks CHECK_ODB=3_3_place_gp.odb
@@ -162,6 +156,7 @@ bank_FLOORPLAN_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,scan_swap.tcl bank_macro
 bank_PLACE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,bank_pins.tcl post_global_place.tcl spare_cells.tcl scan_chains.tcl)
 bank_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl post_cts.tcl bank_post_cts.tcl)
 bank_CORES ?= 8
+bank_ECO_REPAIR := 1
 
 $(eval $(call flow_level,bank,sf_bank))
 

@@ -91,14 +91,10 @@ foreach net [$block getNets] {
 utl::info FLW 947 "[llength $changed] nets to route again, $unwired of them left without a wire by the repair"
 
 # PATCHED LAYOUT
-# The changed nets are routed by eco_route.tcl in a session of its own, from
-# this DEF and these guides, and their wiring is spliced back into this
-# database by eco_splice.tcl.
-file delete $::env(RESULTS_DIR)/6_0_eco_release.txt
+# The changed nets are routed by eco_route.tcl in a session of its own, on
+# this database with its guides.
 set names [open $::env(RESULTS_DIR)/6_0_eco_nets.txt w]
 puts $names [join $changed \n]
 close $names
-write_guides $::env(RESULTS_DIR)/6_0_eco_patch.guide
-write_def $::env(RESULTS_DIR)/6_0_eco_patch.def
 write_db $::env(RESULTS_DIR)/6_0_eco_patch.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -14,19 +14,12 @@ read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
-# Timing repair may remove buffers, so the channel buffers are held while it
-# runs. The design repair only adds buffers, and a held load stops it
-# (RSZ-3006), so they are free then.
+# Timing repair would remove the channel buffers, so it runs without buffer
+# removal. Holding them instead stopped the hold repair (RSZ-3009), because a
+# held cell's input is no load that a hold buffer may take.
 repair_design_helper
 estimate_parasitics -placement
-set bridge_cells [get_cells -quiet bridge_*]
-if {[llength $bridge_cells]} {
-  set_dont_touch $bridge_cells
-}
-repair_timing_helper
-if {[llength $bridge_cells]} {
-  unset_dont_touch $bridge_cells
-}
+repair_timing_helper -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
+# The constraints are read again as every stage after the tree reads them, so
+# that the partitions' clock pins are timed through the tree.
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+
 # GLOBAL ROUTE
 # The stage keeps its result whatever the overflow left, which is reported,
 # so that a tile with a few crowded global cells still reaches the repair on
@@ -24,25 +29,25 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # up the nets there, so the tile is routed again from scratch, after the
 # pins' access points are found again for the cells that moved.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-# Timing repair may remove buffers, so the channel buffers are held while it
-# runs. The design repair only adds buffers, and a held load stops it
-# (RSZ-3006), so they are free then.
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_design_helper
 detailed_placement
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 estimate_parasitics -global_routing
-set bridge_cells [get_cells -quiet bridge_*]
-if {[llength $bridge_cells]} {
-  set_dont_touch $bridge_cells
-}
-repair_timing_helper
+# Timing repair would remove the channel buffers, so it runs without buffer
+# removal. Holding them instead stopped the hold repair (RSZ-3009), because a
+# held cell's input is no load that a hold buffer may take.
+repair_timing_helper -setup -skip_buffer_removal
+
+# Hold repair refuses a buffer on a driver whose paths have less setup slack
+# than its setup margin, and the scan hops' drivers also drive the return and
+# snoop paths, which keep under 20 ps. A hold buffer goes in front of the hop's
+# SI alone, so hold is repaired down to a setup margin of 0.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
-if {[llength $bridge_cells]} {
-  unset_dont_touch $bridge_cells
-}
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 

@@ -102,5 +102,38 @@ if {$far} {
 
 source $::env(FLOW_SCRIPTS)/top_scan_order.tcl
 source $::env(FLOW_SCRIPTS)/top_bridges.tcl
+
+# CLOCK INPUT BUFFERS
+# The tree builder puts each clock's root buffers among their sinks, 96 um
+# from the clk pin, so the port drove that wire alone. On global-route
+# parasitics it read 255 ps of slew and 62 ps between the roots of the
+# registers' tree and the partitions' tree, which the hold checks between the
+# two trees take as skew. A buffer beside each clock pin now drives the
+# roots, and its delay is common to every path.
+proc buffer_clock_port {block port master} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set roots {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend roots [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+  }
+  set port_net [odb::dbNet_create $block "${port}_port"]
+  $port_net setSigType CLOCK
+  $bterm disconnect
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_port_$port"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 949 "$port buffered at its pin, [llength $roots] roots up to [format %.1f [expr {[tcl::mathfunc::max {*}$roots] / 1000.0}]] um away"
+}
+foreach port {clk ring_clk} {
+  buffer_clock_port $block $port $::env(CLOCK_PORT_BUFFER)
+}
 detailed_placement
 check_placement -verbose

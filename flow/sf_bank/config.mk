@@ -81,8 +81,11 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 20
 
 # ECO
-# Setup and hold margins in ps for the threshold swaps on the routed
-# database. The hold margin keeps the 4 to 6 ps by which flat timing reads a
+# Margins for the buffer repair and the threshold swaps on the routed
+# database, in percent of the limit for slew and capacitance and in ps for
+# slack. The hold margin keeps the 4 to 6 ps by which flat timing reads a
 # partition's hold worse than the partition alone.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = 8

@@ -106,6 +106,8 @@ export SPARE_CLOCK_REACH = 60
 # Driver of each net's branch into a gap other than its driver's
 # (top_bridges.tcl).
 export BRIDGE_BUFFER = BUFx4f_ASAP7_75t_R
+# Driver of each clock's tree, beside its pin (top_post_cts.tcl).
+export CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
