@@ -357,3 +357,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 625 first route, 619 after design repair
      - not routed
      - not read
+   * - `bank ECO <2026-12-22-bank-eco.rst>`_, buffer repair and the ECO route on the whole routed layout
+     - this record's commit
+     - sf_bank
+     - GDS, whole sign-off run (PASS)
+     - +2.8
+     - 0
+     - +8.2
+     - not read
+     - 0 router violations
+     - 22,152 (die)

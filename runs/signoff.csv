@@ -3,18 +3,18 @@ sf_bank,bench_bank_lookups_per_kcycle,500
 sf_bank,bench_lookups_per_kcycle,1000
 sf_bank,bench_workload_end_ns,29978
 sf_bank,bench_workload_start_ns,21011
-sf_bank,cell_area_um2,3694.57
+sf_bank,cell_area_um2,3699.25
 sf_bank,core_area_um2,21737.7
 sf_bank,die_area_um2,22152
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,4
-sf_bank,hold_slack_ns,-0.003221
+sf_bank,hold_slack_ns,0.008243
 sf_bank,period_ns,1.111
-sf_bank,power_mw,35.2065
-sf_bank,setup_slack_ns,0.007689
+sf_bank,power_mw,35.2092
+sf_bank,setup_slack_ns,0.002816
 sf_bank,synth_cells,20518
 sf_bank,timed_endpoints,16432
-sf_bank,wire_length_um,217350
+sf_bank,wire_length_um,217452
 sf_remap,bench_bank_lookups_per_kcycle,500
 sf_remap,bench_lookups_per_kcycle,1000
 sf_remap,bench_workload_end_ns,29978

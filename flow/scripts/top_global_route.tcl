@@ -42,10 +42,10 @@ estimate_parasitics -global_routing
 # held cell's input is no load that a hold buffer may take.
 repair_timing_helper -setup -skip_buffer_removal
 
-# Hold repair refuses a buffer on a driver whose paths have less setup slack
-# than its setup margin, and the scan hops' drivers also drive the return and
-# snoop paths, which keep under 20 ps. A hold buffer goes in front of the hop's
-# SI alone, so hold is repaired down to a setup margin of 0.
+# Hold is repaired in a call of its own down to a setup margin of 0, since a
+# hold buffer in front of a scan hop's SI leaves the functional paths alone.
+# Scan hops from spare flops on ungated leaves into gated words still stop
+# the repair at about -50 ps (RSZ-0064), for a cause not yet found.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 pin_access
