@@ -358,7 +358,7 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not routed
      - not read
    * - `bank ECO <2026-12-22-bank-eco.rst>`_, buffer repair and the ECO route on the whole routed layout
-     - this record's commit
+     - b15d698
      - sf_bank
      - GDS, whole sign-off run (PASS)
      - +2.8
@@ -367,3 +367,23 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not read
      - 0 router violations
      - 22,152 (die)
+   * - `tile closure <2026-12-22-tile-closure.rst>`_, global-route stage on the bank's base views with the clock pins buffered
+     - b15d698
+     - sf_slice
+     - global route after the tree, with repair
+     - -5.1 (flow, global-route parasitics, after repair)
+     - not read
+     - -58.9 (flow, after repair)
+     - 275 after repair
+     - not routed
+     - not read
+   * - `tile closure <2026-12-22-tile-closure.rst>`_, tile on the final partition views, routed, ECO stage, whole sign-off run
+     - b15d698
+     - sf_slice
+     - GDS after the ECO stage, whole sign-off run (OPEN: slack, clocks, electrical)
+     - -16.7
+     - -16.7
+     - -51.8
+     - 283 first route, 282 after repair
+     - 0 router violations
+     - 125,640 (die)

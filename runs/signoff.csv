@@ -49,3 +49,21 @@ sf_remap_respin,setup_slack_ns,0.028711
 sf_remap_respin,synth_cells,18077
 sf_remap_respin,timed_endpoints,8274
 sf_remap_respin,wire_length_um,128070
+sf_slice,bench_bank_lookups_per_kcycle,500
+sf_slice,bench_lookups_per_kcycle,1000
+sf_slice,bench_workload_end_ns,29978
+sf_slice,bench_workload_start_ns,21011
+sf_slice,cell_area_um2,3123.05
+sf_slice,core_area_um2,125446
+sf_slice,die_area_um2,125637
+sf_slice,excepted_endpoints,1402
+sf_slice,exceptions,28
+sf_slice,hold_slack_ns,-0.051771
+sf_slice,max_delays_ns,11.111
+sf_slice,multicycles,3
+sf_slice,period_ns,1.111
+sf_slice,power_mw,146.405
+sf_slice,setup_slack_ns,-0.016714
+sf_slice,synth_cells,13647
+sf_slice,timed_endpoints,19988
+sf_slice,wire_length_um,295074

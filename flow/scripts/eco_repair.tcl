@@ -49,7 +49,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
-global_route -start_incremental
+# An incremental global route does not end while overflow is left, so a level
+# with overflow (ECO_FULL_GLOBAL_ROUTE) is routed globally again in full by
+# eco_route.tcl instead.
+set incremental [expr {![info exists ::env(ECO_FULL_GLOBAL_ROUTE)]}]
+if {$incremental} {
+  global_route -start_incremental
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
@@ -73,7 +79,9 @@ foreach net [$block getNets] {
     lappend changed $name
   }
 }
-global_route -end_incremental
+if {$incremental} {
+  global_route -end_incremental
+}
 
 # A cell swapped for its twin of another threshold keeps its pins, but its
 # nets lose their wires in the repair, so every net left without a wire is

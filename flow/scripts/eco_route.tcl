@@ -44,6 +44,13 @@ foreach net [$block getNets] {
   }
 }
 
+if {[info exists ::env(ECO_FULL_GLOBAL_ROUTE)]} {
+  source $::env(FLOW_SCRIPTS)/route_layers.tcl
+  foreach hook $::env(ECO_FULL_GLOBAL_ROUTE) {
+    source $hook
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
   -droute_end_iter 20 \

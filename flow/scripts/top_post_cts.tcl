@@ -121,13 +121,17 @@ proc buffer_clock_port {block port master} {
     set box [[$iterm getInst] getBBox]
     lappend roots [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
   }
-  set port_net [odb::dbNet_create $block "${port}_port"]
-  $port_net setSigType CLOCK
-  $bterm disconnect
-  $bterm connect $port_net
+  # The port keeps its net, which the netlist names after the port, and the
+  # roots move to a net of their own.
+  set roots_net [odb::dbNet_create $block "${port}_buffered"]
+  $roots_net setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $roots_net
+  }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_port_$port"]
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $roots_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   utl::info FLW 949 "$port buffered at its pin, [llength $roots] roots up to [format %.1f [expr {[tcl::mathfunc::max {*}$roots] / 1000.0}]] um away"

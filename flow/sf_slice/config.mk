@@ -135,3 +135,7 @@ export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = 5
+# The tile's global route keeps some overflow, where an incremental route does
+# not end, so the ECO route first routes the tile globally again, with the
+# tile's own layer settings.
+export ECO_FULL_GLOBAL_ROUTE = $(FLOW_SCRIPTS)/top_route_layers.tcl

@@ -6,37 +6,37 @@ Requests arrive from the mesh stop on a credit link, are hashed and checked for 
 Every request gets a response, and a request that must reach other cores also gets a snoop with a 64-bit target vector.
 The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_remap`, with 24 SRAMs in all.
 
-<img src="runs/sf_slice_routed.png" alt="sf_slice routed: remap north-west, the four banks in the south leg, the channel above them, and the detailed router's markers over u_bank1" width="360">
+<img src="runs/sf_slice_lane_routed.png" alt="sf_slice routed on the banks' lane abstract: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
 
-The tile as routed by `make signoff` (runs, tile route record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below, and the router's remaining violations (white) over `u_bank1`. The partitions' own layouts are in runs/sf_bank_routed.png and runs/sf_remap_routed.png.
+The tile routed on the partitions' final views, M2 to M7 (tile closure record, runs/2026-12-22-tile-closure.rst): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout. Rebuilt on the base of the tile M7 record (commit 76807b2), its gate count and base-layer XOR pass, and its whole sign-off run passes equivalence, timing (setup +28.7 ps at SS, hold +8.4 ps at FF), LVS and the function checks, but leaves 4 M4 end-of-line markers between a held clock net and one rerouted net (SIGNOFF FAIL, because that run still carried two pending rows that no longer fail and were then removed; runs/2026-12-22-tile-m7.rst). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout. Rebuilt on this session's remap base, its gate count and base-layer XOR pass, and its sign-off passes equivalence, timing (setup +28.7 ps at SS, hold +8.4 ps at FF), LVS and the function checks (tile M7 record), but its routing check keeps 4 M4 end-of-line markers between a held clock net and one rerouted net, which this session read again (runs/2026-12-22-tile-closure.rst, section Revision B's remap). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
 
-The design is **not signed off**. `sf_remap` signs off. `sf_bank`, rebuilt with M6 lanes that its abstract leaves open for the top, misses hold by 3.2 ps at FF on one scan hop from a spare flop and slew by 4.9 ps on 13 pins (SIGNOFF FAIL, runs/2026-12-22-tile-m7.rst). The tile is routed to GDS, but its detailed route keeps 1,564 violations on nets that run across `u_bank1`, and it misses setup, hold, clock skew and slew. Its whole sign-off run in `make signoff` is SIGNOFF OPEN: every failure is on the pending list (`signoff/pending`). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. `sf_bank` and `sf_remap` sign off (SIGNOFF PASS with `--record`, bank ECO record, runs/2026-12-22-bank-eco.rst). The tile is routed with 0 router violations and LVS clean, but misses setup by 16.7 ps on 1 endpoint, hold by up to 51.8 ps on about 270 endpoints (the request link's inputs into the request queue's words), port skew and clock-pin slew at spare flops, and slew on 96 pins (tile closure record). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
-Figures from the partitions' rebuild (runs/2026-12-21-clean-rebuild.rst) and the tile route record (runs/2026-12-21-tile-route.rst), both from commit 9bb1850 with the sign-off configuration of this commit, and from earlier records where named. The tile's figures come from its layout built by `make signoff`.
+Partition and tile timing, routing, DRC and LVS figures come from this session's sign-off runs with `--record` (bank ECO and tile closure records, runs/2026-12-22-bank-eco.rst and runs/2026-12-22-tile-closure.rst). The figures marked 9bb1850 come from the earlier layout built by `make signoff` (partition rebuild and tile route records) and were not measured again on the new layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +7.7 ps (tile M7 record), remap +30.5 ps, tile -28.6 ps on 2 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
-| Hold at SS, TT and FF | 0 ps | bank +13.8, +5.4 and -3.2 ps on 1 endpoint (**miss**, tile M7 record), remap +27.5, +15.6 and +8.4 ps, tile -16.5, -14.5 and -18.3 ps on up to 175 endpoints (**miss**) | sign-off runs of each level in `make signoff` |
-| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func: setup -117.8 ps at SS (+165.3 at FF), hold -38.1 ps at SS and -34.9 ps at FF; shift, with the 22,080 endpoints that the clock gates had left unconstrained now timed: setup +793.1 ps at SS and +957.1 ps at FF, hold -40.8 ps at SS and -30.2 ps at FF (**miss**) | scripts/flat_timing on the final netlists and parasitics of `make signoff` |
-| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +732.9 ps, +620.2 ps on remap alone; into `u_return`'s line registers +664.7 ps. At placement the whole remap one-cycle stage had +65.0 ps and the return path +207.4 ps | scripts/flat_timing on the final netlists and parasitics of `make signoff`; runs/2026-12-20-remap-placement.rst |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.8 ps, remap +30.5 ps, tile -16.7 ps on 1 endpoint (**miss**) | sign-off runs of each level with `--record` |
+| Hold at SS, TT and FF | 0 ps | bank +18.6, +14.6 and +8.2 ps, remap +27.5, +15.6 and +8.4 ps, tile -47.2, -49.3 and -51.8 ps on about 270 endpoints (**miss**) | sign-off runs of each level with `--record` |
+| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup -61.7 ps at SS (+285.6 at FF), hold -105.3 ps at SS and -75.2 ps at FF; shift setup +796.8 ps at SS, hold -120.0 ps at SS and -80.3 ps at FF, no endpoint unconstrained (**miss**) | scripts/flat_timing on the final netlists and parasitics of the tile closure record |
+| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +712.3 ps, +620.2 ps on remap alone; into `u_return`'s line registers +658.2 ps | scripts/flat_timing on the final netlists and parasitics of the tile closure record |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
 | Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
 | Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0%, remap 100%) | sign-off runs |
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
-| Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,838; sign-off's logic cells: bank 18,912, remap 16,237, top 12,655, 104,540 over all levels | sign-off size check |
-| Utilisation | bank 53%, remap 50% | routed: bank 56.1%, remap 56.1%; tile 76.9% of its core with the partitions | sign-off placement figures |
-| Channels at the top | at most 12 um | 11.97 um under remap, 12.94 um under the mesh stop with its 1 um clear band (**miss**), 11.99 um between them, 11.66 um between banks | scripts/utilisation on the final database of `make signoff` |
-| SLVT share | at most 32% of cells | bank 11.7% of 26,891, remap 18.5% of 20,441, tile 7.4% of 17,911 | scripts/slvt_share on the final databases of `make signoff` |
-| Spare cells | 2% of cell area, each type within 25 um | bank 2.53%, 15.2 um; remap 2.40%, 11.6 um; tile 2.40%, 19.2 um; spare flops on clock nets with no working flop: bank 56 of 96, tile 35 of 78 (**miss**) | scripts/spare_rule on the final databases of `make signoff` |
-| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
-| Scan chains | at most 1,000 flops, one domain | bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end, on the final netlists of `make signoff` | scripts/scan_shift_sim |
-| DRC and LVS | no class beyond a stock block's | bank and remap 0 DRC violations, LVS traced clean; tile 246 markers in 11 judged rules on the 260 of 1,296 windows the deck ran, and 63 shorts (**miss**) | sign-off drc and lvs |
+| Cells | bank 44,000, remap 40,000, top 24,000 (settings) | 9bb1850: synthesis: bank 20,518, remap 17,992, top 13,838; sign-off's logic cells: bank 18,912, remap 16,237, top 12,655, 104,540 over all levels | sign-off size check |
+| Utilisation | bank 53%, remap 50% | 9bb1850: routed: bank 56.1%, remap 56.1%; tile 76.9% of its core with the partitions | sign-off placement figures |
+| Channels at the top | at most 12 um | 9bb1850: 11.97 um under remap, 12.94 um under the mesh stop with its 1 um clear band (**miss**), 11.99 um between them, 11.66 um between banks | scripts/utilisation on the final database of `make signoff` |
+| SLVT share | at most 32% of cells | 9bb1850: bank 11.7% of 26,891, remap 18.5% of 20,441, tile 7.4% of 17,911 | scripts/slvt_share on the final databases of `make signoff` |
+| Spare cells | 2% of cell area, each type within 25 um | 9bb1850: bank 2.53%, 15.2 um; remap 2.40%, 11.6 um; tile 2.40%, 19.2 um; spare flops on clock nets with no working flop: bank 56 of 96, tile 35 of 78 (**miss**) | scripts/spare_rule on the final databases of `make signoff` |
+| Static IR drop | 3% (top 2%, partition 1%) | 9bb1850: bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
+| Scan chains | at most 1,000 flops, one domain | 9bb1850: bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end, on the final netlists of `make signoff` | scripts/scan_shift_sim |
+| DRC and LVS | no class beyond a stock block's | bank, remap and tile: 0 router violations, sign-off's routing, DRC and LVS pass (the tile's deck on 260 of 1,296 windows) | sign-off drc, routing and lvs |
 
 ## Building and testing
 
@@ -84,12 +84,11 @@ The project needs these installed tools:
 
 Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile (`sf_slice`) is routed to GDS with its detailed routing capped at 8 optimization passes, and keeps 1,564 router violations, almost all over `u_bank1`, whose channel was full (tile route record). Its floorplan has since been redrawn (tile channel record, runs/2026-12-21-tile-channels.rst): the channel is measured to the mesh stop's own edge (11.86 um), both links are spread along the notch edge, the deep gaps are held empty, and a wire budget counts the nets across each channel cut. That layout routes globally with 310 wires over capacity at placement but 9,146 after the clock tree, with the cuts at the notch corner and over `u_bank1` and `u_bank2` at 91 to 95% of their usable tracks, so it was not detailed-routed. The return bus now merges each field towards its readers, which cut the return nets over `u_bank2`, but the tile still overflows by 14,065 wires after the tree with 98% of the tracks over `u_bank1` in use, and a lookup bus for each bank was withdrawn when global placement could not hold the queues over their banks (tile return record, runs/2026-12-22-tile-return.rst). A 12 um channel cannot carry the tile's east-west traffic with the queues in it, so each bank now leaves the top 15 lanes on M6 between its supply straps, where its own routing used under 4% of the tracks (*Snoop-filter slice floorplans*, Lanes for the top). On the same tree database the lanes took the global route from 14,065 wires over capacity to 1,533, most of them now on M7 where the nets come down to the lanes (tile lanes record, runs/2026-12-22-tile-lanes.rst); the bank rebuilt with its lanes and the tile routed on it are the next run.
-- The tile built by `make signoff` misses setup by 28.6 ps on 2 endpoints and hold by up to 18.3 ps on 175, and clock-pin slew and port skew (257 ps, at `spare_38_flop`), because far spare flops were hung on the tree through repeaters that `repair_clock_nets` also put on trunks and working leaves. Slew on long detoured nets and on `scan_mode` reaches 784 ps. The flow now hangs no spare flop through repeaters, repairs on global-route parasitics, and has an ECO stage that inserts buffers and routes the changed nets; none of this has been through `make signoff` yet.
-- Flat timing misses setup by 117.8 ps on the lookup bus into `u_bank3`, whose detoured wire the bank's timing view does not show at the top, and hold by 38.1 ps; in shift mode it now times the registers behind clock gates, and misses hold by 40.8 ps at SS from `req_flit` into the request queue's words.
-- Revision B is not signed off at any level: remap's layout keeps 43 routing markers and 2 M4 spacing markers in sign-off, and its M1 differs from the base's in 11 new via pads (respin remap route record); the top's part is not run, and the banks are unchanged.
-- The bank's hold slack at FF is +1.3 ps in its own sign-off, below the 4 to 6 ps by which flat timing reads a partition worse. The ECO stage's threshold swaps had read their margins 1e12 times too small, so they only mended negative slack; they now keep 8 ps in both partitions, not yet through `make signoff`. The ECO stage can also insert hold buffers and route only the nets they change (runs/2026-12-22-eco-route.rst): on the bank that reached +3.2 ps at FF with 0 router violations, but its setup repair cost 25.6 ps of setup, which sign-off's record check refuses, so the partitions keep the threshold swaps alone.
-- The tile's runs/signoff.csv row is missing, since its whole runs were made without `--record`.
+- The tile (`sf_slice`) routes on the banks' M6 lanes: its detailed route ended with 0 violations in 25 passes, its ECO route with 0, and sign-off's routing, DRC and LVS checks pass (tile closure record). Its global route still keeps 282 wires over capacity after repair, at the gaps' mouths and on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
+- The tile misses setup by 16.7 ps on 1 endpoint and hold by up to 51.8 ps on about 270 endpoints, mostly the request link's inputs into the request queue's words, whose gated leaves arrive after the registers' mean clock arrival from which the input delay counts. The global-route stage's hold repair also stops at about -50 ps on scan hops from spare flops on ungated leaves into gated words, for a cause not yet found. Port skew is 98 ps against 56, clock-pin slew at spare flops on leaves of their own reaches 245 ps at TT, and slew reaches 753 ps on the clock gate copies' test enables and channel buffer inputs.
+- The tile's first judgement refused the two clock pin buffers' nets, which the flow had named the wrong way round (`clk` with two drivers, sign-off's structure check). The flow now names them correctly; the judged database had the same two nets renamed by a one-off script before its final report, after which the structure check passes. The flow as committed has not rebuilt the tile.
+- Flat timing on this session's layouts misses setup by 61.7 ps at SS and hold by 105.3 ps at SS in func and 120.0 ps in shift; the differences from the tile's own timing were not yet compared by partition pin group.
+- Revision B's remap passes its gate count and base-layer XOR but keeps 4 M4 end-of-line markers between a held clock net and one rerouted net; routing the whole layout with every wire in place, which fixed the bank's ECO, stopped in pin access on the respin's cut-back cell pins (DRT-1231). The top's part of change 1 is scripted and not run, and the banks are unchanged.
 - 56 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile's new flow all 55 spare flops share working leaves at the tree, but the clusters fell to 1.73% of the logic after it and are now sized for 2.5%.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's survivor 100 (`rs_core` not cleared in reset) could be caught by a bank-level bench, which the project does not have yet, so it has no better test.
