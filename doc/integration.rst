@@ -314,7 +314,7 @@ The bit assignment is also given in *Snoop-filter slice interface*, section Scan
      - 169
      - west edge, beside remap
 
-The lengths are those of the final netlists of ``make signoff`` and include the spare flops, which sit in the chains.
+The lengths are those of the final netlists of the tile closure record (commit 9a58f32) and include the spare flops, which sit in the chains.
 The scan flops are ``SDFH`` cells with only an inverted output, and a chain with an odd number of flops therefore delivers its bits inverted.
 The top's chains start and end at the west edge beside remap.
 Within them each synchroniser's second stage follows its first stage directly, and the flops are ordered by clock arrival, latest leaf first, so that no shift path runs into a much later clock.
@@ -327,7 +327,7 @@ The four capture flops of the synchronisers keep their asynchronous clear, which
 In ``shift`` both clocks run at 10,000 ps, and the constraints time the shift paths and the scan ports against the budgets above.
 Only ``func`` and ``shift`` are constrained, and both hold ``scan_en`` constant in the hand-off constraints, which leaves its own switching untimed there.
 The constraints assume that it switches only between shift and capture, at the 10 ns test clock.
-A shift simulation of the final netlists of ``make signoff`` passed through each chain of both partitions and through all 28 of the tile's chains end to end (*Tile clock tree by column and first routed tile*, section Sign-off of the tile built by make signoff).
+A shift simulation (``scripts/scan_shift_sim``) of those netlists passed through each chain of both partitions and through all 28 of the tile's chains end to end (tile closure record).
 
 Power
 -----
@@ -359,7 +359,7 @@ Within the tile the budget is shared as 2% for the top and 1% within each partit
 
 The SRAMs add 72 mW over the four banks.
 The 3 mW per SRAM is the specification's figure for the kit's abstract SRAM, so it is an estimate.
-No power run has been made yet, so the logic figures are not known.
+Sign-off's power check gave 35.2 mW for a bank, 1.8 mW for remap and 146.4 mW for the whole tile (the power figure of each level's run in runs/signoff.csv, bank ECO and tile closure records, commit 9a58f32), and its drop check gave 0.16%, 0.11% and 0.55% of the supply, 0.71% for the tile and a bank together (``scripts/ir_split``). How the check splits the bank's figure between its SRAMs and its logic was not read, so the logic column above stays unfilled.
 The top's drop check takes each partition's power from that partition's run by default, and its configuration must keep that default or state each partition's power, 18 mW of SRAM per bank included.
 The top's M7 straps are sized for the current of the whole tile.
 

@@ -212,6 +212,25 @@ Flat timing (``make flat-timing``, 3 threads) on the same netlists and parasitic
    PASS reserve/remap_bank_index/func/slow: worst setup 712.3 ps over 2 endpoints, at least 60 ps
    PASS reserve/return_line/func/slow: worst setup 658.2 ps over 39 endpoints, at least 60 ps
 
+Own checks
+----------
+
+The project's own scripts on the final databases of the bank ECO record and this run:
+
+.. code-block:: text
+
+   PASS sf_slice: 810 of 17585 cells are SLVT (4.6%, at most 32%)
+   PASS channel: notch north of u_bank3: 11.86 um over 78.0 um, at most 12 um
+   PASS stack: top 0.55% and sf_bank 0.16% give 0.71%, at most 3%
+   PASS chain 27: 812 bits came out of scan_out[27] as shifted in, through 169 flops
+   scan_shift_sim PASS
+   FAIL types: ... wrong cells (spare_0_flop is SDFHx2_ASAP7_75t_R, spare_49_flop is SDFHx2_ASAP7_75t_R)
+   PASS flop clocks: 69 of 69 spare flops on 38 nets that also clock other flops, 0 not
+   FAIL flop clocks: 52 of 96 spare flops on 18 nets that also clock other flops, 44 not      (sf_bank)
+
+The channel under the mesh stop now measures 11.86 um to the stop's own edge, so its pending row was removed.
+The two resized spare flops are already SDFHx2 in the tree stage's database; the repair that resized them was not identified.
+
 Revision B's remap
 ------------------
 
@@ -223,14 +242,16 @@ The whole-layout route that fixed the bank's ECO was tried on the respin in a va
   [ERROR DRT-1231] Pin u_lookup/_7570_/Y does not have access point
 
 on the cut-back cell pins that keep new V1 pads inside the base M1, so the respin keeps its held-wiring route and the 4 markers stay open.
+Its whole sign-off run with ``--record`` ended::
+
+  SIGNOFF OPEN sf_remap_respin (not signed off): 27 passed; open: routing; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 Unchecked
 ---------
 
 - The tile was not rebuilt by the committed flow after the net naming change in ``top_post_cts.tcl``; the judged database was renamed by hand (see Sign-off).
-- The ECO stage's sessions were run by hand, not by ``make top-eco``, and ``make top-eco-check-fails`` was not run.
+- The ECO stage's sessions were run by hand, not by ``make top-eco``, and ``make top-eco-check-fails`` was not run. The stage's guard on the router's own count (FLW-0973) was not seen to fail on a bad input in this session.
 - The layout picture is of the base routed tile, before its ECO stage.
-- The project's other own checks (utilisation, SLVT share, spare rule, IR split, scan shift) were not run on these layouts, and the README keeps their 9bb1850 figures.
 - The flat timing's differences from the tile's own timing were not compared by partition pin group.
 
 .. image:: sf_slice_lane_routed.png

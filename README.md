@@ -10,13 +10,13 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile routed on the partitions' final views, M2 to M7 (tile closure record, runs/2026-12-22-tile-closure.rst): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout. Rebuilt on this session's remap base, its gate count and base-layer XOR pass, and its sign-off passes equivalence, timing (setup +28.7 ps at SS, hold +8.4 ps at FF), LVS and the function checks (tile M7 record), but its routing check keeps 4 M4 end-of-line markers between a held clock net and one rerouted net, which this session read again (runs/2026-12-22-tile-closure.rst, section Revision B's remap). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout. Rebuilt on the remap base of the bank ECO record, its gate count and base-layer XOR pass, and its whole sign-off run with `--record` (commit 9a58f32) is SIGNOFF OPEN: 27 checks pass, equivalence, timing, DRC and LVS among them, and its routing check keeps 4 M4 end-of-line markers between a held clock net and one rerouted net (runs/2026-12-22-tile-closure.rst, section Revision B's remap). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
 
 The design is **not signed off**. `sf_bank` and `sf_remap` sign off (SIGNOFF PASS with `--record`, bank ECO record, runs/2026-12-22-bank-eco.rst). The tile is routed with 0 router violations and LVS clean, but misses setup by 16.7 ps on 1 endpoint, hold by up to 51.8 ps on about 270 endpoints (the request link's inputs into the request queue's words), port skew and clock-pin slew at spare flops, and slew on 96 pins (tile closure record). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
-Partition and tile timing, routing, DRC and LVS figures come from this session's sign-off runs with `--record` (bank ECO and tile closure records, runs/2026-12-22-bank-eco.rst and runs/2026-12-22-tile-closure.rst). The figures marked 9bb1850 come from the earlier layout built by `make signoff` (partition rebuild and tile route records) and were not measured again on the new layouts.
+Figures without a commit come from this session's layouts: the bank and remap of the bank ECO record (runs/2026-12-22-bank-eco.rst) and the tile of the tile closure record (runs/2026-12-22-tile-closure.rst), built at commit b15d698 and judged at 9a58f32 with `signoff run ... --record` and the project's own scripts. Figures marked 9bb1850 come from the earlier layout built by `make signoff` (partition rebuild and tile route records) and were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,13 +29,13 @@ Partition and tile timing, routing, DRC and LVS figures come from this session's
 | Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0%, remap 100%) | sign-off runs |
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
-| Cells | bank 44,000, remap 40,000, top 24,000 (settings) | 9bb1850: synthesis: bank 20,518, remap 17,992, top 13,838; sign-off's logic cells: bank 18,912, remap 16,237, top 12,655, 104,540 over all levels | sign-off size check |
-| Utilisation | bank 53%, remap 50% | 9bb1850: routed: bank 56.1%, remap 56.1%; tile 76.9% of its core with the partitions | sign-off placement figures |
-| Channels at the top | at most 12 um | 9bb1850: 11.97 um under remap, 12.94 um under the mesh stop with its 1 um clear band (**miss**), 11.99 um between them, 11.66 um between banks | scripts/utilisation on the final database of `make signoff` |
-| SLVT share | at most 32% of cells | 9bb1850: bank 11.7% of 26,891, remap 18.5% of 20,441, tile 7.4% of 17,911 | scripts/slvt_share on the final databases of `make signoff` |
-| Spare cells | 2% of cell area, each type within 25 um | 9bb1850: bank 2.53%, 15.2 um; remap 2.40%, 11.6 um; tile 2.40%, 19.2 um; spare flops on clock nets with no working flop: bank 56 of 96, tile 35 of 78 (**miss**) | scripts/spare_rule on the final databases of `make signoff` |
-| Static IR drop | 3% (top 2%, partition 1%) | 9bb1850: bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
-| Scan chains | at most 1,000 flops, one domain | 9bb1850: bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end, on the final netlists of `make signoff` | scripts/scan_shift_sim |
+| Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,647 | sign-off size check |
+| Utilisation | bank 53%, remap 50% | 9bb1850: routed bank 56.1%, remap 56.1%; tile 76.9% of its core with the partitions | sign-off placement figures |
+| Channels at the top | at most 12 um | 11.82 um under remap, 11.86 um under the mesh stop to its own edge, 11.99 um between them, 11.66 um between banks | scripts/utilisation |
+| SLVT share | at most 32% of cells | bank 11.6% of 26,908, remap 18.5% of 20,441, tile 4.6% of 17,585 | scripts/slvt_share on the final databases |
+| Spare cells | 2% of cell area, each type within 25 um | bank 2.52%, 15.2 um; remap 2.40%, 11.6 um; tile 2.14%, 24.5 um; spare flops on clock nets with no working flop: bank 44 of 96 (**miss**), remap 0, tile 0; tile spares spare_0_flop and spare_49_flop resized to SDFHx2 (**miss**) | scripts/spare_rule on the final databases |
+| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
+| Scan chains | at most 1,000 flops, one domain | bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end | scripts/scan_shift_sim on the final netlists |
 | DRC and LVS | no class beyond a stock block's | bank, remap and tile: 0 router violations, sign-off's routing, DRC and LVS pass (the tile's deck on 260 of 1,296 windows) | sign-off drc, routing and lvs |
 
 ## Building and testing
@@ -89,7 +89,7 @@ Every miss of the last whole sign-off run of each level stands in `signoff/pendi
 - The tile's first judgement refused the two clock pin buffers' nets, which the flow had named the wrong way round (`clk` with two drivers, sign-off's structure check). The flow now names them correctly; the judged database had the same two nets renamed by a one-off script before its final report, after which the structure check passes. The flow as committed has not rebuilt the tile.
 - Flat timing on this session's layouts misses setup by 61.7 ps at SS and hold by 105.3 ps at SS in func and 120.0 ps in shift; the differences from the tile's own timing were not yet compared by partition pin group.
 - Revision B's remap passes its gate count and base-layer XOR but keeps 4 M4 end-of-line markers between a held clock net and one rerouted net; routing the whole layout with every wire in place, which fixed the bank's ECO, stopped in pin access on the respin's cut-back cell pins (DRT-1231). The top's part of change 1 is scripted and not run, and the banks are unchanged.
-- 56 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile's new flow all 55 spare flops share working leaves at the tree, but the clusters fell to 1.73% of the logic after it and are now sized for 2.5%.
+- 44 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile all 69 spare flops share working leaves, but two of them (spare_0_flop, spare_49_flop) were resized to SDFHx2 by a repair in the tree stage, against the cluster's SDFHx1.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's survivor 100 (`rs_core` not cleared in reset) could be caught by a bank-level bench, which the project does not have yet, so it has no better test.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
