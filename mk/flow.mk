@@ -25,10 +25,10 @@ endef
 FORCE:
 
 # ECO ROUTE
-# $(1) ORFS command. The changed nets are routed on the patched layout, which
-# is then checked for nets without wires and filled.
-eco_route = $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route && \
-  $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
+# $(1) ORFS command, $(2) log name suffix. The changed nets are routed on the
+# patched layout, which is then checked for nets without wires and filled.
+eco_route = $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route$(2) && \
+  $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish$(2)
 
 # LEVEL RULES
 # $(1) short name, $(2) design. Each stage restarts ORFS from the stage before
@@ -105,8 +105,11 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(STAMPS)/$(1)_layout
 # A level with $(1)_ECO_REPAIR set first inserts and sizes buffers for slew,
 # capacitance, fanout, setup and hold (eco_repair.tcl), routes the changed nets
 # on the patched layout (eco_route.tcl), then checks that every net has a wire
-# and fills the rows (eco_finish.tcl). Its threshold swaps then read the
-# parasitics extracted after that repair.
+# and fills the rows (eco_finish.tcl). A level with $(1)_ECO_SECOND_PASS set
+# repeats the repair on the parasitics extracted after the first, because
+# the repair estimates the nets that it creates, and on the tile some of them
+# were routed much longer than estimated. The threshold swaps then read the
+# parasitics extracted after the last repair.
 $(1)_ECO_REPAIR_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,eco_repair.tcl eco_route.tcl eco_finish.tcl)
 $$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl $$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_REPAIR_SCRIPTS)),$$(call config_section,$(2),ECO)))
 $(1)_ECO_ORFS = $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$$($(1)_ORFS))
@@ -117,6 +120,9 @@ $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.gds $(STAMPS)/$(1)_ec
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PARASITICS=$$($(1)_RESULTS)/6_final.spef)
 	$$(if $$($(1)_ECO_REPAIR),$$(call eco_route,$$($(1)_ECO_ORFS)))
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) do-6_report)
+	$$(if $$($(1)_ECO_SECOND_PASS),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_second ECO_PARASITICS=$$($(1)_ECO_RESULTS)/6_final.spef)
+	$$(if $$($(1)_ECO_SECOND_PASS),$$(call eco_route,$$($(1)_ECO_ORFS),_second))
+	$$(if $$($(1)_ECO_SECOND_PASS),$$($(1)_ECO_ORFS) do-6_report)
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))/6_final.spef
 	$$($(1)_ECO_ORFS) do-6_report do-gds
 
@@ -208,6 +214,7 @@ top_ROUTE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,route_layers.tcl top_route_la
 top_GRT_SCRIPT := $(FLOW_SCRIPT_DIR)/top_global_route.tcl
 top_CORES ?= 8
 top_ECO_REPAIR := 1
+top_ECO_SECOND_PASS := 1
 
 $(eval $(call flow_level,top,sf_slice))
 

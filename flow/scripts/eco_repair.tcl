@@ -2,7 +2,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # CONSTRAINTS AND PARASITICS
+# The port budgets take as reference the register nearest the mean clock
+# arrival when the constraints are read, so the extracted parasitics are read
+# first. Read the other way round, the reference was picked on unloaded wires
+# and the tile's request-link hold read 45 ps better than on extraction. The
+# placement estimate goes first of all, so that the nets that the repair
+# creates get estimated parasitics instead of wire load models. The
+# parasitics are read again after the constraints, because a load set after
+# them is timed wrongly until they are.
 set ::clock_tree_built 1
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_PARASITICS)
+}
 read_sdc $::env(LEVEL_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_PARASITICS)
@@ -46,9 +58,6 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(HOLD_DELAY_CELLS)]} {
-  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-}
 # An incremental global route does not end while overflow is left, so a level
 # with overflow (ECO_FULL_GLOBAL_ROUTE) is routed globally again in full by
 # eco_route.tcl instead.
@@ -58,6 +67,12 @@ if {$incremental} {
 }
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
+
+# The kit's hold delay cells are freed for the hold repair alone, since the
+# buffer repair had taken HB1xp67 as a wire buffer on the tile.
+if {[info exists ::env(HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 foreach inst $locked {

@@ -2,10 +2,14 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
 # CONSTRAINTS AND PARASITICS
-# The level's own constraints on the built tree, and the routed layout's
-# extracted parasitics read for each corner, since a single read leaves the
-# fast corner's hold a few ps off.
+# The routed layout's extracted parasitics are read for each corner, since a
+# single read leaves the fast corner's hold a few ps off. They are read before
+# the level's constraints, whose port budgets take the register nearest the
+# mean clock arrival as reference, and again after them for the port loads.
 set ::clock_tree_built 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_PARASITICS)
+}
 read_sdc $::env(LEVEL_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_PARASITICS)

@@ -2,7 +2,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_1_fill.sdc
 
 # CONSTRAINTS AND PARASITICS
+# Parasitics before the constraints, whose port budgets pick their reference
+# register from the clock arrivals, and again after them for the port loads.
 set ::clock_tree_built 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 read_sdc $::env(LEVEL_SDC)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef

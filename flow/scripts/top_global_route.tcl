@@ -1,11 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 
-# The constraints are read again as every stage after the tree reads them, so
-# that the partitions' clock pins are timed through the tree.
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-
 # GLOBAL ROUTE
 # The stage keeps its result whatever the overflow left, which is reported,
 # so that a tile with a few crowded global cells still reaches the repair on
@@ -15,6 +10,13 @@ source $::env(FLOW_SCRIPTS)/top_route_layers.tcl
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
+# The constraints are read again as every stage after the tree reads them, so
+# that the partitions' clock pins are timed through the tree. Their port
+# budgets pick a reference register from the clock arrivals as they are read,
+# so the global route's parasitics come first, and again for the port loads.
+set ::clock_tree_built 1
+estimate_parasitics -global_routing
+read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -30,7 +32,6 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # pins' access points are found again for the cells that moved.
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_design_helper
 detailed_placement
 pin_access
@@ -46,6 +47,7 @@ repair_timing_helper -setup -skip_buffer_removal
 # hold buffer in front of a scan hop's SI leaves the functional paths alone.
 # Scan hops from spare flops on ungated leaves into gated words still stop
 # the repair at about -50 ps (RSZ-0064), for a cause not yet found.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 pin_access

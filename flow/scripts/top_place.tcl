@@ -44,6 +44,38 @@ estimate_parasitics -placement
 buffer_ports
 global_connect
 
+# The port buffering left scan_mode, whose net reaches the five partitions and
+# an inverter across the tile, driven from its pin alone (619 ps of slew on
+# the routed tile). An input that still drives more than one pin gets a
+# buffer beside its pin.
+set block [ord::get_db_block]
+set input_master [[ord::get_db] findMaster $::env(INPUT_PORT_BUFFER)]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set loads_net [odb::dbNet_create $block "[$bterm getName]_buffered"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $loads_net
+  }
+  set buffer [odb::dbInst_create $block $input_master "input_[$bterm getName]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $loads_net
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 956 "[$bterm getName] buffered at its pin for [llength [$loads_net getITerms]] loads"
+}
+global_connect
+
 # DEEP PORTS
 # The ring's output and the partitions' scan ports sit on the south edge, at
 # the foot of the ring strip and the gaps, a bank's height from any logic.

@@ -100,6 +100,60 @@ if {$far} {
   utl::warn FLW 948 "$far spare flops hung over $::env(SPARE_CLOCK_REACH) um from their leaf's nearest flop"
 }
 
+# REGISTERS ON TRUNK NETS
+# The tree builder left the ring request synchroniser, 80 um west of its
+# nearest tree buffer, on a net that drives leaf buffers, and the spare flops
+# of the west edge then joined it there: 245 ps of clock-pin slew at TT.
+# Registers on a net that also drives tree buffers get a leaf buffer of their
+# own among them, which puts them one buffer down like every other register.
+set leaf_master [[ord::get_db] findMaster $::env(TRUNK_LEAF_BUFFER)]
+set trunk_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[string match BUF* [$master getName]] && ![string match clkload* [[$iterm getInst] getName]]} {
+      incr buffers
+    }
+  }
+  if {!$buffers || ![llength $registers]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set leaf [odb::dbInst_create $block $leaf_master "clkbuf_trunk_$trunk_leaves"]
+  set leaf_net [odb::dbNet_create $block "clknet_trunk_$trunk_leaves"]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $leaf setLocation [expr {$sum_x / [llength $registers]}] [expr {$sum_y / [llength $registers]}]
+  $leaf setPlacementStatus PLACED
+  utl::info FLW 950 "[llength $registers] registers on tree net [$net getName] moved to a leaf buffer of their own"
+  incr trunk_leaves
+}
+global_connect
+
 source $::env(FLOW_SCRIPTS)/top_scan_order.tcl
 source $::env(FLOW_SCRIPTS)/top_bridges.tcl
 

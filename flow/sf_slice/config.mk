@@ -78,6 +78,9 @@ export SPARE_MIN_Y = 220
 # Port buffers of the south edge's ports stand this far below the channel.
 export DEEP_PORT_BUFFER_DEPTH = 6
 export DEEP_PORT_BUFFER = BUFx8_ASAP7_75t_R
+# Buffer for an input that the port buffering leaves driving several pins
+# (top_place.tcl).
+export INPUT_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 # Nets with more pins than this (resets, enables) do not pull a cell across a
 # bank (top_columns.tcl).
 export COLUMN_NET_LIMIT = 40
@@ -106,8 +109,14 @@ export SPARE_CLOCK_REACH = 60
 # Driver of each net's branch into a gap other than its driver's
 # (top_bridges.tcl).
 export BRIDGE_BUFFER = BUFx4f_ASAP7_75t_R
+# Leaf buffer for registers that the tree left on a net of its trunk
+# (top_post_cts.tcl).
+export TRUNK_LEAF_BUFFER = BUFx4_ASAP7_75t_L
 # Driver of each clock's tree, beside its pin (top_post_cts.tcl).
 export CLOCK_PORT_BUFFER = BUFx16f_ASAP7_75t_L
+# Clock-pin slew in ps at SS on the placement estimate, above which a tree
+# buffer is sized up (top_cts_repair.tcl).
+export CLOCK_PIN_SLEW = 45
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
