@@ -288,6 +288,10 @@ utl::info FLW 969 "[llength $neighbours] neighbouring nets routed again, [llengt
 # and end-of-line spacing of them. Each held net's patches are therefore read
 # from the base DEF as well. A clock net's patch may carry TAPER (drawn at
 # the default width rather than its rule's), which is read the same way.
+# Net names are kept as the DEF writes them, since the database keeps their
+# escapes (clknet_0_u_registers\/g_bucket\[69\].gated_clk). With the
+# backslashes removed, the patches of every such net were missed, and a
+# rerouted net ended 24 nm from a clock net's M4 patch.
 set patches {}
 set def [open $::env(RESULTS_DIR)/6_0_base.def]
 set in_nets 0
@@ -299,14 +303,17 @@ while {[gets $def line] >= 0} {
   if {[string match "END NETS*" $line]} {
     break
   }
-  if {[regexp {^\s*- (\S+)} $line -> name]} {
-    set net_name [string map {\\ {}} $name]
-  }
+  regexp {^\s*- (\S+)} $line -> net_name
   if {[regexp {(M\d+) (?:TAPER )?\( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x0 y0 x1 y1]} {
     dict lappend patches $net_name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
   }
 }
 close $def
+foreach net_name [dict keys $patches] {
+  if {[$block findNet $net_name] eq "NULL"} {
+    utl::error FLW 987 "router patches of $net_name in the base DEF, but no such net"
+  }
+}
 
 set held {}
 set held_patches 0
