@@ -3,18 +3,18 @@ sf_bank,bench_bank_lookups_per_kcycle,500
 sf_bank,bench_lookups_per_kcycle,1000
 sf_bank,bench_workload_end_ns,29978
 sf_bank,bench_workload_start_ns,21011
-sf_bank,cell_area_um2,3699.25
+sf_bank,cell_area_um2,3699.18
 sf_bank,core_area_um2,21737.7
 sf_bank,die_area_um2,22152
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,4
-sf_bank,hold_slack_ns,0.008243
+sf_bank,hold_slack_ns,0.006871
 sf_bank,period_ns,1.111
-sf_bank,power_mw,35.2092
-sf_bank,setup_slack_ns,0.002816
+sf_bank,power_mw,35.2081
+sf_bank,setup_slack_ns,0.002539
 sf_bank,synth_cells,20518
 sf_bank,timed_endpoints,16432
-sf_bank,wire_length_um,217452
+sf_bank,wire_length_um,217443
 sf_remap,bench_bank_lookups_per_kcycle,500
 sf_remap,bench_lookups_per_kcycle,1000
 sf_remap,bench_workload_end_ns,29978
@@ -41,14 +41,14 @@ sf_remap_respin,core_area_um2,4583.31
 sf_remap_respin,die_area_um2,4740
 sf_remap_respin,excepted_endpoints,3630
 sf_remap_respin,exceptions,6
-sf_remap_respin,hold_slack_ns,0.00835
+sf_remap_respin,hold_slack_ns,0.008381
 sf_remap_respin,multicycles,3
 sf_remap_respin,period_ns,1.111
-sf_remap_respin,power_mw,1.80415
-sf_remap_respin,setup_slack_ns,0.028711
+sf_remap_respin,power_mw,1.80412
+sf_remap_respin,setup_slack_ns,0.028648
 sf_remap_respin,synth_cells,18077
 sf_remap_respin,timed_endpoints,8274
-sf_remap_respin,wire_length_um,128070
+sf_remap_respin,wire_length_um,128068
 sf_slice,bench_bank_lookups_per_kcycle,500
 sf_slice,bench_lookups_per_kcycle,1000
 sf_slice,bench_workload_end_ns,29978

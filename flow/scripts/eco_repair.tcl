@@ -41,7 +41,7 @@ proc net_pins {net} {
 }
 set before {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL"} {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
     dict set before [$net getName] [net_pins $net]
   }
 }
@@ -65,6 +65,11 @@ set incremental [expr {![info exists ::env(ECO_FULL_GLOBAL_ROUTE)]}]
 if {$incremental} {
   global_route -start_incremental
 }
+# A level's own edits (ECO_PRE_REPAIR_TCL) come first, so that the repair
+# sees them.
+if {[info exists ::env(ECO_PRE_REPAIR_TCL)]} {
+  source $::env(ECO_PRE_REPAIR_TCL)
+}
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
 
@@ -82,7 +87,7 @@ foreach inst $locked {
 # CHANGED NETS
 set changed {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set name [$net getName]
@@ -103,7 +108,7 @@ if {$incremental} {
 # routed again as well.
 set unwired 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL" || [$net getName] in $changed} {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" || [$net getName] in $changed} {
     continue
   }
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {

@@ -61,6 +61,8 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
 source $::env(FLOW_SCRIPTS)/top_wire_budget.tcl
+source $::env(FLOW_SCRIPTS)/top_port_clocks.tcl
+port_register_leaves
 
 # LAYERS FOR THE DETAILED ROUTER
 source $::env(FLOW_SCRIPTS)/top_guide_check.tcl
