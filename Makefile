@@ -63,6 +63,8 @@ ci:
 # views are written from whichever database a level has when make starts.
 # The two partitions are built side by side, and judged side by side with
 # half the threads each, their logs kept next to their report folders.
+# Revision B's remap and tile are then made from the routed bases and judged
+# after them.
 SIGNOFF_THREADS ?= 8
 
 signoff-layouts:
@@ -70,6 +72,9 @@ signoff-layouts:
 	$(MAKE) --no-print-directory handoff-sf_bank handoff-sf_remap
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory handoff-sf_slice
+	$(MAKE) --no-print-directory respin respin-remap-synth respin-top-synth
+	$(MAKE) --no-print-directory respin-remap-eco
+	$(MAKE) --no-print-directory respin-top-eco
 
 signoff-runs:
 	mkdir -p $(BUILD)/signoff
@@ -82,10 +87,12 @@ signoff-runs:
 	done; \
 	cat $(BUILD)/signoff/sf_bank.log $(BUILD)/signoff/sf_remap.log; \
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/sf_remap_respin.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/sf_slice_respin.toml -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 signoff: signoff-layouts
 	status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory -k checks flat-timing || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing respin-remap-checks respin-top-checks || status=1; \
 	exit $$status

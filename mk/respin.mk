@@ -116,18 +116,79 @@ respin-remap-timing: $(REMAP_RESPIN)/6_final.gds
 
 # TOP LAYOUT
 # Change 1 at the top: two XOR2 spares in front of bits 1:0 of u_return's line
-# register, on the top's routed base, which is not signed off. The top is
-# built on remap's base views, whose ports and budgets the respin keeps.
+# register, on the tile's final layout, as a flow variant of its own. The tile
+# is built on remap's base views, whose ports and budgets the respin keeps,
+# and its GDS merges revision B's remap with the base banks. The patched top
+# is synthesised there too, as the reference for equivalence.
+TOP_BASE := $(top_ECO_RESULTS)
 TOP_RESPIN := $(top_WORK)/results/asap7/sf_slice/respin
-top_RESPIN_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=respin,$(top_ORFS))
+TOP_RESPIN_GDS := $(bank_ECO_RESULTS)/6_final.gds $(REMAP_RESPIN)/6_final.gds
+top_RESPIN_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=respin,$(top_ORFS)) ADDITIONAL_GDS='$(TOP_RESPIN_GDS)'
+TOP_RESPIN_SOURCES := $(patsubst rtl/%,$(CURDIR)/$(RESPIN)/rtl/%,$(filter-out rtl/sf_bank% rtl/sf_remap% rtl/sf_sram.sv,$(call flow_sources,sf_slice)))
 
-.PHONY: respin-top-eco
+.PHONY: respin-top-synth respin-top-eco
 
+respin-top-synth: $(TOP_RESPIN)/1_2_yosys.v
+
+$(TOP_RESPIN)/1_2_yosys.v: $(RESPIN)/design.json
+	$(top_RESPIN_ORFS) VERILOG_FILES='$(TOP_RESPIN_SOURCES)' do-yosys-canonicalize do-yosys
+
+# The route reads cut-back cell LEFs and its DEF is finished as remap's is
+# (REMAP LAYOUT). The base tile's files have no rule here, and the banks' GDS
+# is merged but not a prerequisite, so that the respin never rebuilds the
+# base tile or a partition.
 respin-top-eco: $(TOP_RESPIN)/6_final.gds
 
-$(TOP_RESPIN)/6_final.gds: $(top_ECO_RESULTS)/6_final.def $(FLOW_SCRIPT_DIR)/respin_top.tcl
+TOP_RESPIN_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,respin_top.tcl respin_finish.tcl respin_geometry.tcl respin_access_lef.py)
+
+$(TOP_RESPIN)/6_final.gds: $(TOP_BASE)/6_final.def $(REMAP_RESPIN)/6_final.gds $(TOP_RESPIN_SCRIPTS)
 	mkdir -p $(TOP_RESPIN)
-	cp $(top_ECO_RESULTS)/6_final.def $(TOP_RESPIN)/6_0_base.def
-	cp $(top_ECO_RESULTS)/6_1_fill.sdc $(TOP_RESPIN)/6_0_base.sdc
+	cp $(TOP_BASE)/6_final.def $(TOP_RESPIN)/6_0_base.def
+	cp $(TOP_BASE)/6_1_fill.sdc $(TOP_RESPIN)/6_0_base.sdc
 	$(top_RESPIN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/respin_top.tcl RUN_LOG_NAME_STEM=6_0_respin
+	$(top_RESPIN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/respin_finish.tcl RUN_LOG_NAME_STEM=6_0_finish
 	$(top_RESPIN_ORFS) do-6_report do-gds
+
+# Both tiles' GDS hold their partitions, so the XOR covers the top, the banks
+# and remap at once. The base tile's GDS must hold the same bank layouts as
+# the respin's, or the XOR finds the banks' own changes.
+.PHONY: respin-top-gates respin-top-xor respin-top-checks
+
+respin-top-checks: respin-top-gates respin-top-xor
+
+respin-top-gates: $(TOP_RESPIN)/6_final.gds
+	scripts/eco_gate_count $(TOP_BASE)/6_final.def $(TOP_RESPIN)/6_final.def
+
+respin-top-xor: $(TOP_RESPIN)/6_final.gds
+	$${PYTHON_EXE:-python3} scripts/base_layer_xor $(TOP_BASE)/6_final.gds $(TOP_RESPIN)/6_final.gds
+
+# HAND-OFF VIEWS
+# build/handoff/respin/LEVEL holds the same views of revision B's remap and
+# tile, written from their own routed databases. The banks are unchanged, and
+# their base views serve both revisions.
+RESPIN_HANDOFF := $(HANDOFF)/respin
+
+# $(1) design, $(2) ORFS command, $(3) results folder, $(4) config folder
+define respin_handoff_level
+.PHONY: respin-handoff-$(1)
+respin-handoff: respin-handoff-$(1)
+
+respin-handoff-$(1): $(3)/6_final.gds
+	mkdir -p $(RESPIN_HANDOFF)/$(1)
+	cp $(3)/6_final.gds $(RESPIN_HANDOFF)/$(1)/$(1).gds
+	cp $(3)/6_final.v $(RESPIN_HANDOFF)/$(1)/$(1).v
+	cp $(3)/6_final.spef $(RESPIN_HANDOFF)/$(1)/$(1).spef
+	for corner in $(VIEW_CORNERS); do \
+	  $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(4)/config.mk WORK_HOME=$(RESPIN_HANDOFF)/work/$(1) FLOW_VARIANT=respin NUM_CORES=4 CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner VIEW_ODB=$(3)/6_final.odb VIEW_LIB=$(RESPIN_HANDOFF)/$(1)/$(1)_$$$$corner.lib $$$$([ $$$$corner = slow ] && echo VIEW_LEF=$(RESPIN_HANDOFF)/$(1)/$(1).lef) || exit 1; \
+	done
+	for mode in func shift; do \
+	  sdc=constraints/$(1)$$$$([ $$$$mode = shift ] && echo _shift).sdc; \
+	  SIGNOFF_MODE=$$$$mode $(2) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$$$mode \
+	    MODE_SDC=$(CURDIR)/$$$$sdc HANDOFF_RESULTS=$(3) HANDOFF_SDC=$(RESPIN_HANDOFF)/$(1)/$(1)_$$$$mode.sdc || exit 1; \
+	done
+	ls -l $(RESPIN_HANDOFF)/$(1)
+endef
+
+.PHONY: respin-handoff
+$(eval $(call respin_handoff_level,sf_remap,$(remap_RESPIN_ORFS),$(REMAP_RESPIN),sf_remap))
+$(eval $(call respin_handoff_level,sf_slice,$(top_RESPIN_ORFS),$(TOP_RESPIN),sf_slice))
