@@ -387,6 +387,10 @@ Each revision is handed off with the views below.
    * - SDC
      - the slice's constraints for the ``func`` and ``shift`` modes, which also state the port budgets the die must meet. They are written out as timed on the routed layout, so the port delays are plain numbers that count from the registers' mean clock arrival
 
+``make respin-handoff`` writes the same views of revision B's remap and tile to ``build/handoff/respin/LEVEL``.
+The banks are the same in both revisions, and their base views serve both.
+Revision B's remap SPEF did not map onto its database in OpenSTA when its views were written (STA-1648 on more than 1,000 lines), so its Liberty models lack the wires of those nets and are estimates until that is resolved.
+
 Revisions
 ---------
 

@@ -25,9 +25,17 @@ endef
 FORCE:
 
 # ECO ROUTE
-# $(1) ORFS command, $(2) log name suffix. The changed nets are routed on the
-# patched layout, which is then checked for nets without wires and filled.
-eco_route = $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route$(2) && \
+# $(1) ORFS command, $(2) log name suffix, $(3) log folder. The changed nets
+# are routed on the patched layout, which is then checked for nets without
+# wires and filled. A route that stops on pins without an access point
+# (DRT-1231) is started again, at most three times, with those pins' nets
+# unrouted (eco_unroute.tcl).
+eco_route = for attempt in 1 2 3 4; do \
+    if $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route$(2); then break; fi; \
+    grep -o 'DRT-1231\] Pin [^ ]* does not have access point' $(3)/6_0_eco_route$(2).log | awk '{print $$3}' > $(3)/6_0_eco_unroute$(2).txt; \
+    if [ $$attempt = 4 ] || [ ! -s $(3)/6_0_eco_unroute$(2).txt ]; then exit 1; fi; \
+    $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_unroute.tcl RUN_LOG_NAME_STEM=6_0_eco_unroute$(2)_$$attempt ECO_UNROUTE_PINS=$(3)/6_0_eco_unroute$(2).txt || exit 1; \
+  done && \
   $(1) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish$(2)
 
 # LEVEL RULES
@@ -110,7 +118,7 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(STAMPS)/$(1)_layout
 # the repair estimates the nets that it creates, and on the tile some of them
 # were routed much longer than estimated. The threshold swaps then read the
 # parasitics extracted after the last repair.
-$(1)_ECO_REPAIR_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,eco_repair.tcl eco_route.tcl eco_finish.tcl)
+$(1)_ECO_REPAIR_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,eco_repair.tcl eco_route.tcl eco_unroute.tcl eco_finish.tcl)
 $$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl $$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_REPAIR_SCRIPTS)),$$(call config_section,$(2),ECO)))
 $(1)_ECO_ORFS = $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$$($(1)_ORFS))
 
@@ -118,10 +126,10 @@ $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.gds $(STAMPS)/$(1)_ec
 	mkdir -p $$($(1)_ECO_RESULTS)
 	cp $$($(1)_RESULTS)/6_1_fill.odb $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair ECO_PARASITICS=$$($(1)_RESULTS)/6_final.spef)
-	$$(if $$($(1)_ECO_REPAIR),$$(call eco_route,$$($(1)_ECO_ORFS)))
+	$$(if $$($(1)_ECO_REPAIR),$$(call eco_route,$$($(1)_ECO_ORFS),,$$($(1)_ECO_LOGS)))
 	$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_ORFS) do-6_report)
 	$$(if $$($(1)_ECO_SECOND_PASS),$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_second ECO_PARASITICS=$$($(1)_ECO_RESULTS)/6_final.spef)
-	$$(if $$($(1)_ECO_SECOND_PASS),$$(call eco_route,$$($(1)_ECO_ORFS),_second))
+	$$(if $$($(1)_ECO_SECOND_PASS),$$(call eco_route,$$($(1)_ECO_ORFS),_second,$$($(1)_ECO_LOGS)))
 	$$(if $$($(1)_ECO_SECOND_PASS),$$($(1)_ECO_ORFS) do-6_report)
 	$$($(1)_ECO_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco ECO_PARASITICS=$$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_RESULTS),$$($(1)_RESULTS))/6_final.spef
 	$$($(1)_ECO_ORFS) do-6_report do-gds

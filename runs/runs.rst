@@ -387,3 +387,33 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 283 first route, 282 after repair
      - 0 router violations
      - 125,640 (die)
+   * - `tile reference <2026-12-22-tile-reference.rst>`_, trial ECO on the closure base with the constraints read after the parasitics (``ecotry``)
+     - 52f9767
+     - sf_slice
+     - ECO stage, one pass, flow's own timing on extracted parasitics
+     - +6.6 (flow)
+     - not read
+     - +5.0 (flow)
+     - not read
+     - 0 router violations
+     - 125,640 (die)
+   * - `tile reference <2026-12-22-tile-reference.rst>`_, bank, remap and revision B remap judged with ``--record``
+     - 501fd57
+     - sf_bank, sf_remap, sf_remap_respin
+     - whole sign-off runs (SIGNOFF PASS each)
+     - +2.5, +30.5, +28.6
+     - not read
+     - +6.9, +8.4, +8.4
+     - not read
+     - 0 router violations
+     - 22,152; 4,740; 4,740 (die)
+   * - `tile reference <2026-12-22-tile-reference.rst>`_, tile rebuilt from the tree stage, routed base judged with ``-D layout=base``; ECO stage stopped on 4 router violations
+     - 501fd57
+     - sf_slice
+     - routed base, sign-off run not recorded (FAIL: routing, and the base variant's partition cells)
+     - -9.5
+     - -14.5
+     - -25.4
+     - 442 after repair
+     - 2 router violations (M6 shorts at remap's edge)
+     - 125,640 (die)

@@ -6,24 +6,24 @@ Requests arrive from the mesh stop on a credit link, are hashed and checked for 
 Every request gets a response, and a request that must reach other cores also gets a snoop with a 64-bit target vector.
 The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_remap`, with 24 SRAMs in all.
 
-<img src="runs/sf_slice_lane_routed.png" alt="sf_slice routed on the banks' lane abstract: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
+<img src="runs/sf_slice_reference_routed.png" alt="sf_slice routed: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
 
-The tile routed on the partitions' final views, M2 to M7 (tile closure record, runs/2026-12-22-tile-closure.rst): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
+The tile routed on the partitions' final views, M2 to M7, before its ECO stage (tile reference record, runs/2026-12-22-tile-reference.rst): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B layout reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout. Rebuilt on the remap base of the bank ECO record, its gate count and base-layer XOR pass, and its whole sign-off run with `--record` (commit 9a58f32) is SIGNOFF OPEN: 27 checks pass, equivalence, timing, DRC and LVS among them, and its routing check keeps 4 M4 end-of-line markers between a held clock net and one rerouted net (runs/2026-12-22-tile-closure.rst, section Revision B's remap). The top's part of the bank index is scripted and not run, since the tile's base is not signed off.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout; its gate count and base-layer XOR pass, and it signs off (SIGNOFF PASS with `--record`, setup +28.6 ps, hold +8.4 ps, runs/2026-12-22-respin-remap-eco-route.rst). The tile's revision B reconnects 2 XOR2 spares in front of the return stage's line bits 1:0; built on a copy of the base tile of the tile closure record it routes clean, its base-layer XOR passes, and its gate count passes with change 1's top registers named as the script now names them (runs/2026-12-22-respin-tile.rst), but it was not built on the current base, whose ECO stage did not finish, and it has not been judged. The banks are unchanged, so both revisions use the base banks' layouts.
 
-The design is **not signed off**. `sf_bank` and `sf_remap` sign off (SIGNOFF PASS with `--record`, bank ECO record, runs/2026-12-22-bank-eco.rst). The tile is routed with 0 router violations and LVS clean, but misses setup by 16.7 ps on 1 endpoint, hold by up to 51.8 ps on about 270 endpoints (the request link's inputs into the request queue's words), port skew and clock-pin slew at spare flops, and slew on 96 pins (tile closure record). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**, and release 1.0 has not been made. `sf_bank` and `sf_remap` sign off (SIGNOFF PASS with `--record`, tile reference record), and so does revision B's remap. The tile was rebuilt from its tree stage with the fixes of the tile reference record: its routed base reads setup -9.5 ps on 2 endpoints and hold -25.4 ps at worst, against -16.7 and -51.8 ps after the previous ECO stage, but its ECO stage stopped on 4 router violations, two of them M6 shorts at remap's east edge that the base route had left too, so it has no ECO layout, and it misses port skew (150 ps against 56), clock-pin slew (90.5 ps against 60 on 11 pins) and signal slew (493 ps against 320 on 74 pins). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
-Figures without a commit come from this session's layouts: the bank and remap of the bank ECO record (runs/2026-12-22-bank-eco.rst) and the tile of the tile closure record (runs/2026-12-22-tile-closure.rst), built at commit b15d698 and judged at 9a58f32 with `signoff run ... --record` and the project's own scripts. Figures marked 9bb1850 come from the earlier layout built by `make signoff` (partition rebuild and tile route records) and were not measured again.
+Figures without a commit come from the layouts of the tile reference record (runs/2026-12-22-tile-reference.rst): the bank, remap and revision B remap judged with `signoff run ... --record`, and the tile's routed base judged with `signoff run signoff/sf_slice.toml -D layout=base` (not recorded, see the record), with the project's own scripts on the same databases. Figures marked 9bb1850 come from the earlier layout built by `make signoff` and were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.8 ps, remap +30.5 ps, tile -16.7 ps on 1 endpoint (**miss**) | sign-off runs of each level with `--record` |
-| Hold at SS, TT and FF | 0 ps | bank +18.6, +14.6 and +8.2 ps, remap +27.5, +15.6 and +8.4 ps, tile -47.2, -49.3 and -51.8 ps on about 270 endpoints (**miss**) | sign-off runs of each level with `--record` |
-| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup -61.7 ps at SS (+285.6 at FF), hold -105.3 ps at SS and -75.2 ps at FF; shift setup +796.8 ps at SS, hold -120.0 ps at SS and -80.3 ps at FF, no endpoint unconstrained (**miss**) | scripts/flat_timing on the final netlists and parasitics of the tile closure record |
-| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +712.3 ps, +620.2 ps on remap alone; into `u_return`'s line registers +658.2 ps | scripts/flat_timing on the final netlists and parasitics of the tile closure record |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.5 ps, remap +30.5 ps, tile -9.5 ps on 2 endpoints before its ECO stage (**miss**) | sign-off runs of each level |
+| Hold at SS, TT and FF | 0 ps | bank +6.9 ps at worst, remap +8.4 ps at worst, tile -25.4, -20.0 and -23.3 ps on up to 70 endpoints before its ECO stage (**miss**) | sign-off runs of each level |
+| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup -66.0 ps at SS (+247.7 at FF), hold -72.7 ps at SS and -35.5 ps at FF; shift setup +801.5 ps at SS, hold -90.3 ps at SS and -39.0 ps at FF, no endpoint unconstrained (**miss**) | scripts/flat_timing on the tile's routed base and the partitions' final netlists and parasitics |
+| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +728.0 ps, +620.2 ps on remap alone; into `u_return`'s line registers +776.0 ps | scripts/flat_timing, as above |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
 | Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
 | Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0%, remap 100%) | sign-off runs |
@@ -32,11 +32,11 @@ Figures without a commit come from this session's layouts: the bank and remap of
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,647 | sign-off size check |
 | Utilisation | bank 53%, remap 50% | 9bb1850: routed bank 56.1%, remap 56.1%; tile 76.9% of its core with the partitions | sign-off placement figures |
 | Channels at the top | at most 12 um | 11.82 um under remap, 11.86 um under the mesh stop to its own edge, 11.99 um between them, 11.66 um between banks | scripts/utilisation |
-| SLVT share | at most 32% of cells | bank 11.6% of 26,908, remap 18.5% of 20,441, tile 4.6% of 17,585 | scripts/slvt_share on the final databases |
-| Spare cells | 2% of cell area, each type within 25 um | bank 2.52%, 15.2 um; remap 2.40%, 11.6 um; tile 2.14%, 24.5 um; spare flops on clock nets with no working flop: bank 44 of 96 (**miss**), remap 0, tile 0; tile spares spare_0_flop and spare_49_flop resized to SDFHx2 (**miss**) | scripts/spare_rule on the final databases |
-| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
+| SLVT share | at most 32% of cells | bank 11.6% of 26,907, remap 18.5% of 20,441, tile 4.2% of 18,838 | scripts/slvt_share on the final databases |
+| Spare cells | 2% of cell area, each type within 25 um | bank 2.52%, 15.2 um; remap 2.40%, 11.6 um; tile 2.08%, 26.3 um on 1 to 3 tree and repair cells per type (**miss**); spare flops on clock nets with no working flop: bank 44 of 96 (**miss**), remap 0, tile 0 | scripts/spare_rule on the final databases |
+| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.48%; 0.64% for the tile and a bank together | sign-off ir check, scripts/ir_split |
 | Scan chains | at most 1,000 flops, one domain | bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end | scripts/scan_shift_sim on the final netlists |
-| DRC and LVS | no class beyond a stock block's | bank, remap and tile: 0 router violations, sign-off's routing, DRC and LVS pass (the tile's deck on 260 of 1,296 windows) | sign-off drc, routing and lvs |
+| DRC and LVS | no class beyond a stock block's | bank and remap: 0 router violations, sign-off's routing, DRC and LVS pass; tile base: 2 M6 shorts at remap's east edge (**miss**), DRC rules pass on 260 of 1,296 windows, LVS not judged on this layout (the base run compares the partitions' pre-ECO cells) | sign-off drc, routing and lvs |
 
 ## Building and testing
 
@@ -52,11 +52,11 @@ Other targets:
 | `make model` | the two Murphi protocol models (outside CI, about 2.5 minutes) |
 | `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement (also `-cts`, `-grt`, `-route`, `-gds`) |
 | `make bank-eco`, `make remap-eco`, `make top-eco` | one level to its final layout: routing, GDS and the timing repair on the routed database |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL` |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile) and the project's own checks, flat timing included; from an empty build folder the two partitions' layouts took about 2 hours side by side and the rest 3 hours 10 minutes (tile route record) |
+| `make handoff`, `make respin-handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL`, and of revision B's remap and tile in `build/handoff/respin/LEVEL` (the banks are the base's) |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile, then revision B's remap and tile), the project's own checks, flat timing, and revision B's gate counts and base-layer XOR; the base alone took about 2 hours for the partitions side by side and 3 hours 10 minutes for the rest (tile route record), and the whole target has not been run since it gained revision B |
 | `make checks` | the project's own checks on the built levels |
 | `make top-review` | the tile's timing, a global route with the wire budget of each channel cut, and a picture of its cells by unit, at global placement or at the stage given by `CHECK_ODB` |
-| `make respin`, `make respin-bench`, `make respin-function`, `make respin-faults`, `make respin-remap-eco`, `make respin-remap-checks` | revision B: the frozen RTL, model and testbench with the patches in `eco/` applied to a copy in `build/respin`, the function checks on it, remap's metal-only ECO on its routed base, and the gate count and base-layer XOR of that layout |
+| `make respin`, `make respin-bench`, `make respin-function`, `make respin-faults`, `make respin-remap-eco`, `make respin-remap-checks`, `make respin-top-synth`, `make respin-top-eco`, `make respin-top-checks` | revision B: the frozen RTL, model and testbench with the patches in `eco/` applied to a copy in `build/respin`, the function checks on it, remap's and the tile's metal-only ECO on their routed bases, and the gate count and base-layer XOR of those layouts |
 
 `build/` is a scratch folder and may be a link to a cache folder.
 Each flow stage depends on a stamp of its inputs' content (the RTL, the stage's scripts and its section of the level's `config.mk`), so a fresh checkout over a kept build folder reruns only what changed.
@@ -82,15 +82,16 @@ The project needs these installed tools:
 
 ## Open items
 
-Every miss of the last whole sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
+Every miss of the last sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile (`sf_slice`) routes on the banks' M6 lanes: its detailed route ended with 0 violations in 25 passes, its ECO route with 0, and sign-off's routing, DRC and LVS checks pass (tile closure record). Its global route still keeps 282 wires over capacity after repair, at the gaps' mouths and on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
-- The tile misses setup by 16.7 ps on 1 endpoint and hold by up to 51.8 ps on about 270 endpoints, mostly the request link's inputs into the request queue's words, whose gated leaves arrive after the registers' mean clock arrival from which the input delay counts. The global-route stage's hold repair also stops at about -50 ps on scan hops from spare flops on ungated leaves into gated words, for a cause not yet found. Port skew is 98 ps against 56, clock-pin slew at spare flops on leaves of their own reaches 245 ps at TT, and slew reaches 753 ps on the clock gate copies' test enables and channel buffer inputs.
-- The tile's first judgement refused the two clock pin buffers' nets, which the flow had named the wrong way round (`clk` with two drivers, sign-off's structure check). The flow now names them correctly; the judged database had the same two nets renamed by a one-off script before its final report, after which the structure check passes. The flow as committed has not rebuilt the tile.
-- Flat timing on this session's layouts misses setup by 61.7 ps at SS and hold by 105.3 ps at SS in func and 120.0 ps in shift; the differences from the tile's own timing were not yet compared by partition pin group.
-- Revision B's remap passes its gate count and base-layer XOR but keeps 4 M4 end-of-line markers between a held clock net and one rerouted net; routing the whole layout with every wire in place, which fixed the bank's ECO, stopped in pin access on the respin's cut-back cell pins (DRT-1231). The top's part of change 1 is scripted and not run, and the banks are unchanged.
-- 44 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile all 69 spare flops share working leaves, but two of them (spare_0_flop, spare_49_flop) were resized to SDFHx2 by a repair in the tree stage, against the cluster's SDFHx1.
+- The tile's ECO stage stopped on 4 router violations: two M6 shorts at remap's east edge, where the via stack onto a remap pin on M4 reaches into remap's M6 obstruction and which the base route left too, and two spacing markers at `u_bank2`'s edge. Until remap's abstract or the pin access there changes, the tile has no ECO layout, and its slack, slew and clock figures are those of its routed base.
+- Port skew is 150 ps against 56 at SS. Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record).
+- The tile's global route keeps 442 wires over capacity after repair, mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
+- Flat timing misses setup by 66.0 ps and hold by 72.7 ps at SS in func and 90.3 ps in shift, on the tile's base; the comparison with the tile's own timing by partition pin group was not made.
+- 44 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
+- Revision B's tile has not been built on the current base nor judged. Revision B's remap SPEF did not map onto its database in OpenSTA when `make respin-handoff` wrote its views (STA-1648, instances not found, on more than 1,000 lines), so those Liberty models lack the wires of the nets concerned; the cause was not found. Sign-off extracts its own parasitics and is not affected.
+- Release 1.0 waits for the above: `signoff run --release` was not run on any level.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's survivor 100 (`rs_core` not cleared in reset) could be caught by a bank-level bench, which the project does not have yet, so it has no better test.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
-- `make signoff` was run once from an empty build folder on this machine, after `make bank-eco remap-eco` from the same commit had built the partitions, which it found up to date (partition rebuild and tile route records).
+- The flow as committed has not rebuilt every level from an empty build folder since the changes of the tile reference record; the bank's and remap's ECO stamps now include `eco_unroute.tcl`, so the next `make` repeats their ECO stages.
