@@ -108,7 +108,7 @@ The covering runs named in the last column are in ``runs/`` and in *Snoop-filter
      - Once bank 0's eastbound return fields and the ring packet are counted, the channel cut at the notch corner needs 396 wires against 328 usable tracks.
      - medium
      - The ring runs south through a 6 um gap west of ``u_bank0``, and bank 0's eastbound return pins sit east of the corner. The recount in the plan, section Floorplan, gives 268 wires, 82% of the tracks.
-     - the top's global route at placement (runs, top placement record): 369 partition nets cross the cut, because remap came out 69 um wide and moved the corner east of bank 0's pins. The wire budget of the tile channel record counts 313 nets that must cross the corner wherever the top's logic stands (bank 0's return fields included) and 441 measured after the tree, 91% of 486 usable tracks. On the tile of the tile closure record the wire budget counts 391 nets at the corner cut after the global route's repair, 80% of 486 usable tracks, and the tile routes in detail with 0 violations. Closed by that route, with the overflow left at the gaps' mouths under R11.
+     - the top's global route at placement (runs, top placement record): 369 partition nets cross the cut, because remap came out 69 um wide and moved the corner east of bank 0's pins. The wire budget of the tile channel record counts 313 nets that must cross the corner wherever the top's logic stands (bank 0's return fields included) and 441 measured after the tree, 91% of 486 usable tracks. On the tile of the tile closure record the wire budget counts 391 nets at the corner cut after the global route's repair, 80% of 486 usable tracks, and the tile routes in detail with 0 violations. Closed by that route, with the overflow left at the gaps' mouths under R11. The tile of the tile reference record counts 411 nets at the corner cut after repair, 85% of 486 usable tracks.
    * - R20
      - Line X is a victim, and its back-invalidation to core 1 waits in the snoop queue for a snoop credit. Core 1 then evicts X, which misses and gets ``EVICT_MISS``, and the response leaves first. Core 1 reads X again, and the stale back-invalidation arrives after the new grant, where it cannot be told from a snoop of the new copy. The message model found this case.
      - high
@@ -148,7 +148,7 @@ The first pass from RTL to GDS and sign-off (the bank, remap and top route recor
      - bank placed at 53.8% and routed at 55.3% with the SRAMs counted in the first pass, and routed at 56.1% in its closure layout
      - bank route record, partition rebuild record, sign-off placement figures
    * - R11
-     - the tile's global route with the 11.94 um channel under the mesh stop left 11,441 wires over capacity, 98% of them horizontal, along that channel and in the gaps between the banks, and did not converge; the first placement with a 21 um channel had routed without overflow. With the queues at the notch corner and in the gaps beside ``u_bank1`` and the return bus merged in order, the placement routed globally with 550 wires over capacity after 10 extra iterations, and after the clock tree with 18,001. With the tree built by column, global routing leaves 6,459, and the detailed router 1,564 violations after 8 optimization passes, almost all of them on nets that the full channel above ``u_bank1`` pushes straight across that bank. With the channel measured to the mesh stop's edge (11.86 um) and both links spread along the notch edge, the wire budget counts 411 nets at the corner cut at placement (85% of 486 usable tracks) and 441 after the tree (91%), with 455 and 470 over ``u_bank1`` and ``u_bank2``, and the global route leaves 310 wires over capacity at placement and 9,146 after the tree. The inherent load at the corner is 313 nets (64%), so the finding stands: a 12 um channel needs less traffic than the queues in it bring. The return bus merged towards its readers (R21) left 14,065 after the tree, and with 15 M6 lanes over each bank (R23) the same tree routed globally with 1,493, most of them on M7 where nets come down to the lanes. With M7 opened to the global router over the partitions and the tile built on the banks' final lane abstract, the global route leaves 282 wires over capacity after repair, at the gaps' mouths and on M2 at the channel cuts (remap east cut 95%, notch corner 80% of usable tracks), and the detailed route ends with 0 violations in 25 passes, with routing, DRC and LVS passing in sign-off (tile closure record). The overflow before detailed routing is still open
+     - the tile's global route with the 11.94 um channel under the mesh stop left 11,441 wires over capacity, 98% of them horizontal, along that channel and in the gaps between the banks, and did not converge; the first placement with a 21 um channel had routed without overflow. With the queues at the notch corner and in the gaps beside ``u_bank1`` and the return bus merged in order, the placement routed globally with 550 wires over capacity after 10 extra iterations, and after the clock tree with 18,001. With the tree built by column, global routing leaves 6,459, and the detailed router 1,564 violations after 8 optimization passes, almost all of them on nets that the full channel above ``u_bank1`` pushes straight across that bank. With the channel measured to the mesh stop's edge (11.86 um) and both links spread along the notch edge, the wire budget counts 411 nets at the corner cut at placement (85% of 486 usable tracks) and 441 after the tree (91%), with 455 and 470 over ``u_bank1`` and ``u_bank2``, and the global route leaves 310 wires over capacity at placement and 9,146 after the tree. The inherent load at the corner is 313 nets (64%), so the finding stands: a 12 um channel needs less traffic than the queues in it bring. The return bus merged towards its readers (R21) left 14,065 after the tree, and with 15 M6 lanes over each bank (R23) the same tree routed globally with 1,493, most of them on M7 where nets come down to the lanes. With M7 opened to the global router over the partitions and the tile built on the banks' final lane abstract, the global route leaves 282 wires over capacity after repair, at the gaps' mouths and on M2 at the channel cuts (remap east cut 95%, notch corner 80% of usable tracks), and the detailed route ends with 0 violations in 25 passes, with routing, DRC and LVS passing in sign-off (tile closure record). The tile rebuilt in the tile reference record leaves 442 wires over capacity after repair, M2 over its usable tracks at every channel cut (155 of 128 east of remap) and the remap east cut at 95%, and its detailed route ends with 2 M6 shorts at remap's east edge. The overflow before detailed routing is still open
      - top route record, tile floorplan record, tile route record, tile channel record, tile return record, tile lanes record, tile closure record
    * - R12
      - every cluster has all seven cells (96 in the bank, 63 in remap, 78 at the top) and every logic cell has each type within 19.2 um; the clusters are 2.53%, 2.40% and 2.40% of the other cells' area in the final layouts of the bank, remap and tile, and some spare flops sit on clock nets of their own (``signoff/pending``)

@@ -44,7 +44,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It took about 41 minutes on this machine from a clean checkout when its parts ran one after another (the function checks with mutants about 20, the flows and early checks about 20), over the 20 minutes we aim at. The levels' function checks now run side by side, and beside the flows and the own checks' bad inputs: `.ci/run` with an empty `HOME` took 17 minutes 52 seconds from a fresh clone of commit ce2311e with `THREADS=2` and two or three cores for each flow (16 minutes 21 seconds at 0f55a7a with the defaults), coverage and mutants included, on this machine while other runs shared it. It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
+.ci/run with an empty `HOME` took 5 minutes 8 seconds from a fresh clone of commit 83ba7e4 with the defaults, on this machine with no other run going (17 minutes 52 seconds at ce2311e while other runs shared it, and about 41 minutes before the levels' function checks ran side by side). It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
 Other targets:
 
 | Command | What it does |
