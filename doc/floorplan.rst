@@ -511,8 +511,8 @@ The placer and the tree builder both measure a net by its bounding box, which ru
 - A signal net with pins low in two gaps gets a buffer in the channel above each gap but the driver's (``top_bridges.tcl``), so that each branch runs along one gap and the channel.
 - The repair after the tree runs in a session of its own (``top_cts_repair.tcl``), on the database that the tree stage wrote, because a repair in the tree stage's own session stopped on a stale pin (ORD-2018) after the hooks' netlist edits, while the same database repaired cleanly once loaded afresh.
 - Registers that the tree builder leaves on a net of its trunk get a leaf buffer of their own, placed among them (``top_post_cts.tcl``). The ring request synchroniser stands 80 um west of the nearest tree buffer, and with the spare flops beside it read 245 ps of clock-pin slew at TT on such a net (tile closure record).
-- The tree builder sizes its buffers against the kit's 320 ps, while sign-off allows 60 ps at a clock pin at TT. The tree repair sizes up each tree buffer whose clock pins read over 45 ps at SS on the placement estimate (``CLOCK_PIN_SLEW``), where the routed tile had read up to 78 ps at TT on gated leaves (tile reference record, ``runs/2026-12-22-tile-reference.rst``).
-- Every session after the tree reads its stage's parasitics before the level's constraints, and again after them for the port loads, because the port budgets take their reference register from the clock arrivals as the constraints are read. Read the other way round, the ECO stage picked its reference on unloaded wires and read the request link's hold 45 ps better than sign-off (tile reference record).
+- The tree builder sizes its buffers against the kit's 320 ps, while sign-off allows 60 ps at a clock pin at TT. The tree repair sizes up each tree buffer whose clock pins read over 45 ps at SS on the placement estimate (``CLOCK_PIN_SLEW``), where the routed tile had read up to 78 ps at TT on gated leaves (tile closure record, commit 9a58f32). On the tile rebuilt with it the worst clock-pin slew was 90.5 ps at TT on 11 snoop queue words, whose leaves the estimate read under 45 ps (tile reference record, ``runs/2026-12-22-tile-reference.rst``, commit 501fd57).
+- Every session after the tree reads its stage's parasitics before the level's constraints, and again after them for the port loads, because the port budgets take their reference register from the clock arrivals as the constraints are read. Read the other way round, the ECO stage picked its reference on unloaded wires and read the request link's hold 45 ps better than sign-off (tile reference record, on the tile of commit 9a58f32).
 - Slew, capacitance, fanout, setup and hold are repaired again on global-route parasitics, with an incremental route after each repair (``top_global_route.tcl``), and the ECO stage on the routed tile inserts and sizes buffers before its threshold swaps (``eco_repair.tcl``).
   The detailed router is given the whole patched database (``eco_route.tcl``). It keeps every wire without a violation, so it routes the nets that the repair changed and moves only the neighbours they meet. On the bank 238 nets changed their wiring, 143 of them neighbours (bank ECO record).
   The repair estimates the nets that it creates from their pins' places, and frees the kit's hold delay cells for the hold repair only. On the tile it runs a second time on the parasitics extracted after the first, because the router takes the new nets round the channel's crowded cuts.

@@ -202,7 +202,7 @@ $$(eval $$(call content_stamp,$(1)_views,constraints/$(1).sdc $(FLOW_SCRIPT_DIR)
 $$($(1)_VIEWS)/$(1)_%.lib: $$($(1)_VIEW_SOURCE) $(STAMPS)/$(1)_views.sha
 	test -n "$$($(1)_VIEW_SOURCE)" || { echo "$(1) has no placed or floorplan database"; exit 1; }
 	rm -f $$@
-	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_VIEWS)/work FLOW_VARIANT=base NUM_CORES=4 CORNERS=$$* run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$* VIEW_ODB=$$($(1)_VIEW_SOURCE) VIEW_LIB=$$@ $$(if $$(filter slow,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef)
+	$$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$$($(1)_VIEWS)/orfs FLOW_VARIANT=base NUM_CORES=4 CORNERS=$$* run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$* VIEW_ODB=$$($(1)_VIEW_SOURCE) VIEW_LIB=$$@ $$(if $$(filter slow,$$*),VIEW_LEF=$$($(1)_VIEWS)/$(1).lef)
 	test -s $$@
 
 $$($(1)_VIEWS)/$(1).lef: $$($(1)_VIEWS)/$(1)_slow.lib

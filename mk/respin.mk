@@ -179,7 +179,7 @@ respin-handoff-$(1): $(3)/6_final.gds
 	cp $(3)/6_final.v $(RESPIN_HANDOFF)/$(1)/$(1).v
 	cp $(3)/6_final.spef $(RESPIN_HANDOFF)/$(1)/$(1).spef
 	for corner in $(VIEW_CORNERS); do \
-	  $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(4)/config.mk WORK_HOME=$(RESPIN_HANDOFF)/work/$(1) FLOW_VARIANT=respin NUM_CORES=4 CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner VIEW_ODB=$(3)/6_final.odb VIEW_LIB=$(RESPIN_HANDOFF)/$(1)/$(1)_$$$$corner.lib $$$$([ $$$$corner = slow ] && echo VIEW_LEF=$(RESPIN_HANDOFF)/$(1)/$(1).lef) || exit 1; \
+	  $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(4)/config.mk WORK_HOME=$(RESPIN_HANDOFF)/orfs/$(1) FLOW_VARIANT=respin NUM_CORES=4 CORNERS=$$$$corner run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/partition_views.tcl RUN_LOG_NAME_STEM=views_$$$$corner VIEW_ODB=$(3)/6_final.odb VIEW_LIB=$(RESPIN_HANDOFF)/$(1)/$(1)_$$$$corner.lib $$$$([ $$$$corner = slow ] && echo VIEW_LEF=$(RESPIN_HANDOFF)/$(1)/$(1).lef) || exit 1; \
 	done
 	for mode in func shift; do \
 	  sdc=constraints/$(1)$$$$([ $$$$mode = shift ] && echo _shift).sdc; \

@@ -4,6 +4,8 @@ Tile: port budgets read on the right parasitics, repair on estimated new nets
 The tile closure record (``runs/2026-12-22-tile-closure.rst``) ended with the tile's ECO stage reporting +6.9 ps of hold after its repair, while sign-off read -51.8 ps on the same layout, on the request link's inputs into the request queue's words.
 This run finds the cause of that gap and of most of the slew that the ECO stage left, fixes both in every stage that reads the constraints after the tree, and rebuilds the tile from its tree stage on the bank rebuilt by its ECO stage with the same fixes.
 
+The partitions' ECO stages and the tile up to its routed base were built by the scripts of commit 501fd57, and the failed ECO stage, flat timing and own checks ran at 83ba7e4.
+
 Commands::
 
   make -j2 bank-eco remap-eco bank_CORES=8 remap_CORES=3

@@ -16,7 +16,7 @@ The design is **not signed off**, and release 1.0 has not been made. `sf_bank` a
 
 ## Targets and results
 
-Figures without a commit come from the layouts of the tile reference record (runs/2026-12-22-tile-reference.rst): the bank, remap and revision B remap judged with `signoff run ... --record`, and the tile's routed base judged with `signoff run signoff/sf_slice.toml -D layout=base` (not recorded, see the record), with the project's own scripts on the same databases. Figures marked 9bb1850 come from the earlier layout built by `make signoff` and were not measured again.
+Figures without a commit come from the layouts of the tile reference record (runs/2026-12-22-tile-reference.rst): the bank and remap built and judged with `signoff run ... --record` at commit 501fd57, revision B's remap judged at 25eea72, and the tile's routed base built at 501fd57 and judged with `signoff run signoff/sf_slice.toml -D layout=base` (not recorded, see the record), with flat timing and the project's own scripts run on the same databases at 83ba7e4. Figures marked 9bb1850 come from the earlier layout built by `make signoff` and were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
