@@ -50,7 +50,7 @@ ci-early: ci-flow
 	signoff run signoff/sf_slice.toml -j $(THREADS) --early $(top_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/sf_slice.early
 
 # OWN CHECKS ON BAD INPUTS
-ci-checks-fail: four-state-fails slvt-share-fails spare-rule-fails ir-split-fails utilisation-fails
+ci-checks-fail: four-state-fails slvt-share-fails spare-rule-fails ir-split-fails utilisation-fails spef-read-fails
 
 # The function checks, the partitions' placement and the own checks' bad
 # inputs are independent, so they run side by side.

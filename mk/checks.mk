@@ -6,7 +6,7 @@ endif
 CHECK_WORK := $(CURDIR)/build/checks
 check_results = $(CURDIR)/build/flow/$(1)/results/asap7/$(1)/base
 
-.PHONY: checks four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation flat-timing
+.PHONY: checks four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation flat-timing flat-timing-compare
 
 checks: four-state four-state-netlist slvt-share scan-shift spare-rule ir-split utilisation
 
@@ -56,6 +56,12 @@ flat_timing_inputs = --threads $(FLAT_TIMING_THREADS) $(if $(FLAT_TIMING_RESULTS
 flat-timing:
 	scripts/flat_timing --remap-alone $(flat_timing_inputs)
 
+# The same, and the tile once more on the partitions' Liberty views as its
+# sign-off times it, with the worst slack through each group of partition
+# pins set side by side. Differences are reported and never fail.
+flat-timing-compare:
+	scripts/flat_timing --remap-alone --compare-views $(flat_timing_inputs) --work $(CHECK_WORK)/flat_compare
+
 # BAD INPUTS
 # Each check runs on its own bad input and must fail on the item named.
 # $(1) check, $(2) command, $(3) items that must fail
@@ -70,9 +76,9 @@ define expect_failure
 	@echo "$(1) fails on its bad input"
 endef
 
-.PHONY: checks-fail four-state-fails slvt-share-fails scan-shift-fails scan-shift-tile-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails flat-timing-gates-fails
+.PHONY: checks-fail four-state-fails slvt-share-fails scan-shift-fails scan-shift-tile-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails flat-timing-gates-fails flat-timing-compare-fails spef-read-fails
 
-checks-fail: four-state-fails slvt-share-fails scan-shift-fails scan-shift-tile-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails flat-timing-gates-fails
+checks-fail: four-state-fails slvt-share-fails scan-shift-fails scan-shift-tile-fails spare-rule-fails ir-split-fails utilisation-fails flat-timing-fails flat-timing-gates-fails flat-timing-compare-fails spef-read-fails
 
 four-state-fails:
 	$(call expect_failure,four_state_sim,scripts/four_state_sim --patch tests/cases/four_state_enable_reset.patch --work $(CHECK_WORK)/fails/four_state,req_credit)
@@ -115,3 +121,9 @@ flat-timing-fails:
 
 flat-timing-gates-fails:
 	$(call expect_failure,flat_timing_gates,scripts/flat_timing $(flat_timing_inputs) --extra-sdc tests/cases/flat_timing_gates_held.sdc --work $(CHECK_WORK)/fails/flat_timing_gates,shift/slow/unconstrained shift/fast/unconstrained)
+
+spef-read-fails:
+	$(call expect_failure,spef_read_check,scripts/spef_read_check tests/cases/spef_unread.log,tests/cases/spef_unread.log)
+
+flat-timing-compare-fails:
+	$(call expect_failure,flat_timing_compare,scripts/flat_timing $(flat_timing_inputs) --compare-views --views tests/cases --work $(CHECK_WORK)/fails/flat_timing_compare,input)

@@ -228,7 +228,12 @@ $(eval $(call flow_level,top,sf_slice))
 
 .PHONY: top-views top-review
 top-views: $(top_VIEW_FILES)
-$(top_RESULTS)/1_synth.odb: $(top_VIEW_FILES)
+
+# The tile is rebuilt when the partitions' views change in content, not when
+# a rebuilt partition writes the same views again.
+$(eval $(call content_stamp,top_views,$(top_VIEW_FILES)))
+$(STAMPS)/top_views.sha: $(top_VIEW_FILES)
+$(top_RESULTS)/1_synth.odb: $(STAMPS)/top_views.sha
 
 # Timing, a first global route with the wires across the notch corner, and a
 # picture with the top's cells coloured by unit, by default at global placement.

@@ -168,6 +168,7 @@ respin-top-xor: $(TOP_RESPIN)/6_final.gds
 # their base views serve both revisions.
 RESPIN_HANDOFF := $(HANDOFF)/respin
 
+# Every run that reads the SPEF must log no warning on its lines.
 # $(1) design, $(2) ORFS command, $(3) results folder, $(4) config folder
 define respin_handoff_level
 .PHONY: respin-handoff-$(1)
@@ -186,6 +187,8 @@ respin-handoff-$(1): $(3)/6_final.gds
 	  SIGNOFF_MODE=$$$$mode $(2) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$$$mode \
 	    MODE_SDC=$(CURDIR)/$$$$sdc HANDOFF_RESULTS=$(3) HANDOFF_SDC=$(RESPIN_HANDOFF)/$(1)/$(1)_$$$$mode.sdc || exit 1; \
 	done
+	scripts/spef_read_check $$(foreach corner,$$(VIEW_CORNERS),$(RESPIN_HANDOFF)/orfs/$(1)/logs/asap7/$(1)/respin/views_$$(corner).log) \
+	  $$(foreach mode,func shift,$(subst /results/,/logs/,$(3))/handoff_sdc_$$(mode).log)
 	ls -l $(RESPIN_HANDOFF)/$(1)
 endef
 

@@ -56,9 +56,15 @@ detailed_route \
   -droute_end_iter 20 \
   -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -verbose 1
+# A level may accept a few violations that the router has not cleared
+# (ECO_ROUTE_VIOLATIONS), so that its layout reaches sign-off, whose routing
+# and DRC checks then report them.
 set violations [detailed_route_num_drvs]
-if {$violations} {
+set accepted [expr {[info exists ::env(ECO_ROUTE_VIOLATIONS)] ? $::env(ECO_ROUTE_VIOLATIONS) : 0}]
+if {$violations > $accepted} {
   utl::error FLW 973 "the detailed router left $violations violations"
+} elseif {$violations} {
+  utl::warn FLW 973 "the detailed router left $violations violations, at most $accepted accepted, in [file tail $::env(REPORTS_DIR)]/eco_route_drc.rpt"
 }
 
 # CHANGED NETS

@@ -88,5 +88,33 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout
 
+# FLAT NAMES
+# A layout read from DEF keeps the hierarchy divider unescaped in its names
+# (u_registers/wire832), and OpenSTA reads such a name in the SPEF as a path
+# through an instance u_registers, which the flat database lacks, so the
+# parasitics of every net inside the hierarchy were dropped (STA-1648). The
+# divider is escaped as in a database linked from the netlist.
+set escape [list "\\/" "\\/" "/" "\\/"]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set flat [string map $escape $name]
+  if {$flat ne $name} {
+    if {![$inst rename $flat]} {
+      utl::error FLW 997 "cannot rename instance $name to $flat"
+    }
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  set flat [string map $escape $name]
+  if {$flat ne $name} {
+    $net rename $flat
+    incr renamed
+  }
+}
+utl::info FLW 998 "$renamed instance and net names given an escaped divider"
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

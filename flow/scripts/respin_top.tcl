@@ -79,7 +79,7 @@ foreach {bit gate_name} {0 spare_14_xor2 1 spare_13_xor2} {
   lassign [centre $flop] x y
   lassign [centre $gate] gate_x gate_y
   set distance [expr {double(abs($gate_x - $x) + abs($gate_y - $y)) / $dbu}]
-  utl::info FLW 973 [format "result_line bit %d from %s at %.1f um, on %s and %s" $bit $gate_name $distance [$bank_net getName] [$tag_net getName]]
+  utl::info FLW 994 [format "result_line bit %d from %s at %.1f um, on %s and %s" $bit $gate_name $distance [$bank_net getName] [$tag_net getName]]
 
   set line_net [odb::dbNet_create $block respin_result_line_$bit]
   $gate setDoNotTouch 0
@@ -218,7 +218,7 @@ set routed {}
 foreach net $changed {
   dict set routed $net 1
 }
-utl::info FLW 975 "[llength $neighbours] neighbouring nets routed again, [llength $base_pads] V1 pads on the pins of all routed nets"
+utl::info FLW 995 "[llength $neighbours] neighbouring nets routed again, [llength $base_pads] V1 pads on the pins of all routed nets"
 
 # HELD WIRES
 # Every other routed net, clock nets included, is made special for the route,

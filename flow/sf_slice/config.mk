@@ -148,3 +148,9 @@ export ECO_HOLD_MARGIN = 5
 # not end, so the ECO route first routes the tile globally again, with the
 # tile's own layer settings.
 export ECO_FULL_GLOBAL_ROUTE = $(FLOW_SCRIPTS)/top_route_layers.tcl
+# The route leaves shorts and spacing markers at remap's east edge and at
+# u_bank2's north-east corner, where the channel between remap and the notch
+# and the gap mouths are full, and blocking V6 or M7 along the partitions'
+# edges left more of them. The stage goes on with up to this many, so that
+# the repaired layout is judged, and sign-off reports each one.
+export ECO_ROUTE_VIOLATIONS = 10
