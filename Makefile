@@ -66,6 +66,8 @@ ci:
 # Revision B's remap and tile are then made from the routed bases and judged
 # after them.
 SIGNOFF_THREADS ?= 8
+# For example --record, to add each level's verdict to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 signoff-layouts:
 	$(MAKE) --no-print-directory -j2 bank-eco remap-eco
@@ -80,15 +82,15 @@ signoff-runs:
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	for level in sf_bank sf_remap; do \
-	  signoff run signoff/$$level.toml -j $$(( ($(SIGNOFF_THREADS) + 1) / 2 )) > $(BUILD)/signoff/$$level.log 2>&1 & \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) -j $$(( ($(SIGNOFF_THREADS) + 1) / 2 )) > $(BUILD)/signoff/$$level.log 2>&1 & \
 	done; \
 	for level in sf_bank sf_remap; do \
 	  wait -n || status=1; \
 	done; \
 	cat $(BUILD)/signoff/sf_bank.log $(BUILD)/signoff/sf_remap.log; \
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/sf_remap_respin.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/sf_slice_respin.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/sf_slice.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/sf_remap_respin.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/sf_slice_respin.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
 
 signoff: signoff-layouts

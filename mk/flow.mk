@@ -119,7 +119,7 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(STAMPS)/$(1)_layout
 # were routed much longer than estimated. The threshold swaps then read the
 # parasitics extracted after the last repair.
 $(1)_ECO_REPAIR_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,eco_repair.tcl eco_route.tcl eco_unroute.tcl eco_finish.tcl)
-$$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl $$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_REPAIR_SCRIPTS)),$$(call config_section,$(2),ECO)))
+$$(eval $$(call content_stamp,$(1)_eco,$(FLOW_SCRIPT_DIR)/eco_timing.tcl $$(if $$($(1)_ECO_REPAIR),$$($(1)_ECO_REPAIR_SCRIPTS)) $$($(1)_ECO_HOOKS),$$(call config_section,$(2),ECO)))
 $(1)_ECO_ORFS = $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$$($(1)_ORFS))
 
 $$($(1)_ECO_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.gds $(STAMPS)/$(1)_eco.sha
@@ -223,6 +223,7 @@ top_GRT_SCRIPT := $(FLOW_SCRIPT_DIR)/top_global_route.tcl
 top_CORES ?= 8
 top_ECO_REPAIR := 1
 top_ECO_SECOND_PASS := 1
+top_ECO_HOOKS := $(FLOW_SCRIPT_DIR)/top_eco_parasitics.tcl
 
 $(eval $(call flow_level,top,sf_slice))
 

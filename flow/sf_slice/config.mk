@@ -154,3 +154,6 @@ export ECO_FULL_GLOBAL_ROUTE = $(FLOW_SCRIPTS)/top_route_layers.tcl
 # edges left more of them. The stage goes on with up to this many, so that
 # the repaired layout is judged, and sign-off reports each one.
 export ECO_ROUTE_VIOLATIONS = 10
+# The parasitics are estimated and read again after the locks, before the
+# repair (top_eco_parasitics.tcl).
+export ECO_PRE_REPAIR_TCL = $(FLOW_SCRIPTS)/top_eco_parasitics.tcl
