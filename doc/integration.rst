@@ -389,7 +389,7 @@ Each revision is handed off with the views below.
 
 ``make respin-handoff`` writes the same views of revision B's remap and tile to ``build/handoff/respin/LEVEL``.
 The banks are the same in both revisions, and their base views serve both.
-Revision B's remap SPEF did not map onto its database in OpenSTA when its views were written at commit 4884f8c (STA-1648 on more than 1,000 lines), so its Liberty models lack the wires of those nets and are estimates until that is resolved.
+Revision B's layouts are read from DEF, and their names are written with the hierarchy divider escaped, as a netlist holds them, so that their SPEF maps onto the netlist; every run that writes revision B's views fails on any warning on a SPEF line (tile ECO record).
 
 Revisions
 ---------

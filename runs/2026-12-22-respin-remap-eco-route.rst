@@ -101,7 +101,7 @@ The check fails only because the ``sf_remap_respin:routing`` row of ``signoff/pe
 Setup at SS is +28.6 ps and hold at FF +8.4 ps.
 
 ``make respin-remap-timing`` gives +586.2 ps setup and +54.5 ps hold at SS into ``lk_bank`` and +115.7 and +36.2 ps into ``SCRATCH``, with +13.6 and +10.9 ps hold at FF.
-Its respin half still reports ``STA-1648`` about a thousand times, so those figures leave many nets without parasitics.
+Its respin half still reports ``STA-1648`` about a thousand times, so those figures leave many nets without parasitics (the cause, names with an unescaped hierarchy divider, is fixed in the tile ECO record, where the corrected figures stand).
 
 Not checked
 -----------
