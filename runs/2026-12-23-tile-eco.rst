@@ -145,3 +145,123 @@ Two faults of the views explain most of the gaps into the partitions:
 
 The port budgets' reference register differs because the views hide 16,582 of the flat netlist's 21,212 clock pins, so the mean clock arrival is 746.7 ps on the views and 662.8 ps flat; this moves every port budget by 81.8 ps and gives the flat run's worst hold (``scan_in[21]`` into the request queue, +9.1 ps on the views, -72.7 ps flat).
 Fixing the views (driving cells and derates in ``partition_views.tcl``) changes the tile's inputs and restarts it from synthesis, so it was not done in this run.
+
+Results
+-------
+
+.. image:: sf_slice_eco_routed.png
+   :width: 360
+
+The tile's ECO layout, M2 to M7, with the partitions' own layouts merged in.
+
+The ECO stage's first pass inserted 62 buffers for slew and 181 hold buffers (467 nets routed again, 4 violations left), and its second pass 3 buffers and 5 hold buffers and resized 5 cells (16 nets, 4 violations left).
+Its threshold swaps then moved 39 cells to a faster threshold and 1 to a slower one::
+
+  worst slack max -88.15    (on the parasitics extracted after the second pass)
+  [INFO FLW-0945] 39 cells swapped to a faster threshold
+  [INFO FLW-0941] 1 cells swapped to a slower threshold
+  worst slack max 2.72
+  worst slack min 5.21
+
+Sign-off on the ECO layout (``signoff run signoff/sf_slice.toml``, before the recorded run of ``make signoff``) reads the same: setup +2.7 ps at SS, hold +6.6, +7.7 and +5.2 ps at SS, TT and FF, LVS clean, and the DRC rules clean on the 260 windows drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile, sign-off
+     - Routed base (tile reference record)
+     - ECO layout (this run)
+   * - Setup at SS
+     - -9.5 ps on 2 endpoints
+     - +2.7 ps
+   * - Hold at SS, TT, FF
+     - -25.4, -20.0, -23.3 ps
+     - +6.6, +7.7, +5.2 ps
+   * - Signal slew at SS
+     - 493 ps on 74 pins
+     - 478 ps on 22 pins
+   * - Port skew at SS, TT, FF
+     - 150, 105, 81 ps
+     - 150, 104, 81 ps
+   * - Clock-pin slew at TT
+     - 90.5 ps on 11 pins
+     - 90.7 ps on 11 pins
+   * - Router violations
+     - 2
+     - 4
+   * - LVS
+     - not judged
+     - pass
+   * - IR drop
+     - 0.48%
+     - 0.48%
+   * - Cell area
+     - 3,218 um2
+     - 3,246 um2
+
+The slew that is left sits on long nets that the first pass buffered next to their drivers.
+Bit 43 of five snoop queue words (``net7188``) is driven by ``wire7199`` (BUFx16f) at x = 89.7 um, in the channel east of remap, through 45.4 fF of wire to loads 57 to 115 um away, and reaches them at 478 ps; the kit's M4 is too resistive for one repeater over that length.
+The lookup bus to ``u_bank2`` and ``u_bank3`` (``place2970/A``, 440 ps) and the buffered branches of ``scan_mode`` (351 ps) are the others.
+
+Sign-off of every level
+-----------------------
+
+One ``make signoff SIGNOFF_ARGS=--record SIGNOFF_THREADS=14`` at commit 85ba14a found every layout current and rebuilt only the hand-off views, then judged each level and ran the project's own checks, flat timing and revision B's checks, in 55 minutes 47 seconds::
+
+  SIGNOFF PASS sf_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS sf_remap: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN sf_slice (not signed off): 27 passed; open: routing, clocks, electrical; not applicable: frozen, antenna, rebuilt, record
+  SIGNOFF PASS sf_remap_respin: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  SIGNOFF OPEN sf_slice_respin (not signed off): 28 passed; open: routing, clocks, electrical; not applicable: antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup SS (ps)
+     - Hold SS / FF (ps)
+     - Routing, DRC, LVS
+     - Utilisation
+     - IR drop
+   * - sf_bank
+     - +2.5
+     - +18.5 / +6.9
+     - 0 violations, pass, pass
+     - 56.1%
+     - 0.16%
+   * - sf_remap
+     - +30.5
+     - +27.5 / +8.4
+     - 0 violations, pass, pass
+     - 56.1%
+     - 0.11%
+   * - sf_slice
+     - +2.7
+     - +6.6 / +5.2
+     - 4 violations (open), pass, pass
+     - 77.2%
+     - 0.55%
+   * - sf_remap, revision B
+     - +28.6
+     - +27.1 / +8.4
+     - 0 violations, pass, pass
+     - 56.1%
+     - 0.11%
+   * - sf_slice, revision B
+     - +2.6
+     - +6.7 / +5.2
+     - 4 violations (open), pass, pass
+     - 77.2%
+     - 0.55%
+
+Shift mode reads at least +801.5 ps setup at SS on every level, with the same hold as func.
+The project's own scripts on the ECO layouts: the scan shift through every chain, the four-state simulation, the SLVT share (bank 11.6%, remap 18.5%, tile 4.3%), the channels and ``ir_split`` (0.55% and 0.16%, 0.71% stacked) pass; the spare rule fails in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type 25.0 to 26.3 um from a spare); flat timing fails (func setup -67.0 ps and hold -47.6 ps at SS, shift hold -65.3 ps at SS).
+Revision B's gate counts are 2 and 29 in remap and 2 in the tile, and the base-layer XOR through M1 is empty at both levels.
+
+Not checked
+-----------
+
+- The base tile was not rebuilt: its stages up to the routed database are those of the tile reference record, and ``make signoff`` ran on a build folder whose layouts were current, not from an empty one.
+- The V6 and M7 blockage trials ran as flow variants of their own (``ecoexp``, ``ecoexp2``) on the patched layout of the previous ECO stage; the second was stopped after 24 passes.
+- The views were not rebuilt with driving cells and derates, so the gap between the tile's timing on its views and flat timing stays.
+- The remaining slew was not repaired; a third ECO pass repairs on parasitics that its own resizing invalidates, so it was not tried.

@@ -417,3 +417,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 442 after repair
      - 2 router violations (M6 shorts at remap's edge)
      - 125,640 (die)
+   * - `tile ECO <2026-12-23-tile-eco.rst>`_, tile's ECO stage past the remap-edge shorts (up to 10 router violations accepted), second pass on re-estimated parasitics; judged in ``make signoff``
+     - 85ba14a
+     - sf_slice
+     - ECO layout, sign-off FAIL on routing, clocks and slew (all pending)
+     - +2.7
+     - 0
+     - +5.2
+     - 442 after repair (base); 89 on the first ECO pass's nets, 0 on the second's
+     - 4 router violations (2 M6 shorts at remap's edge, 2 spacing at u_bank2's corner)
+     - 125,637 (die)

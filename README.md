@@ -6,37 +6,40 @@ Requests arrive from the mesh stop on a credit link, are hashed and checked for 
 Every request gets a response, and a request that must reach other cores also gets a snoop with a 64-bit target vector.
 The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_remap`, with 24 SRAMs in all.
 
-<img src="runs/sf_slice_reference_routed.png" alt="sf_slice routed: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
+<img src="runs/sf_slice_eco_routed.png" alt="sf_slice after its ECO stage: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
 
-The tile routed on the partitions' final views, M2 to M7, before its ECO stage (tile reference record, runs/2026-12-22-tile-reference.rst): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
+The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (tile ECO record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (runs/2026-12-21-respin-function.rst). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout; its gate count and base-layer XOR pass, and it signs off (SIGNOFF PASS with `--record`, setup +28.6 ps, hold +8.4 ps, runs/2026-12-22-respin-remap-eco-route.rst). The tile's revision B reconnects 2 XOR2 spares in front of the return stage's line bits 1:0; built on a copy of the base tile of the tile closure record it routes clean, its base-layer XOR passes, and its gate count passes with change 1's top registers named as the script now names them (runs/2026-12-22-respin-tile.rst), but it was not built on the current base, whose ECO stage did not finish, and it has not been judged. The banks are unchanged, so both revisions use the base banks' layouts.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff`. Revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
 
-The design is **not signed off**, and release 1.0 has not been made. `sf_bank` and `sf_remap` sign off (SIGNOFF PASS with `--record`, tile reference record), and so does revision B's remap. The tile was rebuilt from its tree stage with the fixes of the tile reference record: its routed base reads setup -9.5 ps on 2 endpoints and hold -25.4 ps at worst, against -16.7 and -51.8 ps after the previous ECO stage, but its ECO stage stopped on 4 router violations, two of them M6 shorts at remap's east edge that the base route had left too, so it has no ECO layout, and it misses port skew (150 ps against 56), clock-pin slew (90.5 ps against 60 on 11 pins) and signal slew (493 ps against 320 on 74 pins). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**, and release 1.0 has not been made. One `make signoff SIGNOFF_ARGS=--record` at commit 85ba14a, on a build folder whose layouts were current, gave SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap, and SIGNOFF OPEN for the tile and revision B's tile, whose failures all stand in `signoff/pending`: 4 router violations at remap's east edge and `u_bank2`'s corner, which the tile's ECO stage now accepts so that its repaired layout is judged; port skew of 150 ps against 56; clock-pin slew of 90.7 ps against 60 on 11 pins; and signal slew of 478 ps against 320 on 22 pins. The tile's setup (+2.7 ps) and hold (+5.2 ps) are met on its views, but flat timing misses by 67.0 ps setup and 65.3 ps hold, because the views read the paths into the partitions too well (tile ECO record). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
-Figures without a commit come from the layouts of the tile reference record (runs/2026-12-22-tile-reference.rst): the bank and remap built and judged with `signoff run ... --record` at commit 501fd57, revision B's remap judged at 25eea72, and the tile's routed base built at 501fd57 and judged with `signoff run signoff/sf_slice.toml -D layout=base` (not recorded, see the record), with flat timing and the project's own scripts run on the same databases at 83ba7e4. Figures marked 9bb1850 come from the earlier layout built by `make signoff` and were not measured again.
+Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` at commit 85ba14a (tile ECO record): every level's sign-off run, recorded in runs/signoff.csv, the project's own scripts and flat timing, all on the ECO layouts. Figures marked 9bb1850 come from an earlier layout and were not measured again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.5 ps, remap +30.5 ps, tile -9.5 ps on 2 endpoints before its ECO stage (**miss**) | sign-off runs of each level |
-| Hold at SS, TT and FF | 0 ps | bank +6.9 ps at worst, remap +8.4 ps at worst, tile -25.4, -20.0 and -23.3 ps on up to 70 endpoints before its ECO stage (**miss**) | sign-off runs of each level |
-| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup -66.0 ps at SS (+247.7 at FF), hold -72.7 ps at SS and -35.5 ps at FF; shift setup +801.5 ps at SS, hold -90.3 ps at SS and -39.0 ps at FF, no endpoint unconstrained (**miss**) | scripts/flat_timing on the tile's routed base and the partitions' final netlists and parasitics |
-| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +728.0 ps, +620.2 ps on remap alone; into `u_return`'s line registers +776.0 ps | scripts/flat_timing, as above |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.5 ps, remap +30.5 ps, tile +2.7 ps; revision B: remap +28.6 ps, tile +2.6 ps | sign-off runs of each level |
+| Hold at SS, TT and FF | 0 ps | bank +6.9 ps at worst, remap +8.4 ps, tile +5.2 ps (+6.6, +7.7 and +5.2 ps at SS, TT and FF); revision B: remap +8.4 ps, tile +5.2 ps | sign-off runs of each level |
+| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup -67.0 ps at SS (+246.4 at FF), hold -47.6 ps at SS and -29.7 ps at FF; shift setup +801.5 ps at SS, hold -65.3 ps at SS and -34.7 ps at FF, no endpoint unconstrained (**miss**) | scripts/flat_timing on the ECO layouts' netlists and parasitics |
+| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +728.0 ps, +620.2 ps on remap alone; into `u_return`'s line registers +778.2 ps | scripts/flat_timing, as above |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
 | Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
 | Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0%, remap 100%) | sign-off runs |
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,647 | sign-off size check |
-| Utilisation | bank 53%, remap 50% | 9bb1850: routed bank 56.1%, remap 56.1%; tile 76.9% of its core with the partitions | sign-off placement figures |
+| Utilisation | bank 53%, remap 50% | routed bank 56.1%, remap 56.1%; tile 77.2% of its core with the partitions | sign-off placement figures |
 | Channels at the top | at most 12 um | 11.82 um under remap, 11.86 um under the mesh stop to its own edge, 11.99 um between them, 11.66 um between banks | scripts/utilisation |
-| SLVT share | at most 32% of cells | bank 11.6% of 26,907, remap 18.5% of 20,441, tile 4.2% of 18,838 | scripts/slvt_share on the final databases |
-| Spare cells | 2% of cell area, each type within 25 um | bank 2.52%, 15.2 um; remap 2.40%, 11.6 um; tile 2.08%, 26.3 um on 1 to 3 tree and repair cells per type (**miss**); spare flops on clock nets with no working flop: bank 44 of 96 (**miss**), remap 0, tile 0 | scripts/spare_rule on the final databases |
-| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.48%; 0.64% for the tile and a bank together | sign-off ir check, scripts/ir_split |
+| SLVT share | at most 32% of cells | bank 11.6% of 26,907, remap 18.5% of 20,441, tile 4.3% of 19,089 | scripts/slvt_share on the ECO layouts |
+| Spare cells | 2% of cell area, each type within 25 um | bank 2.52%, 15.2 um; remap 2.40%, 11.6 um; tile 2.06%, up to 26.3 um on 1 to 3 tree and repair cells per type (**miss**); spare flops on clock nets with no working flop: bank 44 of 96 (**miss**), remap 0, tile 0 | scripts/spare_rule on the ECO layouts |
+| Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
 | Scan chains | at most 1,000 flops, one domain | bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end | scripts/scan_shift_sim on the final netlists |
-| DRC and LVS | no class beyond a stock block's | bank and remap: 0 router violations, sign-off's routing, DRC and LVS pass; tile base: 2 M6 shorts at remap's east edge (**miss**), DRC rules pass on 260 of 1,296 windows, LVS not judged on this layout (the base run compares the partitions' pre-ECO cells) | sign-off drc, routing and lvs |
+| Port skew and clock-pin slew | 56 ps, 60 ps | bank 27.5 ps and 57.2 ps, remap 18.1 and 36.7 ps; tile 150 ps at SS and 90.7 ps at TT on 11 pins (**miss**) | sign-off clocks |
+| Signal slew and capacitance | 320 ps | met in the partitions; tile 478 ps at SS on 22 pins (**miss**), revision B's tile 480 ps on 25; capacitance met | sign-off electrical |
+| DRC and LVS | no class beyond a stock block's | bank and remap: 0 router violations, sign-off's routing, DRC and LVS pass; tile: LVS and the DRC rules pass (260 of 1,296 windows), 4 router violations, two M6 shorts at remap's east edge and two spacing markers at `u_bank2`'s corner (**miss**) | sign-off drc, routing and lvs |
+| Revision B | at most 30 gates a change, empty base-layer XOR | remap 2 and 29 gates, tile 2 and 0; XOR through M1 empty at both levels | scripts/eco_gate_count, scripts/base_layer_xor |
 
 ## Building and testing
 
@@ -53,7 +56,7 @@ Other targets:
 | `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement (also `-cts`, `-grt`, `-route`, `-gds`) |
 | `make bank-eco`, `make remap-eco`, `make top-eco` | one level to its final layout: routing, GDS and the timing repair on the routed database |
 | `make handoff`, `make respin-handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL`, and of revision B's remap and tile in `build/handoff/respin/LEVEL` (the banks are the base's) |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile, then revision B's remap and tile), the project's own checks, flat timing, and revision B's gate counts and base-layer XOR; the base alone took about 2 hours for the partitions side by side and 3 hours 10 minutes for the rest (tile route record), and the whole target has not been run since it gained revision B |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile, then revision B's remap and tile; `SIGNOFF_ARGS=--record` records each verdict), the project's own checks, flat timing, and revision B's gate counts and base-layer XOR. At commit 85ba14a it took 55 minutes 47 seconds on a build folder whose layouts were current, so that it rebuilt only the hand-off views; from an empty build folder the base alone took about 5 hours (tile route record), and that has not been repeated since revision B was added |
 | `make checks` | the project's own checks on the built levels |
 | `make top-review` | the tile's timing, a global route with the wire budget of each channel cut, and a picture of its cells by unit, at global placement or at the stage given by `CHECK_ODB` |
 | `make respin`, `make respin-bench`, `make respin-function`, `make respin-faults`, `make respin-remap-eco`, `make respin-remap-checks`, `make respin-top-synth`, `make respin-top-eco`, `make respin-top-checks` | revision B: the frozen RTL, model and testbench with the patches in `eco/` applied to a copy in `build/respin`, the function checks on it, remap's and the tile's metal-only ECO on their routed bases, and the gate count and base-layer XOR of those layouts |
@@ -84,14 +87,14 @@ The project needs these installed tools:
 
 Every miss of the last sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile's ECO stage stopped on 4 router violations: two M6 shorts at remap's east edge, where the via stack onto a remap pin on M4 reaches into remap's M6 obstruction and which the base route left too, and two spacing markers at `u_bank2`'s edge. Until remap's abstract or the pin access there changes, the tile has no ECO layout, and its slack, slew and clock figures are those of its routed base.
-- Port skew is 150 ps against 56 at SS. Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record).
+- The tile's ECO route leaves 4 router violations: two M6 shorts at remap's east edge, where the route jogs on M6 between M7 tracks that lie over remap's edge, and two spacing markers at `u_bank2`'s north-east corner. The base route, the ECO route, V6 blocked along the partitions' edges and the edge M7 tracks blocked all left them or more, so the tile's ECO stage accepts up to 10 and sign-off reports them (tile ECO record).
+- Port skew is 150 ps against 56 at SS. Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record). Clock-pin slew is 90.7 ps against 60 on 11 snoop queue words.
+- Signal slew reaches 478 ps on 22 pins of the tile: the ECO stage's buffer on each of a few long channel nets stands next to its driver, and one repeater does not carry the signal that far on the kit's M4.
+- Flat timing misses setup by 67.0 ps and hold by 47.6 ps at SS in func and 65.3 ps in shift. Compared by partition pin group, the partitions' views read the paths into the partitions too well, because they are written with no driving cell and without the 5% derates, and they hide most registers from the port budgets' mean clock arrival. Views with driving cells and derates restart the tile from synthesis and were not built (tile ECO record).
 - The tile's global route keeps 442 wires over capacity after repair, mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
-- Flat timing misses setup by 66.0 ps and hold by 72.7 ps at SS in func and 90.3 ps in shift, on the tile's base; the comparison with the tile's own timing by partition pin group was not made.
 - 44 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
-- Revision B's tile has not been built on the current base nor judged. Revision B's remap SPEF did not map onto its database in OpenSTA when `make respin-handoff` wrote its views (STA-1648, instances not found, on more than 1,000 lines), so those Liberty models lack the wires of the nets concerned; the cause was not found. Sign-off extracts its own parasitics and is not affected.
 - Release 1.0 waits for the above: `signoff run --release` was not run on any level.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's survivor 100 (`rs_core` not cleared in reset) could be caught by a bank-level bench, which the project does not have yet, so it has no better test.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
-- The flow as committed has not rebuilt every level from an empty build folder since the changes of the tile reference record; the bank's and remap's ECO stamps now include `eco_unroute.tcl`, so the next `make` repeats their ECO stages.
+- The flow as committed has not rebuilt every level from an empty build folder since the changes of the tile reference record. A rebuilt partition that writes the same views no longer restarts the tile, which now depends on the views' content.
