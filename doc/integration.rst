@@ -418,3 +418,17 @@ Software sees it in two places:
 A mesh reset leaves the log cleared and armed, and a ring write of 0 clears it again.
 The ``ID`` register reads the same in both revisions.
 The ports, registers and corner cases are specified in *Snoop-filter slice interface*, section Revision B, and the gates of each change in *Snoop-filter slice plan*, section Metal-only respin.
+
+On the routed layouts, revision B moves remap's worst setup from +30.5 to +28.6 ps and the tile's from +2.7 to +2.6 ps at SS, and hold stays at +8.4 and +5.2 ps at FF (tile ECO record).
+Inside remap the misroute log's capture path into ``SCRATCH`` keeps +56.0 ps of setup at SS, and the bank index into ``lk_bank`` +567.4 ps.
+
+Open items
+----------
+
+The tile is delivered with these misses, each listed in ``signoff/pending`` with its cause (tile ECO record, commit 85ba14a):
+
+- 4 router violations: M6 shorts against remap's obstruction at 81.038, 300.496 um (``mr_status[1]``) and 81.006, 309.648 um (``mr_valid``), and M2 and M6 spacing to ``u_bank2`` at 185.861, 275.175 um and 185.851, 283.088 um. LVS passes on the merged layout, so each marker lies against a partition's obstruction and not a drawn net of the partition. The DRC rules were run on 260 of the die's 1,296 windows.
+- Port skew of 150 ps at SS against 56 across the port registers, mostly the snoop queue's words, whose clock arrives late. Every port still meets its budget in sign-off's timing, which counts from the mean arrival.
+- Clock-pin slew of 90.7 ps at TT on 11 snoop queue words and signal slew of up to 478 ps at SS on 22 pins.
+- Flat timing reads -67.0 ps of setup and -47.6 ps of hold at SS, because the partitions' timing views read the paths into the partitions too well.
+- The memory rule between a back-invalidation and a later read of the victim line (section Ordering).

@@ -148,6 +148,20 @@ $(1)-eco-check-fails: $$($(1)_ECO_RESULTS)/6_final.gds
 	fi
 	grep -E "FLW-0975" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_finish.log
 
+# The restart of the ECO route must stop on a pin list that names no pin of
+# the layout, and on a line that is no pin at all.
+.PHONY: $(1)-eco-unroute-fails
+$(1)-eco-unroute-fails: $$($(1)_ECO_RESULTS)/6_final.gds
+	mkdir -p $$($(1)_ECO_FAILS)
+	cp $$($(1)_ECO_RESULTS)/6_0_eco_patch.odb $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_FAILS)/
+	for case in no_such_cell/A no_pin_here; do \
+	  echo $$$$case > $$($(1)_ECO_FAILS)/unroute_pins.txt; \
+	  if $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco_fails,$$($(1)_ORFS)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_unroute.tcl RUN_LOG_NAME_STEM=6_0_eco_unroute ECO_UNROUTE_PINS=$$($(1)_ECO_FAILS)/unroute_pins.txt; then \
+	    echo "the ECO route's restart passed the pin $$$$case"; exit 1; \
+	  fi; \
+	  grep -E "FLW-099[12]" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_unroute.log || exit 1; \
+	done
+
 $(1)-flow-checks: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$($(1)_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks CHECK_ODB=3_3_place_gp.odb
 
