@@ -16,7 +16,7 @@ The design is **not signed off**, and release 1.0 has not been made. One `make s
 
 ## Targets and results
 
-Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` at commit 85ba14a (tile ECO record): every level's sign-off run, recorded in runs/signoff.csv, the project's own scripts and flat timing, all on the ECO layouts. Figures marked 9bb1850 come from an earlier layout and were not measured again.
+Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` at commit 85ba14a (tile ECO record): every level's sign-off run, recorded in runs/signoff.csv, the project's own scripts and flat timing, all on the ECO layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-.ci/run with an empty `HOME` took 5 minutes 8 seconds from a fresh clone of commit 83ba7e4 with the defaults, on this machine with no other run going (17 minutes 52 seconds at ce2311e while other runs shared it, and about 41 minutes before the levels' function checks ran side by side). It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
+.ci/run with an empty `HOME` took 4 minutes 36 seconds from a fresh clone of commit aa25464 with the defaults, on this machine with no other heavy run going (about 41 minutes before the levels' function checks ran side by side). It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
 Other targets:
 
 | Command | What it does |
