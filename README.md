@@ -47,7 +47,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-.ci/run with an empty `HOME` took 4 minutes 36 seconds from a fresh clone of commit aa25464 with the defaults, on this machine with no other heavy run going (about 41 minutes before the levels' function checks ran side by side). It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
+.ci/run with an empty `HOME` took 4 minutes 36 seconds from a fresh clone of commit aa25464 with the defaults, on this machine while the revision B hand-off and a flat timing run shared it (about 41 minutes before the levels' function checks ran side by side). It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
 Other targets:
 
 | Command | What it does |
