@@ -150,7 +150,7 @@ Two faults of the views explain most of the gaps into the partitions:
 The port budgets' reference register differs because the views hide 16,582 of the flat netlist's 21,212 clock pins, so the mean clock arrival is 746.7 ps on the views and 662.8 ps flat; this moves every port budget by 81.8 ps and gives the flat run's worst hold (``scan_in[21]`` into the request queue, +9.1 ps on the views, -72.7 ps flat).
 A trial view of the bank written with the ports' driving cell kept (a copy of ``partition_views.tcl`` outside the flow, on the bank's ECO layout) moved its check values by about 10 ps (one ``lk_*`` setup value from 285.6 to 296.7 ps) and still gave one value for each arc, so a driving cell does not make the views follow the input slew.
 The derates are in the partitions' constraints when the views are written, and ``write_timing_model`` leaves them out of the check values.
-The gap can instead be closed by a margin at the partition pins in the tile's own constraints, for example a maximum transition on those pins near the views' own input slew, so that the tile's repair keeps the edges there fast; that changes the tile's constraints and restarts it from synthesis, so it was not done in this run.
+The gap can instead be closed by a margin at the partition pins in the tile's own constraints, for example a tighter maximum transition on those pins, so that the tile's repair keeps the edges there fast; that changes the tile's constraints and restarts it from synthesis, so it was not done in this run.
 
 Results
 -------
