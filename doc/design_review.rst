@@ -108,7 +108,7 @@ The covering runs named in the last column are in ``runs/`` and in *Snoop-filter
      - Once bank 0's eastbound return fields and the ring packet are counted, the channel cut at the notch corner needs 396 wires against 328 usable tracks.
      - medium
      - The ring runs south through a 6 um gap west of ``u_bank0``, and bank 0's eastbound return pins sit east of the corner. The recount in the plan, section Floorplan, gives 268 wires, 82% of the tracks.
-     - the top's global route at placement (runs, top placement record): 369 partition nets cross the cut, because remap came out 69 um wide and moved the corner east of bank 0's pins. The wire budget of the tile channel record counts 313 nets that must cross the corner wherever the top's logic stands (bank 0's return fields included) and 441 measured after the tree, 91% of 486 usable tracks. On the tile of the tile closure record the wire budget counts 391 nets at the corner cut after the global route's repair, 80% of 486 usable tracks, and the tile routes in detail with 0 violations. Closed by that route, with the overflow left at the gaps' mouths under R11. The tile of the tile reference record counts 411 nets at the corner cut after repair, 85% of 486 usable tracks, and the tile ECO record keeps that global route; its ECO route leaves 4 router violations, two of them M6 shorts at remap's east edge, in the channel between remap and the notch.
+     - the top's global route at placement (runs, top placement record): 369 partition nets cross the cut, because remap came out 69 um wide and moved the corner east of bank 0's pins. The wire budget of the tile channel record counts 313 nets that must cross the corner wherever the top's logic stands (bank 0's return fields included) and 441 measured after the tree, 91% of 486 usable tracks. On the tile of the tile closure record the wire budget counts 391 nets at the corner cut after the global route's repair, 80% of 486 usable tracks, and the tile routes in detail with 0 violations. Closed by that route, with the overflow left at the gaps' mouths under R11. The tile of the tile reference record counts 411 nets at the corner cut after repair, 85% of 486 usable tracks, and the tile ECO record keeps that global route; its ECO route (commit f61169e) leaves 4 router violations, two of them M6 shorts at remap's east edge, in the channel between remap and the notch.
    * - R20
      - Line X is a victim, and its back-invalidation to core 1 waits in the snoop queue for a snoop credit. Core 1 then evicts X, which misses and gets ``EVICT_MISS``, and the response leaves first. Core 1 reads X again, and the stale back-invalidation arrives after the new grant, where it cannot be told from a snoop of the new copy. The message model found this case.
      - high

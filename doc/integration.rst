@@ -389,7 +389,7 @@ Each revision is handed off with the views below.
 
 ``make respin-handoff`` writes the same views of revision B's remap and tile to ``build/handoff/respin/LEVEL``.
 The banks are the same in both revisions, and their base views serve both.
-Revision B's layouts are read from DEF, and their names are written with the hierarchy divider escaped, as a netlist holds them, so that their SPEF maps onto the netlist; every run that writes revision B's views fails on any warning on a SPEF line (tile ECO record).
+Revision B's layouts are read from DEF, and their names are written with the hierarchy divider escaped, as a netlist holds them, so that their SPEF maps onto the netlist; every run that writes revision B's views fails on any warning on a SPEF line (tile ECO record, commit 9e0271e).
 
 Revisions
 ---------
@@ -419,8 +419,8 @@ A mesh reset leaves the log cleared and armed, and a ring write of 0 clears it a
 The ``ID`` register reads the same in both revisions.
 The ports, registers and corner cases are specified in *Snoop-filter slice interface*, section Revision B, and the gates of each change in *Snoop-filter slice plan*, section Metal-only respin.
 
-On the routed layouts, revision B moves remap's worst setup from +30.5 to +28.6 ps and the tile's from +2.7 to +2.6 ps at SS, and hold stays at +8.4 and +5.2 ps at FF (tile ECO record).
-Inside remap the misroute log's capture path into ``SCRATCH`` keeps +56.0 ps of setup at SS, and the bank index into ``lk_bank`` +567.4 ps.
+On the routed layouts, revision B moves remap's worst setup from +30.5 to +28.6 ps and the tile's from +2.7 to +2.6 ps at SS, and hold stays at +8.4 and +5.2 ps at FF (tile ECO record, sign-off runs of ``make signoff`` at commit 85ba14a).
+Inside remap the misroute log's capture path into ``SCRATCH`` keeps +56.0 ps of setup at SS, and the bank index into ``lk_bank`` +567.4 ps (``make respin-remap-timing`` at commit 9e0271e, tile ECO record).
 
 Open items
 ----------

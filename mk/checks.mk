@@ -123,7 +123,7 @@ flat-timing-gates-fails:
 	$(call expect_failure,flat_timing_gates,scripts/flat_timing $(flat_timing_inputs) --extra-sdc tests/cases/flat_timing_gates_held.sdc --work $(CHECK_WORK)/fails/flat_timing_gates,shift/slow/unconstrained shift/fast/unconstrained)
 
 spef-read-fails:
-	$(call expect_failure,spef_read_check,scripts/spef_read_check tests/cases/spef_unread.log,tests/cases/spef_unread.log)
+	$(call expect_failure,spef_read_check,scripts/spef_read_check tests/cases/spef_unread_messages.txt,tests/cases/spef_unread_messages.txt)
 
 flat-timing-compare-fails:
 	$(call expect_failure,flat_timing_compare,scripts/flat_timing $(flat_timing_inputs) --compare-views --views tests/cases --work $(CHECK_WORK)/fails/flat_timing_compare,input)

@@ -148,6 +148,17 @@ $(1)-eco-check-fails: $$($(1)_ECO_RESULTS)/6_final.gds
 	fi
 	grep -E "FLW-0975" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_finish.log
 
+# The ECO route must stop when the router leaves more violations than the
+# level accepts. The tile's last patched layout leaves 4, so 3 are accepted.
+.PHONY: $(1)-eco-route-fails
+$(1)-eco-route-fails: $$($(1)_ECO_RESULTS)/6_final.gds
+	mkdir -p $$($(1)_ECO_FAILS)
+	cp $$($(1)_ECO_RESULTS)/6_0_eco_patch.odb $$($(1)_ECO_RESULTS)/6_1_fill.sdc $$($(1)_ECO_RESULTS)/6_0_eco_nets.txt $$($(1)_ECO_FAILS)/
+	if $$(subst FLOW_VARIANT=base,FLOW_VARIANT=eco_fails,$$($(1)_ORFS)) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_route ECO_ROUTE_VIOLATIONS=3; then \
+	  echo "the ECO route passed more violations than it accepts"; exit 1; \
+	fi
+	grep -E "ERROR FLW-0973" $(CURDIR)/build/flow/$(2)/logs/asap7/$(2)/eco_fails/6_0_eco_route.log
+
 # The restart of the ECO route must stop on a pin list that names no pin of
 # the layout, and on a line that is no pin at all.
 .PHONY: $(1)-eco-unroute-fails

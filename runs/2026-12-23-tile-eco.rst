@@ -21,6 +21,7 @@ Commands::
   make flat-timing-compare
   make respin-handoff remap_CORES=4 top_CORES=4
   make bank-eco-unroute-fails bank_CORES=2
+  make top-eco-route-fails top_CORES=8
 
 Shorts at remap's east edge
 ---------------------------
@@ -264,8 +265,13 @@ Shift mode reads at least +801.5 ps setup at SS on every level, with the same ho
 The project's own scripts on the ECO layouts: the scan shift through every chain, the four-state simulation, the SLVT share (bank 11.6%, remap 18.5%, tile 4.3%), the channels and ``ir_split`` (0.55% and 0.16%, 0.71% stacked) pass; the spare rule fails in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type 25.0 to 26.3 um from a spare); flat timing fails (func setup -67.0 ps and hold -47.6 ps at SS, shift hold -65.3 ps at SS).
 Revision B's gate counts are 2 and 29 in remap and 2 in the tile, and the base-layer XOR through M1 is empty at both levels.
 
+.. image:: sf_slice_respin_eco.png
+   :width: 360
+
+Revision B's tile, built by ``make respin-top-eco`` on the ECO layout above at commit 85ba14a; it differs from the base only above M1.
+
 ``make respin-handoff`` wrote revision B's views of remap and the tile with no warning on a SPEF line in any of their ten runs.
-Three checks of this run were seen to fail on bad input: ``make spef-read-fails`` (a log with STA-1648 and STA-1650 lines), ``make flat-timing-compare-fails`` (no views in the folder given) and ``make bank-eco-unroute-fails``, in which the ECO route's restart stops on a pin that the layout lacks (FLW-0992) and on a line that names no pin (FLW-0991).
+Four checks of this run were seen to fail on bad input: ``make spef-read-fails`` (lines of STA-1648 and STA-1650 written for the test in ``tests/cases/spef_unread_messages.txt``), ``make flat-timing-compare-fails`` (no views in the folder given) and ``make bank-eco-unroute-fails``, in which the ECO route's restart stops on a pin that the layout lacks (FLW-0992) and on a line that names no pin (FLW-0991), and ``make top-eco-route-fails``, in which the tile's last patched layout routed with 3 violations accepted stops on its 4 (``[ERROR FLW-0973] the detailed router left 4 violations``).
 
 Not checked
 -----------
@@ -274,4 +280,4 @@ Not checked
 - The V6 and M7 blockage trials ran as flow variants of their own (``ecoexp``, ``ecoexp2``) on the patched layout of the previous ECO stage; the second was stopped after 24 passes.
 - The views were not rebuilt with driving cells and derates, so the gap between the tile's timing on its views and flat timing stays.
 - The remaining slew was not repaired; a third ECO pass repairs on parasitics that its own resizing invalidates, so it was not tried.
-- The tile's ECO stage accepting router violations was not seen to stop on more than its count, and FLW-0987 of revision B's remap has not been seen to fail on a bad input.
+- FLW-0987 of revision B's remap and FLW-0997 of ``respin_finish.tcl`` (an instance that cannot be renamed) have not been seen to fail on a bad input.

@@ -8,9 +8,9 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 <img src="runs/sf_slice_eco_routed.png" alt="sf_slice after its ECO stage: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
 
-The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (tile ECO record): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
+The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (tile ECO record, built by `make top-eco` at commit f61169e): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff`. Revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` at commit 85ba14a. Revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
 
 The design is **not signed off**, and release 1.0 has not been made. One `make signoff SIGNOFF_ARGS=--record` at commit 85ba14a, on a build folder whose layouts were current, gave SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap, and SIGNOFF OPEN for the tile and revision B's tile, whose failures all stand in `signoff/pending`: 4 router violations at remap's east edge and `u_bank2`'s corner, which the tile's ECO stage now accepts so that its repaired layout is judged; port skew of 150 ps against 56; clock-pin slew of 90.7 ps against 60 on 11 pins; and signal slew of 478 ps against 320 on 22 pins. The tile's setup (+2.7 ps) and hold (+5.2 ps) are met on its views, but flat timing misses by 67.0 ps setup and 65.3 ps hold, because the views read the paths into the partitions too well (tile ECO record). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
@@ -87,12 +87,12 @@ The project needs these installed tools:
 
 Every miss of the last sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
-- The tile's ECO route leaves 4 router violations: two M6 shorts at remap's east edge, where the route jogs on M6 between M7 tracks that lie over remap's edge, and two spacing markers at `u_bank2`'s north-east corner. The base route, the ECO route, V6 blocked along the partitions' edges and the edge M7 tracks blocked all left them or more, so the tile's ECO stage accepts up to 10 and sign-off reports them (tile ECO record).
-- Port skew is 150 ps against 56 at SS. Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record). Clock-pin slew is 90.7 ps against 60 on 11 snoop queue words.
-- Signal slew reaches 478 ps on 22 pins of the tile: the ECO stage's buffer on each of a few long channel nets stands next to its driver, and one repeater does not carry the signal that far on the kit's M4.
-- Flat timing misses setup by 67.0 ps and hold by 47.6 ps at SS in func and 65.3 ps in shift. Compared by partition pin group, the partitions' views read the paths into the partitions too well, because they are written with no driving cell and without the 5% derates, and they hide most registers from the port budgets' mean clock arrival. Views with driving cells and derates restart the tile from synthesis and were not built (tile ECO record).
-- The tile's global route keeps 442 wires over capacity after repair, mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
-- 44 of the bank's 96 spare flops keep clock leaves of their own, since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
+- The tile's ECO route leaves 4 router violations: two M6 shorts at remap's east edge, where the route jogs on M6 between M7 tracks that lie over remap's edge, and two spacing markers at `u_bank2`'s north-east corner. The base route, the ECO route, V6 blocked along the partitions' edges and the edge M7 tracks blocked left 2, 4, 8 and 39, so the tile's ECO stage accepts up to 10 and sign-off reports them (tile ECO record, commit 85ba14a).
+- Port skew is 150 ps against 56 at SS (sign-off at commit 85ba14a). Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record). Clock-pin slew is 90.7 ps against 60 on 11 snoop queue words.
+- Signal slew reaches 478 ps on 22 pins of the tile (sign-off at commit 85ba14a): the ECO stage's buffer on each of a few long channel nets stands next to its driver, and one repeater does not carry the signal that far on the kit's M4.
+- Flat timing misses setup by 67.0 ps and hold by 47.6 ps at SS in func and 65.3 ps in shift. Compared by partition pin group, the partitions' views read the paths into the partitions too well, because they are written with no driving cell and without the 5% derates, and they hide most registers from the port budgets' mean clock arrival. A margin at the partition pins in the tile's constraints restarts the tile from synthesis and was not built (tile ECO record, `make flat-timing-compare` at commit aa25464).
+- The tile's global route keeps 442 wires over capacity after repair (tile reference record, commit 501fd57), mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
+- 44 of the bank's 96 spare flops keep clock leaves of their own (`scripts/spare_rule` in `make signoff` at commit 85ba14a), since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
 - Release 1.0 waits for the above: `signoff run --release` was not run on any level.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's survivor 100 (`rs_core` not cleared in reset) could be caught by a bank-level bench, which the project does not have yet, so it has no better test.
