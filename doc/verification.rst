@@ -9,7 +9,8 @@ It also checks that the responses and the snoops of one line keep request order,
 In the other direction, a response must leave in a later cycle than the snoop of any earlier request of its line.
 A back-invalidation counts for both its victim line and the line of its own request, and remap's own responses are exempt because they enter the queue early.
 Directed cases also state their own status, snoop type and target, so that a fault shared by the model and the RTL still shows.
-The bank and remap partitions have no bench of their own, and we test them where they stand in the slice (``dut.u_bank0`` to ``dut.u_bank3`` and ``dut.u_remap``).
+The remap partition has no bench of its own, and we test it where it stands in the slice (``dut.u_remap``).
+The banks are tested there too, and a second bench, ``sf_bank_tb``, drives one bank at its partition ports (Bank bench, below).
 
 Testbench
 ---------
@@ -33,6 +34,8 @@ Testbench
      - SRAM macro model, also the macro's model for gate-level simulation
    * - ``tb/models/fakeram_upset_pkg.sv``
      - stored-bit upsets for the SRAM model, empty unless a test plants one
+   * - ``tb/sf_bank_tb.sv``
+     - one bank at its partition ports, with a reference model of its sets
 
 Besides the flit and register comparisons, the bench fails a run on any of these:
 
@@ -184,15 +187,8 @@ The response-order checks and the counterexample cases were each seen failing on
    * - presence forwarded only from the newest older lookup of the set
      - ordering (the unique read of X invalidates core 1 alone)
 
-Coverage and mutants come from one command per level, run from the project's root:
-
-.. code-block:: text
-
-   signoff run build/tmp_bank.toml -j 4 --only bench,mutants,coverage --out build/signoff/mut_bank
-   signoff run build/tmp_remap.toml -j 4 --only bench,mutants,coverage --out build/signoff/mut_remap
-   signoff run build/tmp_top.toml -j 4 --only bench,mutants,coverage --out build/signoff/mut_top
-
-Each of these configurations names the level's design description and the SRAM model, as the level's sign-off configuration does.
+Coverage and mutants come from each level's sign-off run.
+The figures below are from ``make signoff`` at commit 85ba14a, and the bank's with both benches from ``signoff run signoff/sf_bank.toml --only design,bench,coverage,mutants``, after the bank bench was added.
 
 .. list-table::
    :header-rows: 1
@@ -202,21 +198,26 @@ Each of these configurations names the level's design description and the SRAM m
      - Branches
      - Mutants, all (at least 26 of 30)
      - Mutants, control (at least 14 of 20)
-   * - ``sf_bank``
-     - 226 of 226
-     - 86 of 86
+   * - ``sf_bank``, slice bench
+     - 230 of 230
+     - 88 of 88
      - 28 of 30
-     - 18 of 20
+     - 19 of 20, 1 set aside
+   * - ``sf_bank``, both benches
+     - 230 of 230
+     - 88 of 88
+     - 28 of 30
+     - 20 of 20, 1 set aside
    * - ``sf_remap``
      - 86 of 86
      - 39 of 39
      - 30 of 30
      - 20 of 20
    * - ``sf_slice``
-     - 755 of 755
-     - 275 of 276
-     - 29 of 30
-     - 19 of 20
+     - 746 of 746
+     - 279 of 280
+     - 30 of 30, 1 proved equivalent
+     - 20 of 20, 1 set aside
 
 At the top, one branch is not reached, the ``scan_mode`` bypass of ``sf_reset_sync.sv`` (line 34), which only a scan test uses.
 
@@ -234,6 +235,7 @@ Surviving mutants
 -----------------
 
 The mutants below change nothing that the interface specifies at the slice's ports.
+The first three are not caught by the bank bench either.
 
 ``sf_bank.sv`` line 118, ``rst_n`` stuck at 1 for ``update_valid`` (bank, all).
 During a reset, ``update_valid`` then copies ``compare_valid`` instead of clearing.
@@ -251,17 +253,48 @@ The tag SRAMs are then also read in idle cycles.
 A lookup uses the read data only in the cycle after its issue, and its issue cycle reads the SRAM in either case.
 An extra read in that next cycle changes the output only at the edge where the compare register samples it, so the compare register still takes the lookup's data.
 The extra reads cost power, which no port shows.
-The sign-off rule that sets aside changes to a RAM's pins while idle covers this mutant, but its analysis did not finish on this design.
+The sign-off command sets it aside by its rule for changes to a RAM's pins while idle (bank mutant 91 and top mutant 95 in ``make signoff`` at commit 85ba14a).
 
-``sf_bank.sv`` line 466, ``rst_n`` stuck at 1 for ``rs_core`` (bank, control).
-When a reset catches a lookup in its compare stage, ``rs_core`` holds that lookup's core for one cycle while ``rs_valid`` is already low.
-This breaks the partition rule that every result field is zero while ``rs_valid`` is low, but only in reset.
+``sf_bank.sv`` line 466, ``rst_n`` stuck at 1 in the result register (bank, control), was a survivor of the slice bench.
+The reset term is shared by the whole result register, so when a reset catches a lookup in its compare stage, the register loads that lookup at the reset's first edge and ``rs_valid`` is high for one cycle inside the reset.
 All other banks are in reset too, and the top's return stage clears its valid on the same edge, so the value reaches neither the queues nor a port.
-A bank bench could see it at ``rs_core``. Ours drives only the slice's ports.
+The bank bench catches it (below).
+
+An earlier draw at the top, before the return bus was changed, also left this one:
 
 ``sf_remap_lookup.sv`` line 114, ``mr_status[3]`` stuck at 1 (top, all).
 Every status that remap answers with (8 to 11) has bit 3 set, so the bit differs only while ``mr_valid`` is low.
 The response queue takes ``mr_status`` only with ``mr_valid``, and the interface leaves the field open while ``mr_valid`` is low.
+
+Bank bench
+----------
+
+``sf_bank_tb`` drives one bank at its partition ports, as the scheduler does, and is an extra bench of the bank's sign-off configuration, so that its mutants and coverage count both benches.
+It runs twice (``+seed=1`` and ``+seed=2``), in well under a second each.
+A reference model of the bank's sets follows *Snoop-filter slice interface*, sections Lookup and Errors: opcode effects and statuses, the exclusive and presence rules, the victim order (bad parity, then invalid, then the tree), the tree's updates, back-invalidation and the four ``lk_inject`` modes.
+The bench fails a run on any of these:
+
+- a result field that is not zero while ``rs_valid`` is low, in any cycle after the first reset edge, reset cycles included
+- ``rs_valid`` high other than exactly four cycles after a sampled ``lk_valid``, or a lookup that was sampled with no reset in the next three cycles and gives no result
+- ``rs_txn``, ``rs_core``, ``rs_stop`` or ``rs_set`` unlike the lookup's, or a status, snoop, snoop type, presence, tag or error flag unlike the model's
+- ``init_done`` high in reset, not rising 256 cycles after the first cycle out of reset, or falling without a reset
+
+Each run sweeps a reset of four to six cycles three times over every offset from 0 to 5 cycles after a marked lookup, cuts one walk short, and after every reset issues a lookup in the first cycle that ``init_done`` allows, into a set filled before the reset, which must miss.
+Directed cases state their own outcome as well: sharing, upgrade and eviction, a replacement whose back-invalidation includes the requester, each injection mode, a parity error in each of the eight ways, and all 256 sets filled and replaced.
+Random traffic then runs over 4 sets and 12 tags at spacings of 2 to 4 cycles, with random values on the lookup bus while ``lk_valid`` is low.
+
+With both benches, ``signoff run signoff/sf_bank.toml --only design,bench,coverage,mutants`` catches 28 of 30 mutants over all and 20 of 20 in control logic (one set aside), with 230 of 230 lines and 88 of 88 branches covered.
+Mutant 100 fails both seeds of the bank bench.
+The bench's runs on the synthesized and final netlists, from all ones and three random starts each, were made by hand and passed, because the sign-off command's gate-level check runs only the design's own bench.
+Its figures do not count at a release, where the command reads the design's own bench alone.
+
+What the bank bench leaves out:
+
+- ``lk_inject`` flips presence bits 0 and 1 only, so SEC-DED correction of the other bits and an inverted SRAM address bit are reached only by the slice bench's planted upsets.
+- Same-set forwarding is checked through the model's results under random spacing, not word by word.
+- ``rs_snoop_type``, ``rs_presence`` and ``rs_tag`` are left open by the interface when there is no snoop, and ``rs_live`` is checked on a hit's snoop only.
+- The four-cycle minimum reset is stated for the slice's mesh reset, and the bench applies it to the bank's synchronized ``rst_n`` as well.
+- Two replacement-row mutants (26 and 110) are caught by one seed each.
 
 Revision B
 ----------

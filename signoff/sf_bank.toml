@@ -74,6 +74,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop at the floorplan and stitches the chains after global placement"
 
+[[extra_bench]]
+top = "sf_bank_tb"
+files = ["tb/models/fakeram_upset_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/sf_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [files]
 synth = "build/flow/sf_bank/results/asap7/sf_bank/base/1_2_yosys.v"
 odb = "build/flow/sf_bank/results/asap7/sf_bank/$layout/6_final.odb"

@@ -26,7 +26,7 @@ Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` at c
 | One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +728.0 ps, +620.2 ps on remap alone; into `u_return`'s line registers +778.2 ps | scripts/flat_timing, as above |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
 | Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
-| Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0%, remap 100%) | sign-off runs |
+| Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0% with the slice bench, 93.3% and 100% with the bank bench as well; remap and tile 100%) | sign-off runs |
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,647 | sign-off size check |
@@ -95,6 +95,6 @@ Every miss of the last sign-off run of each level stands in `signoff/pending` wi
 - 44 of the bank's 96 spare flops keep clock leaves of their own (`scripts/spare_rule` in `make signoff` at commit 85ba14a), since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
 - Release 1.0 waits for the above: `signoff run --release` was not run on any level.
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
-- Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's survivor 100 (`rs_core` not cleared in reset) could be caught by a bank-level bench, which the project does not have yet, so it has no better test.
+- Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's former survivor 100 (the result register not cleared in reset) is caught by the bank bench `tb/sf_bank_tb.sv`, an extra bench of the bank's sign-off configuration; the sign-off command does not count an extra bench at a release, and its gate-level check runs only the slice bench, so the bank bench's netlist runs were made by hand.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
 - The flow as committed has not rebuilt every level from an empty build folder since the changes of the tile reference record. A rebuilt partition that writes the same views no longer restarts the tile, which now depends on the views' content.
