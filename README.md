@@ -89,7 +89,7 @@ Every miss of the last sign-off run of each level stands in `signoff/pending` wi
 
 - The tile's ECO route leaves 4 router violations: two M6 shorts at remap's east edge, where the route jogs on M6 between M7 tracks that lie over remap's edge, and two spacing markers at `u_bank2`'s north-east corner. The base route, the ECO route, V6 blocked along the partitions' edges and the edge M7 tracks blocked left 2, 4, 8 and 39, so the tile's ECO stage accepts up to 10 and sign-off reports them (tile ECO record, commit 85ba14a).
 - Port skew is 150 ps against 56 at SS (sign-off at commit 85ba14a). Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record). Clock-pin slew is 90.7 ps against 60 on 11 snoop queue words.
-- Signal slew reaches 478 ps on 22 pins of the tile (sign-off at commit 85ba14a): the ECO stage's buffer on each of a few long channel nets stands next to its driver, and one repeater does not carry the signal that far on the kit's M4.
+- Signal slew reaches 478 ps on 22 pins of the tile (sign-off at commit 85ba14a): the ECO stage's buffer on each of a few long channel nets stands next to its driver, and their routes detour on M2 and M3 because M4 and M6 east of remap are full (net7188 has 235 um of wire, 109 um of it on M2 and M3), so the slew follows the channel's congestion below.
 - Flat timing misses setup by 67.0 ps and hold by 47.6 ps at SS in func and 65.3 ps in shift. Compared by partition pin group, the partitions' views read the paths into the partitions too well, because they are written with no driving cell and without the 5% derates, and they hide most registers from the port budgets' mean clock arrival. A margin at the partition pins in the tile's constraints restarts the tile from synthesis and was not built (tile ECO record, `make flat-timing-compare` at commit aa25464).
 - The tile's global route keeps 442 wires over capacity after repair (tile reference record, commit 501fd57), mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
 - 44 of the bank's 96 spare flops keep clock leaves of their own (`scripts/spare_rule` in `make signoff` at commit 85ba14a), since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
