@@ -425,7 +425,7 @@ Inside remap the misroute log's capture path into ``SCRATCH`` keeps +56.0 ps of 
 Open items
 ----------
 
-The tile is delivered with these misses, each listed in ``signoff/pending`` with its cause (tile ECO record, commit 85ba14a):
+Release 1.0 (tag ``v1.0``) delivers the tile with these misses, each listed in ``signoff/pending`` with its cause (tile ECO record, commit 85ba14a, and the same figures from an empty build folder in the release record), so ``signoff run --release`` fails on both revisions of the tile:
 
 - 4 router violations: M6 shorts against remap's obstruction at 81.038, 300.496 um (``mr_status[1]``) and 81.006, 309.648 um (``mr_valid``), and M2 and M6 spacing to ``u_bank2`` at 185.861, 275.175 um and 185.851, 283.088 um. LVS passes on the merged layout, so each marker lies against a partition's obstruction and not a drawn net of the partition. The DRC rules were run on 260 of the die's 1,296 windows.
 - Port skew of 150 ps at SS against 56 across the port registers, mostly the snoop queue's words, whose clock arrives late. Every port still meets its budget in sign-off's timing, which counts from the mean arrival.

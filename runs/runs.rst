@@ -427,3 +427,23 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 442 after repair (base); 89 on the first ECO pass's nets, 0 on the second's
      - 4 router violations (2 M6 shorts at remap's edge, 2 spacing at u_bank2's corner)
      - 125,637 (die)
+   * - `release <2026-12-23-release.rst>`_, every level of both revisions rebuilt from an empty build folder in one ``make signoff`` with ``--record``
+     - b546d5c
+     - sf_bank, sf_remap, sf_slice, sf_remap_respin, sf_slice_respin
+     - final layouts; SIGNOFF PASS, PASS, OPEN, PASS, OPEN; figures equal to the tile ECO record's
+     - +2.5, +30.5, +2.7, +28.6, +2.6
+     - 0, 0, 0, 0, 0
+     - +6.9, +8.4, +5.2, +8.4, +5.2
+     - tile 442 after repair
+     - bank and remap 0; tile 4 router violations
+     - 22,152; 4,740; 125,637 (die)
+   * - `release <2026-12-23-release.rst>`_, tile repeater trials on copies of its ECO layout (not kept)
+     - b546d5c, with trial hooks that were not kept
+     - sf_slice
+     - ECO route of each trial; flow's own timing
+     - -7.1 to -33.1
+     - not read
+     - +2.5 to +5.4
+     - not read
+     - 3 to 5 router violations
+     - 125,637 (die)

@@ -8,15 +8,15 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 <img src="runs/sf_slice_eco_routed.png" alt="sf_slice after its ECO stage: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
 
-The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (tile ECO record, built by `make top-eco` at commit f61169e): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
+The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (tile ECO record, built by `make top-eco` at commit f61169e; the same picture, pixel for pixel, comes from the rebuild of the release record at commit b546d5c): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` at commit 85ba14a. Revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` (release record, commit b546d5c). Revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
 
-The design is **not signed off**, and release 1.0 has not been made. One `make signoff SIGNOFF_ARGS=--record` at commit 85ba14a, on a build folder whose layouts were current, gave SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap, and SIGNOFF OPEN for the tile and revision B's tile, whose failures all stand in `signoff/pending`: 4 router violations at remap's east edge and `u_bank2`'s corner, which the tile's ECO stage now accepts so that its repaired layout is judged; port skew of 150 ps against 56; clock-pin slew of 90.7 ps against 60 on 11 pins; and signal slew of 478 ps against 320 on 22 pins. The tile's setup (+2.7 ps) and hold (+5.2 ps) are met on its views, but flat timing misses by 67.0 ps setup and 65.3 ps hold, because the views read the paths into the partitions too well (tile ECO record). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. Release 1.0 (git tag `v1.0`) is made from the best routed databases with its misses listed, as the requirements allow after three attempts at each. One `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit b546d5c rebuilt every level of both revisions in 3 hours 27 minutes, with every figure equal to the tile ECO record's, and gave SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF OPEN for the tile and revision B's tile (release record). `signoff run --release` at commit f650a4f, on that build, gives SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF FAIL for both tiles, on the items that stand in `signoff/pending`: 4 router violations at remap's east edge and `u_bank2`'s corner, which the tile's ECO stage accepts so that its repaired layout is judged; port skew of 150 ps against 56; clock-pin slew of 90.7 ps against 60 on 11 pins; and signal slew of 478 ps against 320 on 22 pins. The tile's setup (+2.7 ps) and hold (+5.2 ps) are met on its views, but flat timing misses by 67.0 ps setup and 65.3 ps hold, because the views read the paths into the partitions too well (tile ECO record). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
-Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` at commit 85ba14a (tile ECO record): every level's sign-off run, recorded in runs/signoff.csv, the project's own scripts and flat timing, all on the ECO layouts.
+Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit b546d5c (release record): every level's sign-off run, recorded in runs/signoff.csv, the project's own scripts and flat timing, all on the ECO layouts. Every one of them equals the figure of the run at commit 85ba14a (tile ECO record).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,7 +47,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-.ci/run with an empty `HOME` took 4 minutes 36 seconds from a fresh clone of commit aa25464 with the defaults, on this machine while the revision B hand-off and a flat timing run shared it (about 41 minutes before the levels' function checks ran side by side). It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
+.ci/run with an empty `HOME` took 5 minutes 0 seconds from a fresh clone of commit f650a4f with the defaults, on this machine with nothing else running (about 41 minutes before the levels' function checks ran side by side). It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
 Other targets:
 
 | Command | What it does |
@@ -56,7 +56,7 @@ Other targets:
 | `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement (also `-cts`, `-grt`, `-route`, `-gds`) |
 | `make bank-eco`, `make remap-eco`, `make top-eco` | one level to its final layout: routing, GDS and the timing repair on the routed database |
 | `make handoff`, `make respin-handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL`, and of revision B's remap and tile in `build/handoff/respin/LEVEL` (the banks are the base's) |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile, then revision B's remap and tile; `SIGNOFF_ARGS=--record` records each verdict), the project's own checks, flat timing, and revision B's gate counts and base-layer XOR. At commit 85ba14a it took 55 minutes 47 seconds on a build folder whose layouts were current, so that it rebuilt only the hand-off views; from an empty build folder the base alone took about 5 hours (tile route record), and that has not been repeated since revision B was added |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile, then revision B's remap and tile; `SIGNOFF_ARGS=--record` records each verdict), the project's own checks, flat timing, and revision B's gate counts and base-layer XOR. From an empty build folder at commit b546d5c it took 3 hours 27 minutes with `SIGNOFF_THREADS=14` (release record), of which the layouts took 2 hours 23 minutes; on a build folder whose layouts are current it took 55 minutes 47 seconds at commit 85ba14a |
 | `make checks` | the project's own checks on the built levels |
 | `make top-review` | the tile's timing, a global route with the wire budget of each channel cut, and a picture of its cells by unit, at global placement or at the stage given by `CHECK_ODB` |
 | `make respin`, `make respin-bench`, `make respin-function`, `make respin-faults`, `make respin-remap-eco`, `make respin-remap-checks`, `make respin-top-synth`, `make respin-top-eco`, `make respin-top-checks` | revision B: the frozen RTL, model and testbench with the patches in `eco/` applied to a copy in `build/respin`, the function checks on it, remap's and the tile's metal-only ECO on their routed bases, and the gate count and base-layer XOR of those layouts |
@@ -88,13 +88,12 @@ The project needs these installed tools:
 Every miss of the last sign-off run of each level stands in `signoff/pending` with its figure and cause. In short:
 
 - The tile's ECO route leaves 4 router violations: two M6 shorts at remap's east edge, where the route jogs on M6 between M7 tracks that lie over remap's edge, and two spacing markers at `u_bank2`'s north-east corner. The base route, the ECO route, V6 blocked along the partitions' edges and the edge M7 tracks blocked left 2, 4, 8 and 39, so the tile's ECO stage accepts up to 10 and sign-off reports them (tile ECO record, commit 85ba14a).
-- Port skew is 150 ps against 56 at SS (sign-off at commit 85ba14a). Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record). Clock-pin slew is 90.7 ps against 60 on 11 snoop queue words.
-- Signal slew reaches 478 ps on 22 pins of the tile (sign-off at commit 85ba14a): the ECO stage's buffer on each of a few long channel nets stands next to its driver, and their routes detour on M2 and M3 because M4 and M6 east of remap are full (net7188 has 235 um of wire, 109 um of it on M2 and M3), so the slew follows the channel's congestion below.
+- Port skew is 150 ps against 56 at SS (sign-off in the release record). Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record). Clock-pin slew is 90.7 ps against 60 on 11 snoop queue words.
+- Signal slew reaches 478 ps on 22 pins of the tile (sign-off in the release record), on nine long channel and scan nets whose routes detour on M2 and M3 because M4 and M6 east of remap are full (net7188 has 235 um of wire, 109 um of it on M2 and M3). A third repair pass changed nothing, and repeaters on copies of the ECO layout fixed 8 of the 9 nets but cost setup (-12.8 ps in the flow's timing), while the second pass's timing repair that should follow crashed in OpenROAD (release record), so none is kept.
 - Flat timing misses setup by 67.0 ps and hold by 47.6 ps at SS in func and 65.3 ps in shift. Compared by partition pin group, the partitions' views read the paths into the partitions too well, because they are written with no driving cell and without the 5% derates, and they hide most registers from the port budgets' mean clock arrival. A margin at the partition pins in the tile's constraints restarts the tile from synthesis and was not built (tile ECO record, `make flat-timing-compare` at commit aa25464).
 - The tile's global route keeps 442 wires over capacity after repair (tile reference record, commit 501fd57), mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met.
-- 44 of the bank's 96 spare flops keep clock leaves of their own (`scripts/spare_rule` in `make signoff` at commit 85ba14a), since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
-- Release 1.0 waits for the above: `signoff run --release` was not run on any level.
+- 44 of the bank's 96 spare flops keep clock leaves of their own (`scripts/spare_rule` in the release record's `make signoff`), since no ungated working flop lies within 25 um of them in its south half. In the tile 1 to 3 tree and repair cells per spare type stand up to 26.3 um from the nearest spare.
+- Release 1.0 carries the misses above: `signoff run --release` fails on both tiles' routing, clocks and electrical checks and passes on the partitions and revision B's remap (release record).
 - The memory rule between a back-invalidation and a later read of the victim line (integration notes, Ordering) is the system's to provide; the slice has no snoop-completion input.
 - Survivors of the mutant draw that no port can show, and why, are listed in `doc/verification.rst`. The bank's former survivor 100 (the result register not cleared in reset) is caught by the bank bench `tb/sf_bank_tb.sv`, an extra bench of the bank's sign-off configuration; the sign-off command does not count an extra bench at a release, and its gate-level check runs only the slice bench, so the bank bench's netlist runs were made by hand.
 - A ring node takes two ring cycles to pass a packet. Decoding straight from the port was tried, and Verilator 5.046 did not re-evaluate that decode when the bench's class drove the port, so the registered input stays.
-- The flow as committed has not rebuilt every level from an empty build folder since the changes of the tile reference record. A rebuilt partition that writes the same views no longer restarts the tile, which now depends on the views' content.
