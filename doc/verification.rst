@@ -188,7 +188,7 @@ The response-order checks and the counterexample cases were each seen failing on
      - ordering (the unique read of X invalidates core 1 alone)
 
 Coverage and mutants come from each level's sign-off run.
-The figures below are from ``make signoff`` at commit 85ba14a, and the bank's with both benches from ``signoff run signoff/sf_bank.toml --only design,bench,coverage,mutants``, after the bank bench was added.
+The figures below are from ``make signoff`` from an empty build folder at commit b546d5c (release record), which are those of commit 85ba14a, and the bank's with the slice bench alone from ``make signoff`` at commit 85ba14a (tile ECO record).
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +283,7 @@ Each run sweeps a reset of four to six cycles three times over every offset from
 Directed cases state their own outcome as well: sharing, upgrade and eviction, a replacement whose back-invalidation includes the requester, each injection mode, a parity error in each of the eight ways, and all 256 sets filled and replaced.
 Random traffic then runs over 4 sets and 12 tags at spacings of 2 to 4 cycles, with random values on the lookup bus while ``lk_valid`` is low.
 
-With both benches, ``signoff run signoff/sf_bank.toml --only design,bench,coverage,mutants`` catches 28 of 30 mutants over all and 20 of 20 in control logic (one set aside), with 230 of 230 lines and 88 of 88 branches covered.
+With both benches, the bank's sign-off in ``make signoff`` at commit b546d5c (release record) catches 28 of 30 mutants over all and 20 of 20 in control logic (one set aside), with 230 of 230 lines and 88 of 88 branches covered.
 Mutant 100 fails both seeds of the bank bench.
 The bench's runs on the synthesized and final netlists, from all ones and three random starts each, were made by hand and passed, because the sign-off command's gate-level check runs only the design's own bench.
 Its figures do not count at a release, where the command reads the design's own bench alone.

@@ -40,9 +40,9 @@ The layouts took 2 hours 23 minutes of it, the sign-off runs 38 minutes and the 
 
 Every figure came out as before.
 The five sign-off runs gave the figures of the tile ECO record to the last digit (setup +2.539, +30.499 and +2.724 ps, hold +6.871, +8.357 and +5.210 ps at FF for bank, remap and tile), ``--record`` left runs/signoff.csv unchanged, and the tile's global route left the same 442 wires over capacity.
-A picture drawn from the rebuilt tile's GDS is identical, pixel for pixel, to the tile ECO record's:
+The picture below is drawn from the rebuilt tile's GDS (``flow/scripts/gds_image.py`` at 900 pixels, reduced to 480), and it is identical, pixel for pixel, to the tile ECO record's ``sf_slice_eco_routed.png``:
 
-.. image:: sf_slice_eco_routed.png
+.. image:: sf_slice_release.png
    :width: 480
 
 The only new figure is the bank's control mutants, 20 of 20, from the bank bench below.
@@ -125,7 +125,7 @@ A third pass of the ECO stage's repair, on the extracted parasitics of the ECO l
   [INFO RSZ-0034] Found 5 slew violations.
       final |     +0.0% |       0 |       0 |             5 |         0
 
-We then tried three kinds of repeater on copies of the ECO layout (flow variants of their own, with the ECO stage's route, at 6 threads), each judged by the flow's timing on its own extraction.
+We then tried three kinds of repeater on copies of the ECO layout (flow variants of their own with the flow scripts of commit b546d5c and trial hooks that are not committed, with the ECO stage's route, at 6 threads), each judged by the flow's timing on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +178,6 @@ Not done
 --------
 
 - The repeater trials ran on copies of the ECO layout with hooks that are not committed; their figures come from the flow's own timing, not from sign-off.
-- No tile release picture was drawn apart from the one compared above, and no picture of the trials was drawn.
+- No picture of the repeater trials was drawn, since their flow variants stop before the GDS.
 - The machine was shared during the rebuild with the bank bench's runs, two early release runs of the partitions (at commit b546d5c, both SIGNOFF PASS) and the repeater trials, so the times above are upper bounds.
 - The lock was compared through a link beside the clone; CI compares no lock.

@@ -26,7 +26,7 @@ Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` from
 | One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +728.0 ps, +620.2 ps on remap alone; into `u_return`'s line registers +778.2 ps | scripts/flat_timing, as above |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
 | Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
-| Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0% with the slice bench, 93.3% and 100% with the bank bench as well; remap and tile 100%) | sign-off runs |
+| Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0% with the slice bench alone at commit 85ba14a, 93.3% and 100% with the bank bench as well; remap and tile 100%) | sign-off runs |
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
 | Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,647 | sign-off size check |
