@@ -298,10 +298,12 @@ proc hold {net} {
 # The router still left a min-area patch of a rerouted net 18 nm beside the
 # V2 pad of a held clock net, with 1 nm of parallel run, which its own
 # checker flags as corner spacing once both nets are ordinary. The routed
-# area is therefore checked after each round, and the signal nets of every
-# marker above M1 that names a routed net are routed again in a second round,
-# with all else held. Clock nets stay held, because the global router's guides
-# for a clock net released here did not reach its pins (DRT-0218). Markers on
+# area is therefore checked after each round, and the nets of the first
+# round that a marker above M1 names are routed again in a second round on
+# their first guides, with all else held. A second global route in the same
+# session gave guides that missed the pins of the nets it took up (DRT-0218 on
+# the tile of the views and clock-pin run), so only the first round routes
+# globally, and a held net of a marker stays as the base left it. Markers on
 # M1 are left out, since this session's pins are cut back.
 set round 1
 while {1} {
@@ -314,7 +316,9 @@ while {1} {
   }
   utl::info FLW 976 "round $round: [dict size $routed] nets routed, [dict size $held] held, with $held_patches router patches"
 
-  global_route
+  if {$round == 1} {
+    global_route
+  }
   dict for {net wire} $held {
     $net clearGuides
   }
@@ -386,13 +390,11 @@ while {1} {
     foreach net $nets {
       if {[dict exists $routed $net]} {
         set touches 1
+        dict set again $net 1
       }
     }
     if {$touches} {
       incr markers
-      foreach net $nets {
-        dict set again $net 1
-      }
     }
   }
   close $file
@@ -410,11 +412,7 @@ while {1} {
   write_def $::env(RESULTS_DIR)/6_0_round_$round.def
   set patches [read_patches $::env(RESULTS_DIR)/6_0_round_$round.def]
   dict for {net flag} $again {
-    if {[dict exists $routed $net]} {
-      odb::dbWire_destroy [$net getWire]
-    } else {
-      release $net [net_pins $net]
-    }
+    odb::dbWire_destroy [$net getWire]
   }
   set routed $again
   incr round

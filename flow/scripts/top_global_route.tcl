@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
+source $::env(FLOW_SCRIPTS)/top_partition_halo.tcl
 
 # GLOBAL ROUTE
 # The stage keeps its result whatever the overflow left, which is reported,

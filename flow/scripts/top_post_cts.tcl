@@ -1,3 +1,34 @@
+# TREE CELLS BELOW THE MOUTHS
+# The tree builder put eleven cells of the register tree (clkbuf_1_0_1_clk_regs
+# among them) up to 97 um below the channel in the gap between u_bank1 and
+# u_bank2, below every register and every spare cluster, and so over 25 um
+# from the nearest spare of each type. They are lifted to the mouth, as the
+# placer's cells were, before the partitions' clock pins are balanced against
+# the tree.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sf_bank"} {
+    set channel_y [expr {max($channel_y, [[$inst getBBox] yMax])}]
+  }
+}
+set deep_y [expr {$channel_y - round($::env(GAP_MOUTH_DEPTH) * $dbu)}]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || ![$inst isPlaced]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y < $deep_y} {
+    $inst setLocation $x $deep_y
+    incr lifted
+  }
+}
+utl::info FLW 913 "$lifted tree cells lifted from deep in the gaps to y = [format %.1f [expr {double($deep_y) / $dbu}]] um"
+detailed_placement
+estimate_parasitics -placement
+
 # PARTITION CLOCK PINS
 # The tree builder delays the top's registers to the latest partition pin plus
 # its model's clock tree path, and leaves the other partitions' pins early. In

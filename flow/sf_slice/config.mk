@@ -70,9 +70,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place.tcl
-# The tree and its repair add about a fifth to the logic area after the
-# clusters are sized, so they are sized for 2.5% to keep 2% at the end.
-export SPARE_AREA_PCT = 2.5
+# The tree, its repair and the ECO stage's buffers add a fifth to the logic
+# area after the clusters are sized (2,719 to 3,273 um2 on the tile of the
+# views and clock-pin run), and the sizing counts each cluster's tie cell,
+# which the spare rule does not. Sized for 2.5%, the clusters ended at 2.00%,
+# so they are sized for 2.8%.
+export SPARE_AREA_PCT = 2.8
 # Spare clusters cover the rows from the gaps' mouths up, where the logic is.
 export SPARE_MIN_Y = 220
 # Port buffers of the south edge's ports stand this far below the channel.
@@ -131,6 +134,10 @@ export ROUTE_LAYER_ADJUSTMENTS = M2 0.35 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # any overflow left after 10 extra iterations (top_global_route.tcl), so
 # that its repair and the detailed router show where the channel is short.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -allow_congestion -verbose
+# The detailed route had 7 markers left after 36 passes and kept them through
+# pass 51, whose stubborn-tile passes took up to 10 minutes each, so the base
+# route stops at 40 passes and the ECO route starts from its markers.
+export DETAILED_ROUTE_END_ITERATION = 40
 
 # LAYOUT
 # The partitions' own layouts are merged into the tile's.
