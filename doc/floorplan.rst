@@ -487,7 +487,7 @@ After global placement the spare clusters are added on a grid over the channels 
 Below the mouths the gaps and the ring strip carry only the wires of the ring's output and of the partitions' scan ports on the south edge.
 Their port buffers are moved up to 6 um below the channel, the output buffers sized to ``BUFx8``, and the long nets between buffer and pin are kept from repair, so that no cell stands where no spare cell could reach it and no spare flop stands where no working flop shares its leaf.
 
-- The 55 clusters sit at a 19 um pitch, which gives 2.03% of the logic area (tile placement after this change, ``runs/2026-12-21-tile-channels.rst``).
+- The clusters are sized for 2.8% of the logic area at placement. The tree, its repair and the ECO stage add about a fifth to the logic area afterwards, and the sizing counts each cluster's tie cell, which the spare rule leaves out, so clusters sized for 2.5% ended at 2.00% (tile views clock record). The 79 clusters now sit at a 13 um pitch, 2.88% of 2,719 um2 at placement (tile halo record, ``runs/2026-12-23-tile-halo.rst``).
 - Chains 20 to 26 hold the ``clk`` flops, 635 to 637 each, and chain 27 the 169 ``ring_clk`` flops.
 - Each chain runs out from its pins on the west edge beside remap and back, and each synchroniser's second stage follows its first stage directly.
 - After the clock tree each chain keeps its flops but is stitched again leaf by leaf, latest leaf first (below).
@@ -501,6 +501,7 @@ The placer and the tree builder both measure a net by its bounding box, which ru
 
 - Before the tree every clock gate whose registers stand in more than one column gets a copy for each further column, placed among those registers, with the same clock, enable and test enable (``top_pre_cts.tcl``).
   Without this the snoop queue's entry clocks, whose registers fill both gaps beside ``u_bank1``, got leaves that crossed the bank.
+- Tree cells that the tree builder puts below the gaps' mouths are lifted to the mouth before the partitions' clock pins are balanced (``top_post_cts.tcl``), as the placer's cells are. The tile of the tile views clock record had eleven tree cells up to 97 um below the channel, below every register and spare cluster, 25 to 46.5 um from the nearest spare; the tile of the tile halo record lifted 58.
 - The spare flops are hung on the leaf of the nearest working flop, where the distance between two columns is taken through the channel (``top_post_cts.tcl``).
   No repeater is put on a leaf for them, since it would delay that leaf's working flops as well.
   The tile built by ``make signoff`` at 9bb1850 hung 35 spare flops from the deep gaps more than 60 um from their leaf and buffered every long clock net for them, which put 78 repeaters on trunks and working leaves and gave 257 ps of port skew (tile route record).
@@ -521,6 +522,7 @@ The placer and the tree builder both measure a net by its bounding box, which ru
   The tile's ECO route accepts up to 10 router violations (``ECO_ROUTE_VIOLATIONS``), so that its repaired layout reaches sign-off, which reports each one. It leaves 4: two M6 shorts at remap's east edge, where the route jogs on M6 between the M7 tracks over remap's edge, and two spacing markers at ``u_bank2``'s north-east corner. Blocking V6 or the edge M7 tracks along the partitions' east and west edges left 8 and 39 (tile ECO record, ECO stage at commit f61169e, blockage trials at 9e0271e).
   The stage then fails on any net left without a wire (``eco_finish.tcl``) and leaves spacing and end-of-line rules to sign-off's routing and DRC checks, because ``drt::check_drc`` reports markers there that sign-off does not (335 over the whole ECO-routed bank, 6 of them on nets that the route changed, where sign-off's routing and DRC checks pass).
   An earlier scratch layout that held every other net as special wiring was dropped, because the router checked no corner spacing or end of line against held wiring and each round left new violations beside it.
+- Before its global route the tile puts a 50 nm obstruction on M2 to M6 along each partition edge that has no pins on that layer (``top_partition_halo.tcl``). The banks' north edges keep M5 free for their pins, remap keeps M4 on its east and west edges and M5 on its south edge, and the banks' east and west edges keep M6 for the lanes. The last markers of the earlier routes were on wires that ran along or turned at those edges, which the partitions obstruct right up to the edge; with the strips the base route ended with 1 marker after 40 passes, where the route without them kept 7 from pass 36 on (tile halo record).
 - The tree's nets keep the default width and spacing, because the channel's tracks are the scarce resource there.
 
 The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floorplan.rst``), the second from the tile built by ``make signoff`` in the tile route run (``runs/2026-12-21-tile-route.rst``).
