@@ -108,10 +108,23 @@ Setup and hold on the base read worse than on the last base, on the views and fl
 
 The routed base of this run (``base/6_final.gds``, drawn by ``flow/scripts/gds_image.py``).
 
+ECO stage, first pass
+---------------------
+
+The ECO stage's first repair inserted 107 slew buffers and 156 hold buffers and sized 8 cells, and its route (40 passes, after a new global route of the tile) moved 1,765 nets, 1,129 of them neighbours. It ended with 3 markers, against 6 in the first pass of the last tile, and none between two nets::
+
+  [WARNING FLW-0973] the detailed router left 3 violations, at most 10 accepted, in eco/eco_route_drc.rpt
+  Short         obstruction net:u_return.expander_chain[207]  (185.544, 284.000) - (185.562, 284.050) on Layer M3
+  Short         obstruction net:net8183                       (185.724, 284.000) - (185.742, 284.050) on Layer M3
+  Metal Spacing obstruction net:u_return.queue_west[3]        (173.714, 280.791) - (173.731, 280.809) on Layer M2
+
+All three are wires of the top against routing obstructions at the mouth between ``u_bank1`` and ``u_bank2``, at the height of the banks' north edges; no two nets touch. Which obstruction each one meets (a halo strip or a bank's own) was not read, and LVS was not run on this layout.
+The second repair, on the parasitics extracted after the first, found 31 slew misses (8 buffers) and inserted 18 hold buffers, and ended at +9.3 ps of setup and +5.2 ps of hold on the views before its route.
+
 Not run or not judged
 ---------------------
 
-- The tile's ECO stage was still routing its first pass when this record was written: its route had 115 markers after 12 of its 40 passes, which took 20 minutes against 26 minutes for all 40 on the last tile. The ECO layout, the tile's sign-off, LVS, flat timing of the ECO layout, revision B's tile on this base and the project's other scripts on this tile were therefore not run, and ``signoff/pending`` keeps the last ECO layout's figures for them, marked as such.
+- The tile's ECO stage was still routing its second pass when this record was written (4 markers after 16 of its 40 passes). The ECO layout, the tile's sign-off, LVS, flat timing of the ECO layout, revision B's tile on this base and the project's other scripts on this tile were therefore not run, and ``signoff/pending`` keeps the last judged ECO layout's figures for them, marked as such.
 - The halos were judged on one global and detailed route of a copy of the first try's database and on this run's base route, not yet through the ECO route.
 - The new messages FLW-0913 to FLW-0915 are information only; no guard was added.
 - The tile's sign-off power figure of the last run (5.93 mW in ``runs/signoff.csv`` against 146.45 mW in the release) equals the top's own cells (about 4.1 mW) plus remap's own run (1.80 mW), with no bank power. Sign-off adds each hardened block's power from that block's own run, and the bank's sign-off was run again only after the tile's, because the bank's ECO stage had rerun; an earlier tile report on disk shows the same split (5.62 mW, of which 1.80 mW macros). The banks' figure (35.2 mW each) is in their finished run now, so the tile's next sign-off should read about 146 mW again; that was not run here.
