@@ -124,7 +124,10 @@ The second repair, on the parasitics extracted after the first, found 31 slew mi
 Not run or not judged
 ---------------------
 
-- The tile's ECO stage was still routing its second pass when this record was written (4 markers after 16 of its 40 passes). The ECO layout, the tile's sign-off, LVS, flat timing of the ECO layout, revision B's tile on this base and the project's other scripts on this tile were therefore not run, and ``signoff/pending`` keeps the last judged ECO layout's figures for them, marked as such.
+- The ECO stage's second route ended with 1 marker after 40 passes, an M5 short between two nets at ``u_bank2``'s north-west corner, where the banks' pins keep M5 free of the halo; LVS is expected to see it. Its layout's threshold swaps and GDS were still running when this record was written, so the tile's sign-off, LVS, flat timing of the ECO layout, revision B's tile on this base and the project's other scripts on this tile were not run, and ``signoff/pending`` keeps the last judged ECO layout's figures for them::
+
+    Short net:_01434_ net:u_return.queue_west[55] (185.424, 283.813) - (185.448, 284.214) on Layer M5
+
 - The halos were judged on one global and detailed route of a copy of the first try's database and on this run's base route, not yet through the ECO route.
 - The new messages FLW-0913 to FLW-0915 are information only; no guard was added.
 - The tile's sign-off power figure of the last run (5.93 mW in ``runs/signoff.csv`` against 146.45 mW in the release) equals the top's own cells (about 4.1 mW) plus remap's own run (1.80 mW), with no bank power. Sign-off adds each hardened block's power from that block's own run, and the bank's sign-off was run again only after the tile's, because the bank's ECO stage had rerun; an earlier tile report on disk shows the same split (5.62 mW, of which 1.80 mW macros). The banks' figure (35.2 mW each) is in their finished run now, so the tile's next sign-off should read about 146 mW again; that was not run here.

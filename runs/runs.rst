@@ -460,10 +460,10 @@ Overflow is the global router's, and DRC the detailed router's count.
    * - `tile halo <2026-12-23-tile-halo.rst>`_, 50 nm halos on M2 to M6 along the partitions' edges without pins, tree cells lifted out of the deep gaps, spares sized for 2.8%, base route of 40 passes
      - ba93127
      - sf_slice
-     - routed base and the ECO stage's first pass (first try without halos stopped in the detailed route at 7 markers); second ECO pass still running when recorded
+     - routed base and the ECO stage's first pass (first try without halos stopped in the detailed route at 7 markers); ECO routes of both passes, not yet judged by sign-off
      - base -40.3 on the views, -36.5 flat
      - -56.7 flat
      - base -74.9 flat at SS, -50.5 at FF
      - 610 after repair (first try 670)
-     - base 1 (first try 7 at pass 51); ECO first pass 3, none between nets
+     - base 1 (first try 7 at pass 51); ECO first pass 3, none between nets; second pass 1 (M5 short)
      - 125,637 (die)
