@@ -131,3 +131,8 @@ Not run or not judged
 - The halos were judged on one global and detailed route of a copy of the first try's database and on this run's base route, not yet through the ECO route.
 - The new messages FLW-0913 to FLW-0915 are information only; no guard was added.
 - The tile's sign-off power figure of the last run (5.93 mW in ``runs/signoff.csv`` against 146.45 mW in the release) equals the top's own cells (about 4.1 mW) plus remap's own run (1.80 mW), with no bank power. Sign-off adds each hardened block's power from that block's own run, and the bank's sign-off was run again only after the tile's, because the bank's ECO stage had rerun; an earlier tile report on disk shows the same split (5.62 mW, of which 1.80 mW macros). The banks' figure (35.2 mW each) is in their finished run now, so the tile's next sign-off should read about 146 mW again; that was not run here.
+
+.. image:: sf_slice_halo_eco.png
+   :width: 480
+
+The tile's ECO layout of this run (``eco/6_final.gds`` after both passes, drawn by ``flow/scripts/gds_image.py``), not yet judged by sign-off.
