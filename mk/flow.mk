@@ -245,7 +245,8 @@ top_CTS_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,pre_cts.tcl top_pre_cts.tcl top
 top_CTS_REPAIR_SCRIPT := $(FLOW_SCRIPT_DIR)/top_cts_repair.tcl
 top_ROUTE_HOOKS := $(addprefix $(FLOW_SCRIPT_DIR)/,route_layers.tcl top_route_layers.tcl top_global_route.tcl top_guide_check.tcl top_port_clocks.tcl top_partition_halo.tcl)
 top_GRT_SCRIPT := $(FLOW_SCRIPT_DIR)/top_global_route.tcl
-top_CORES ?= 8
+# The tile is built alone, after the partitions, so it takes most of the cores.
+top_CORES ?= 12
 top_ECO_REPAIR := 1
 top_ECO_SECOND_PASS := 1
 top_ECO_HOOKS := $(FLOW_SCRIPT_DIR)/top_eco_parasitics.tcl
