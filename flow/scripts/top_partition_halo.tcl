@@ -1,14 +1,16 @@
 # PARTITION HALOS
-# The partitions obstruct M1 to M6 up to their edges, and the tile's route
-# left its last markers on wires that ran along or turned at those edges:
-# spacing to u_bank2's north-west corner on M2, M4 and M5, and M6 shorts into
-# remap's east edge where the route dropped from M7 to its pins. A strip of
-# 50 nm on each layer along each edge keeps the top's wires clear of them. On
-# a layer that has pins on an edge (M5 on the banks' north edges, M4 on
-# remap's east and west edges and M5 on its south edge) the strip covers only
-# the ends of that edge, up to 0.5 um short of the outer pins, because with
-# the whole edge left open the route still shorted two nets on M5 across
-# u_bank2's north-west corner. The banks' east and west edges keep no strip on
+# A partition's abstract obstructs M1 to M6 only over its core, so a band of
+# about 0.5 um between the core and the outline stays open on the banks' west,
+# east and south edges and on remap's north edge. The tile's route used those
+# bands: three nets crossed remap along its north edge on M2, and the last
+# markers at u_bank2's north-west corner were top wires up to 0.5 um inside
+# the bank. Each edge therefore gets an obstruction on M2 to M6 from 50 nm
+# outside the outline to the abstract's own obstruction. A band wider than
+# 1 um is an opening that the partition leaves on purpose (the banks' M6
+# lanes) and gets only the 50 nm outside. On a layer that has pins on an edge
+# (M5 on the banks' north edges, M4 on remap's east and west edges and M5 on
+# its south edge) the strip covers only the ends of that edge, up to 0.5 um
+# short of the outer pins. The banks' east and west edges keep no strip on
 # M6, where the lanes cross.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -16,6 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(0.05 * $dbu)}]
 set pin_reach [expr {round(0.1 * $dbu)}]
 set pin_clearance [expr {round(0.5 * $dbu)}]
+set widest_band [expr {round(1.0 * $dbu)}]
 
 set die [$block getDieArea]
 
@@ -25,8 +28,37 @@ foreach inst [$block getInsts] {
   if {![$master isBlock]} {
     continue
   }
+  if {[$inst getOrient] ne "R0"} {
+    utl::error FLW 916 "[$inst getName] is placed [$inst getOrient], and its abstract's bands are read for R0 only"
+  }
   set box [$inst getBBox]
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+
+  # Open bands between the outline and the abstract's obstruction, by layer
+  set bands {}
+  foreach layer {M2 M3 M4 M5 M6} {
+    set obstructed 0
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {!$obstructed} {
+        lassign [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] ox0 oy0 ox1 oy1
+        set obstructed 1
+      } else {
+        set ox0 [expr {min($ox0, [$obstruction xMin])}]
+        set oy0 [expr {min($oy0, [$obstruction yMin])}]
+        set ox1 [expr {max($ox1, [$obstruction xMax])}]
+        set oy1 [expr {max($oy1, [$obstruction yMax])}]
+      }
+    }
+    if {!$obstructed} {
+      utl::error FLW 917 "[$master getName] has no obstruction on $layer"
+    }
+    foreach {edge band} [list W $ox0 E [expr {[$master getWidth] - $ox1}] S $oy0 N [expr {[$master getHeight] - $oy1}]] {
+      dict set bands $layer,$edge [expr {$band <= $widest_band ? $band : 0}]
+    }
+  }
 
   # Pin spans by layer and edge
   set pinned {}
@@ -62,11 +94,15 @@ foreach inst [$block getInsts] {
 
   # Strips
   foreach layer {M2 M3 M4 M5 M6} {
+    set west [dict get $bands $layer,W]
+    set east [dict get $bands $layer,E]
+    set south [dict get $bands $layer,S]
+    set north [dict get $bands $layer,N]
     foreach {edge sx0 sy0 sx1 sy1} [list \
-        N [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $halo}] \
-        S [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] $y0 \
-        W [expr {$x0 - $halo}] $y0 $x0 $y1 \
-        E $x1 $y0 [expr {$x1 + $halo}] $y1] {
+        N [expr {$x0 - $halo}] [expr {$y1 - $north}] [expr {$x1 + $halo}] [expr {$y1 + $halo}] \
+        S [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y0 + $south}] \
+        W [expr {$x0 - $halo}] $y0 [expr {$x0 + $west}] $y1 \
+        E [expr {$x1 - $east}] $y0 [expr {$x1 + $halo}] $y1] {
       if {[$master getName] eq "sf_bank" && $layer eq "M6" && $edge in {E W}} {
         continue
       }
@@ -100,6 +136,13 @@ foreach inst [$block getInsts] {
     lassign [dict get $pinned $key] low high
     lappend spans [format "%s %.3f-%.3f" [string map {, " "} $key] [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
   }
+  set open {}
+  foreach key [lsort [dict keys $bands]] {
+    if {[dict get $bands $key] > 0} {
+      lappend open [format "%s %.3f" [string map {, " "} $key] [expr {double([dict get $bands $key]) / $dbu}]]
+    }
+  }
   utl::info FLW 914 "[$inst getName]: pins on [join $spans {, }] um, halo there only beyond them"
+  utl::info FLW 918 "[$inst getName]: open bands closed on [join $open {, }] um"
 }
 utl::info FLW 915 "$strips halo strips around the partitions"
