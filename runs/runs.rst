@@ -467,3 +467,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 610 after repair (first try 670)
      - base 1 (first try 7 at pass 51); ECO first pass 3, none between nets; second pass 1 (M5 short)
      - 125,637 (die)
+   * - `tile rebuild <2026-12-24-tile-rebuild.rst>`_, every level from an empty build folder; halo strips at the ends of pinned edges, tile flow on 12 threads
+     - ef52d4b
+     - sf_slice
+     - partitions signed off again (figures unchanged); tile routed base and the ECO stage's first pass; second ECO route unfinished, not judged by sign-off
+     - base +1.4 on the views, +2.5 flat; after the first ECO route -76.7 on the views, +6.9 after the second repair
+     - 0.0 flat (base)
+     - base -45.1 flat at SS, -26.1 at FF; +5.1 on the views after the second repair
+     - 675 after repair; 653 with the partitions' open bands closed (global route only)
+     - base 6 (M2 wires against strips at remap's north corners); ECO first pass 6, the same
+     - 125,637 (die)
