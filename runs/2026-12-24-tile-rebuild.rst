@@ -110,7 +110,7 @@ The routed base of this run (``base/6_final.gds``, drawn by ``flow/scripts/gds_i
 Not run or not judged
 ---------------------
 
-- The ECO stage's second route was still running when this record was written (66 markers after its fifth pass, from 1,193 after its first), and so were the rest of ``make signoff``: the tile's hand-off views, revision B's remap and tile, the sign-off runs of the tile and of both revision B levels, the project's own scripts and flat timing of the ECO layout, and revision B's gate counts and base-layer XOR. None of these was judged in this record, and ``signoff/pending`` keeps the last judged figures for them.
+- The ECO stage's second route had 8 markers after its 40th pass, from 1,193 after its first (read from its log, not from its report, which was not yet written), and its layout's finish and GDS, and the rest of ``make signoff``, were still running when this record was written: the tile's hand-off views, revision B's remap and tile, the sign-off runs of the tile and of both revision B levels, the project's own scripts and flat timing of the ECO layout, and revision B's gate counts and base-layer XOR. None of these was judged in this record, and ``signoff/pending`` keeps the last judged figures for them.
 - The closed bands were judged on one global route of a copy of this run's database, not in a detailed route, LVS or sign-off.
 - The six markers are wires of the top against the tile's own halo strips, where no two nets touch. Whether the three nets' M2 wires inside remap's north band meet any of remap's own shapes in the merged GDS was not read; LVS and DRC of this layout were not run.
 - The time of a whole ``make signoff`` from an empty folder was not measured, since the run did not end in this record.
