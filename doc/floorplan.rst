@@ -522,7 +522,7 @@ The placer and the tree builder both measure a net by its bounding box, which ru
   The tile's ECO route accepts up to 10 router violations (``ECO_ROUTE_VIOLATIONS``), so that its repaired layout reaches sign-off, which reports each one. It leaves 4: two M6 shorts at remap's east edge, where the route jogs on M6 between the M7 tracks over remap's edge, and two spacing markers at ``u_bank2``'s north-east corner. Blocking V6 or the edge M7 tracks along the partitions' east and west edges left 8 and 39 (tile ECO record, ECO stage at commit f61169e, blockage trials at 9e0271e).
   The stage then fails on any net left without a wire (``eco_finish.tcl``) and leaves spacing and end-of-line rules to sign-off's routing and DRC checks, because ``drt::check_drc`` reports markers there that sign-off does not (335 over the whole ECO-routed bank, 6 of them on nets that the route changed, where sign-off's routing and DRC checks pass).
   An earlier scratch layout that held every other net as special wiring was dropped, because the router checked no corner spacing or end of line against held wiring and each round left new violations beside it.
-- A partition's abstract obstructs M1 to M6 only over its core, which leaves a band between the core and the outline open to the top's router: 0.54 um on the banks' west edges, 0.564 um on their east edges, 0.517 um on their south edges and 0.577 um on remap's north edge. Before its global route the tile closes each band and adds a 50 nm strip outside each edge, on M2 to M6 (``top_partition_halo.tcl``). A band wider than 1 um is an opening that the partition leaves on purpose (the banks' M6 lanes in their north part) and gets only the outer strip. Where an edge has pins on a layer (M5 on the banks' north edges, M4 on remap's east and west edges and M5 on its south edge), the strip on that layer covers only the two ends of the edge, up to 0.5 um short of the outer pins. The banks' east and west edges keep M6 for the lanes. The routes that decided this are in the tile halo record and the tile rebuild record: with outer strips alone the last markers were top wires inside those bands, an M5 short 0.1 um inside ``u_bank2``'s west edge and three nets crossing remap along its north edge on M2.
+- A partition's abstract obstructs M1 to M6 only over its core, which leaves a band between the core and the outline open to the top's router: 0.54 um on the banks' west edges, 0.564 um on their east edges, 0.517 um on their south edges and 0.577 um on remap's north edge. Before its global route the tile closes each band and adds a 50 nm strip outside each edge, on M2 to M6 (``top_partition_halo.tcl``). A band wider than 1 um is an opening that the partition leaves on purpose (the banks' M6 lanes in their north part) and gets only the outer strip. Where an edge has pins on a layer (M5 on the banks' north edges, M4 on remap's east and west edges and M5 on its south edge), the strip on that layer covers only the two ends of the edge, up to 0.5 um short of the outer pins. The banks' east and west edges keep M6 for the lanes. The routes that decided this are in the tile halo record (commit ba93127) and the tile rebuild record (commit ef52d4b, bands closed at commit 882ea4e): with outer strips alone the last markers were top wires inside those bands, an M5 short 0.1 um inside ``u_bank2``'s west edge and three nets crossing remap along its north edge on M2.
 - The tree's nets keep the default width and spacing, because the channel's tracks are the scarce resource there.
 
 The first column comes from the tile floorplan run (``runs/2026-12-21-tile-floorplan.rst``), the second from the tile built by ``make signoff`` in the tile route run (``runs/2026-12-21-tile-route.rst``).

@@ -50,6 +50,11 @@ The banks' abstracts leave the same kind of band: 0.54 um on their west edges, 0
   [INFO FLW-0918] u_bank2: open bands closed on M2 E 0.564, M2 S 0.517, M2 W 0.540, ... M6 W 0.540 um
   [INFO FLW-0918] u_remap: open bands closed on M2 N 0.577, M3 N 0.577, M4 N 0.577, M5 N 0.577, M6 N 0.577 um
 
+The script stops if a partition is placed in any orientation but R0 (FLW-0916) or if its abstract has no obstruction on one of the layers (FLW-0917). Both were seen to stop once, on a small layout of one block read from a hand-written abstract, placed MY and then with its M6 obstruction left out::
+
+  [ERROR FLW-0916] u_bank2 is placed MY, and its abstract's bands are read for R0 only
+  [ERROR FLW-0917] fakeblock has no obstruction on M6
+
 On a copy of this run's ``5_1_grt.odb``, one global route with the run's strips gave 658 wires over capacity, and one with the strips removed and the bands closed gave 653, so the closed bands cost the global route nothing. That change was judged at global route only; this run's layouts were made without it.
 
 On the routed base ``scripts/spare_rule sf_slice`` passes: 74.9 um2 of spares, 2.34% of 3,205.8 um2, and no logic cell beyond 25 um of any spare type (farthest ``wire6904`` at 23.4 um); every spare flop is on a clock net with working flops.
@@ -114,4 +119,5 @@ Not run or not judged
 - The closed bands were judged on one global route of a copy of this run's database, not in a detailed route, LVS or sign-off.
 - The six markers are wires of the top against the tile's own halo strips, where no two nets touch. Whether the three nets' M2 wires inside remap's north band meet any of remap's own shapes in the merged GDS was not read; LVS and DRC of this layout were not run.
 - The time of a whole ``make signoff`` from an empty folder was not measured, since the run did not end in this record.
+- No mutant run was made beyond the partitions' sign-off. Its two bank survivors (24, ``rst_n`` stuck at 1 for ``update_valid``, and 27, ``opcode[2]`` stuck at 0 in the upgrade compare) are the ones that *Snoop-filter slice verification*, section Surviving mutants, explains as changing nothing at the ports; no test was added for them in this run.
 - Port skew, clock-pin slew and signal slew at the tile were not worked on; the global-route stage's spread of port register clock arrivals (614.0 to 982.6 ps at SS) says that port skew is still missed.

@@ -12,7 +12,7 @@ The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged 
 
 Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` (release record, commit b546d5c). Revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
 
-The design is **not signed off**. Release 1.0 (git tag `v1.0`) is made from the best routed databases with its misses listed, as the requirements allow after three attempts at each. One `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit b546d5c rebuilt every level of both revisions in 3 hours 27 minutes, with every figure equal to the tile ECO record's, and gave SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF OPEN for the tile and revision B's tile (release record). `signoff run --release` at commit f650a4f, on that build, gives SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF FAIL for both tiles, on the items that stand in `signoff/pending`: 4 router violations at remap's east edge and `u_bank2`'s corner, which the tile's ECO stage accepts so that its repaired layout is judged; port skew of 150 ps against 56; clock-pin slew of 90.7 ps against 60 on 11 pins; and signal slew of 478 ps against 320 on 22 pins. The tile's setup (+2.7 ps) and hold (+5.2 ps) are met on its views, but flat timing misses by 67.0 ps setup and 65.3 ps hold, because the views read the paths into the partitions too well (tile ECO record). After the release, the partitions' views take their setup values at a 100 ps input slew, with that slew as each data input's limit, and each partition's clock pin gets delay buffers up to the top's mean clock arrival. On the tile's new ECO layout (tile views clock record, scripts of commit 51002a6) flat timing reads +2.5 ps of setup and +10.1 ps of hold at SS, and at worst -6.4 ps of hold at FF in shift, and the tile's sign-off slack passes, but the router left 7 violations with 4 shorts at `u_bank1`'s corner, which LVS fails on, and 46 pins over the slew limit. Revision B's tile failed to build on that layout (its ECO route stopped with DRT-0218 on a return-bus net in its second round, which now routes on its first guides). The tile is now routed with obstruction strips around the partitions, its tree cells kept out of the deep gaps and its spares sized for 2.8% (tile halo record). Rebuilt from an empty build folder, both partitions gave SIGNOFF PASS again with every recorded figure unchanged, and the tile's routed base passes the spare rule and flat setup (+2.5 ps) but keeps 6 router markers, where three nets crossed remap inside a 0.577 um band between its core and outline that its abstract leaves open (tile rebuild record). The banks leave such bands too, and the tile now closes them, which so far is judged at global route only. No sign-off run has judged the tile's ECO layout since the tile views clock record, so the table below gives release 1.0. The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. Release 1.0 (git tag `v1.0`) is made from the best routed databases with its misses listed, as the requirements allow after three attempts at each. One `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit b546d5c rebuilt every level of both revisions in 3 hours 27 minutes, with every figure equal to the tile ECO record's, and gave SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF OPEN for the tile and revision B's tile (release record). `signoff run --release` at commit f650a4f, on that build, gives SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF FAIL for both tiles, on the items that stand in `signoff/pending`: 4 router violations at remap's east edge and `u_bank2`'s corner, which the tile's ECO stage accepts so that its repaired layout is judged; port skew of 150 ps against 56; clock-pin slew of 90.7 ps against 60 on 11 pins; and signal slew of 478 ps against 320 on 22 pins. The tile's setup (+2.7 ps) and hold (+5.2 ps) are met on its views, but flat timing misses by 67.0 ps setup and 65.3 ps hold, because the views read the paths into the partitions too well (tile ECO record). After the release, the partitions' views take their setup values at a 100 ps input slew, with that slew as each data input's limit, and each partition's clock pin gets delay buffers up to the top's mean clock arrival. On the tile's new ECO layout (tile views clock record, scripts of commit 51002a6) flat timing reads +2.5 ps of setup and +10.1 ps of hold at SS, and at worst -6.4 ps of hold at FF in shift, and the tile's sign-off slack passes, but the router left 7 violations with 4 shorts at `u_bank1`'s corner, which LVS fails on, and 46 pins over the slew limit. Revision B's tile failed to build on that layout (its ECO route stopped with DRT-0218 on a return-bus net in its second round, which now routes on its first guides). The tile is now routed with obstruction strips around the partitions, its tree cells kept out of the deep gaps and its spares sized for 2.8% (tile halo record). Rebuilt from an empty build folder, both partitions gave SIGNOFF PASS again with every recorded figure unchanged, and the tile's routed base passes the spare rule and flat setup (+2.5 ps) but keeps 6 router markers, where three nets crossed remap inside a 0.577 um band between its core and outline that its abstract leaves open (tile rebuild record, partitions at commit d6dee7a, tile at commit ef52d4b). The banks leave such bands too, and the tile closes them since commit 882ea4e, which so far is judged at global route only. No sign-off run has judged the tile's ECO layout since the tile views clock record, so the table below gives release 1.0. The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
 
 ## Targets and results
 
