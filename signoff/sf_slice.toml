@@ -119,7 +119,13 @@ reason = "the access and its answer are held steady from before the request or a
 
 [[crossing]]
 scheme = "static"
-from = ["u_remap.cfg_rdata", "u_remap.mr_status[2]"]
+from = [
+  "u_remap.cfg_rdata[9]", "u_remap.cfg_rdata[10]", "u_remap.cfg_rdata[11]", "u_remap.cfg_rdata[12]", "u_remap.cfg_rdata[13]", "u_remap.cfg_rdata[14]",
+  "u_remap.cfg_rdata[15]", "u_remap.cfg_rdata[16]", "u_remap.cfg_rdata[17]", "u_remap.cfg_rdata[18]", "u_remap.cfg_rdata[19]", "u_remap.cfg_rdata[20]",
+  "u_remap.cfg_rdata[21]", "u_remap.cfg_rdata[22]", "u_remap.cfg_rdata[23]", "u_remap.cfg_rdata[24]", "u_remap.cfg_rdata[25]", "u_remap.cfg_rdata[26]",
+  "u_remap.cfg_rdata[27]", "u_remap.cfg_rdata[28]", "u_remap.cfg_rdata[29]", "u_remap.cfg_rdata[30]", "u_remap.cfg_rdata[31]",
+  "u_remap.mr_status[2]",
+]
 reason = "remap drives read bits 31 to 9 and status bit 2 as constant 0 (its own structure allowances), and its timing view gives a constant output no clock"
 
 [files]

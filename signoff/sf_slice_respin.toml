@@ -59,9 +59,9 @@ output_ns = [0.0, 4.0]
 load_ff = 10
 
 # PARTITIONS
-# The base banks and revision B's remap. The tile is timed on remap's base
-# views, whose ports and budgets the respin keeps, and remap is judged at its
-# own level by its respin configuration.
+# The base banks and revision B's remap, whose views are written from its
+# routed database by its hand-off. Remap is judged at its own level by its
+# respin configuration.
 [[macro]]
 name = "fakeram_256x128"
 model = ["build/respin/tb/models/fakeram_upset_pkg.sv", "build/respin/tb/models/fakeram_256x128.sv"]
@@ -74,9 +74,9 @@ lib = { slow = "build/views/sf_bank/sf_bank_slow.lib", typical = "build/views/sf
 
 [[macro]]
 name = "sf_remap"
-lef = "build/views/sf_remap/sf_remap.lef"
+lef = "build/handoff/respin/sf_remap/sf_remap.lef"
 gds = "build/flow/sf_remap/results/asap7/sf_remap/respin/6_final.gds"
-lib = { slow = "build/views/sf_remap/sf_remap_slow.lib", typical = "build/views/sf_remap/sf_remap_typical.lib", fast = "build/views/sf_remap/sf_remap_fast.lib" }
+lib = { slow = "build/handoff/respin/sf_remap/sf_remap_slow.lib", typical = "build/handoff/respin/sf_remap/sf_remap_typical.lib", fast = "build/handoff/respin/sf_remap/sf_remap_fast.lib" }
 report = "build/signoff/sf_remap_respin/report.json"
 
 [[allow]]
@@ -119,7 +119,13 @@ reason = "the access and its answer are held steady from before the request or a
 
 [[crossing]]
 scheme = "static"
-from = ["u_remap.cfg_rdata", "u_remap.mr_status[2]"]
+from = [
+  "u_remap.cfg_rdata[9]", "u_remap.cfg_rdata[10]", "u_remap.cfg_rdata[11]", "u_remap.cfg_rdata[12]", "u_remap.cfg_rdata[13]", "u_remap.cfg_rdata[14]",
+  "u_remap.cfg_rdata[15]", "u_remap.cfg_rdata[16]", "u_remap.cfg_rdata[17]", "u_remap.cfg_rdata[18]", "u_remap.cfg_rdata[19]", "u_remap.cfg_rdata[20]",
+  "u_remap.cfg_rdata[21]", "u_remap.cfg_rdata[22]", "u_remap.cfg_rdata[23]", "u_remap.cfg_rdata[24]", "u_remap.cfg_rdata[25]", "u_remap.cfg_rdata[26]",
+  "u_remap.cfg_rdata[27]", "u_remap.cfg_rdata[28]", "u_remap.cfg_rdata[29]", "u_remap.cfg_rdata[30]", "u_remap.cfg_rdata[31]",
+  "u_remap.mr_status[2]",
+]
 reason = "remap drives read bits 31 to 9 and status bit 2 as constant 0 (its own structure allowances), and its timing view gives a constant output no clock"
 
 # LAYOUT
