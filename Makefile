@@ -74,9 +74,11 @@ signoff-layouts:
 	$(MAKE) --no-print-directory handoff-sf_bank handoff-sf_remap
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory handoff-sf_slice
-	$(MAKE) --no-print-directory respin respin-remap-synth respin-top-synth
+	$(MAKE) --no-print-directory respin respin-remap-synth
 	$(MAKE) --no-print-directory respin-remap-eco
-	$(MAKE) --no-print-directory respin-top-eco
+	$(MAKE) --no-print-directory respin-handoff-sf_remap
+	$(MAKE) --no-print-directory respin-top-synth respin-top-eco
+	$(MAKE) --no-print-directory respin-handoff-sf_slice
 
 signoff-runs:
 	mkdir -p $(BUILD)/signoff
@@ -96,5 +98,5 @@ signoff-runs:
 signoff: signoff-layouts
 	status=0; \
 	$(MAKE) --no-print-directory signoff-runs || status=1; \
-	$(MAKE) --no-print-directory -k checks flat-timing respin-remap-checks respin-top-checks || status=1; \
+	$(MAKE) --no-print-directory -k checks flat-timing flat-timing-respin respin-remap-checks respin-top-checks || status=1; \
 	exit $$status

@@ -114,23 +114,40 @@ respin-remap-timing: $(REMAP_RESPIN)/6_final.gds
 	$(remap_RESPIN_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/respin_timing.tcl RUN_LOG_NAME_STEM=respin_timing
 	grep -h RESPIN_TIMING $(remap_WORK)/logs/asap7/sf_remap/eco/respin_timing.log $(remap_WORK)/logs/asap7/sf_remap/respin/respin_timing.log
 
+# Revision B timed flat, from its remap's and tile's final netlists and
+# parasitics with the base banks'. The reserve that the two changes spend is
+# reported but not judged.
+FLAT_RESPIN := $(CHECK_WORK)/flat_respin
+.PHONY: flat-timing-respin
+flat-timing-respin:
+	rm -rf $(FLAT_RESPIN)/results
+	mkdir -p $(addprefix $(FLAT_RESPIN)/results/,sf_bank sf_remap sf_slice)
+	for file in 6_final.v 6_final.spef; do \
+	  ln -s $(bank_ECO_RESULTS)/$$file $(FLAT_RESPIN)/results/sf_bank/$$file; \
+	  ln -s $(REMAP_RESPIN)/$$file $(FLAT_RESPIN)/results/sf_remap/$$file; \
+	  ln -s $(TOP_RESPIN)/$$file $(FLAT_RESPIN)/results/sf_slice/$$file; \
+	done
+	scripts/flat_timing --respin --results $(FLAT_RESPIN)/results --threads $(FLAT_TIMING_THREADS) --work $(FLAT_RESPIN)/work
+
 # TOP LAYOUT
 # Change 1 at the top: two XOR2 spares in front of bits 1:0 of u_return's line
 # register, on the tile's final layout, as a flow variant of its own. The tile
-# is built on remap's base views, whose ports and budgets the respin keeps,
-# and its GDS merges revision B's remap with the base banks. The patched top
-# is synthesised there too, as the reference for equivalence.
+# reads revision B's remap views (HAND-OFF VIEWS below), written from its
+# routed database, and its GDS merges revision B's remap with the base banks.
+# The patched top is synthesised there too, as the reference for equivalence.
 TOP_BASE := $(top_ECO_RESULTS)
 TOP_RESPIN := $(top_WORK)/results/asap7/sf_slice/respin
 TOP_RESPIN_GDS := $(bank_ECO_RESULTS)/6_final.gds $(REMAP_RESPIN)/6_final.gds
-top_RESPIN_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=respin,$(top_ORFS)) ADDITIONAL_GDS='$(TOP_RESPIN_GDS)'
+REMAP_RESPIN_VIEWS := $(HANDOFF)/respin/sf_remap
+REMAP_RESPIN_VIEW_FILES := $(REMAP_RESPIN_VIEWS)/sf_remap.lef $(foreach corner,$(VIEW_CORNERS),$(REMAP_RESPIN_VIEWS)/sf_remap_$(corner).lib)
+top_RESPIN_ORFS = $(subst FLOW_VARIANT=base,FLOW_VARIANT=respin,$(top_ORFS)) ADDITIONAL_GDS='$(TOP_RESPIN_GDS)' SF_REMAP_VIEWS=$(REMAP_RESPIN_VIEWS)
 TOP_RESPIN_SOURCES := $(patsubst rtl/%,$(CURDIR)/$(RESPIN)/rtl/%,$(filter-out rtl/sf_bank% rtl/sf_remap% rtl/sf_sram.sv,$(call flow_sources,sf_slice)))
 
 .PHONY: respin-top-synth respin-top-eco
 
 respin-top-synth: $(TOP_RESPIN)/1_2_yosys.v
 
-$(TOP_RESPIN)/1_2_yosys.v: $(RESPIN)/design.json
+$(TOP_RESPIN)/1_2_yosys.v: $(RESPIN)/design.json $(REMAP_RESPIN_VIEW_FILES)
 	$(top_RESPIN_ORFS) VERILOG_FILES='$(TOP_RESPIN_SOURCES)' do-yosys-canonicalize do-yosys
 
 # The route reads cut-back cell LEFs and its DEF is finished as remap's is
@@ -141,7 +158,7 @@ respin-top-eco: $(TOP_RESPIN)/6_final.gds
 
 TOP_RESPIN_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,respin_top.tcl respin_finish.tcl respin_geometry.tcl respin_access_lef.py)
 
-$(TOP_RESPIN)/6_final.gds: $(TOP_BASE)/6_final.def $(REMAP_RESPIN)/6_final.gds $(TOP_RESPIN_SCRIPTS)
+$(TOP_RESPIN)/6_final.gds: $(TOP_BASE)/6_final.def $(REMAP_RESPIN)/6_final.gds $(REMAP_RESPIN_VIEW_FILES) $(TOP_RESPIN_SCRIPTS)
 	mkdir -p $(TOP_RESPIN)
 	cp $(TOP_BASE)/6_final.def $(TOP_RESPIN)/6_0_base.def
 	cp $(TOP_BASE)/6_1_fill.sdc $(TOP_RESPIN)/6_0_base.sdc
@@ -167,6 +184,10 @@ respin-top-xor: $(TOP_RESPIN)/6_final.gds
 # tile, written from their own routed databases. The banks are unchanged, and
 # their base views serve both revisions.
 RESPIN_HANDOFF := $(HANDOFF)/respin
+
+# Revision B's remap views are made by its hand-off, which the tile waits for.
+$(REMAP_RESPIN_VIEW_FILES):
+	@test -s $@ || { echo "$@ is missing: make respin-handoff-sf_remap first"; exit 1; }
 
 # Every run that reads the SPEF must log no warning on its lines.
 # $(1) design, $(2) ORFS command, $(3) results folder, $(4) config folder

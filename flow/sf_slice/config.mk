@@ -12,8 +12,12 @@ export PLATFORM = asap7
 # exists only inside the banks.
 PARTITIONS = sf_bank sf_remap
 PARTITION_RTL = $(foreach partition,$(PARTITIONS),$(PROJECT_DIR)/rtl/$(partition).sv $(wildcard $(PROJECT_DIR)/rtl/$(partition)_*.sv)) $(PROJECT_DIR)/rtl/sf_sram.sv
-export ADDITIONAL_LEFS = $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition).lef)
-export ADDITIONAL_LIBS = $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_slow.lib)
+# Revision B's tile reads revision B's remap views from their own folder.
+export SF_BANK_VIEWS = $(VIEWS_DIR)/sf_bank
+export SF_REMAP_VIEWS ?= $(VIEWS_DIR)/sf_remap
+PARTITION_VIEWS = $(SF_BANK_VIEWS)/sf_bank $(SF_REMAP_VIEWS)/sf_remap
+export ADDITIONAL_LEFS = $(addsuffix .lef,$(PARTITION_VIEWS))
+export ADDITIONAL_LIBS = $(addsuffix _slow.lib,$(PARTITION_VIEWS))
 
 # SOURCES
 export VERILOG_FILES ?= $(filter-out $(PARTITION_RTL),$(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)))
@@ -27,8 +31,8 @@ export TOP_SDC = $(SDC_FILE)
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SRAM_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_fast.lib) $(SRAM_LIB)
-export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(foreach partition,$(PARTITIONS),$(VIEWS_DIR)/$(partition)/$(partition)_typical.lib) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib,$(PARTITION_VIEWS)) $(SRAM_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(addsuffix _typical.lib,$(PARTITION_VIEWS)) $(SRAM_LIB)
 
 # SYNTHESIS
 export CORNER = WC
