@@ -97,7 +97,7 @@ The covering runs named in the last column are in ``runs/`` and in *Snoop-filter
    * - R17
      - The ring input has no ready or credit, so a packet sent by an upstream node that leaves reset a cycle earlier is dropped and the ring hangs.
      - high
-     - The ring master sends nothing until four ``ring_clk`` cycles after ``ring_rst_n`` is released, as the interface and the integration notes state.
+     - The ring master sends nothing until six ``ring_clk`` cycles after ``ring_rst_n`` is released, as the interface and the integration notes state.
      - bench run test=ring_reset, which sends in the first permitted cycle
    * - R18
      - The top's drop check had no current for the partitions, since only the SRAM power stood in the bank's limits.

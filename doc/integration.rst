@@ -34,7 +34,7 @@ The slice and the mesh stop release ``rst_n`` through separate synchronisers, so
 The parts around the slice must keep two rules:
 
 - The mesh stop must grant no snoop or response credit until four ``clk`` cycles after its own reset release. A credit granted earlier can reach counters that are still in reset, and the link then runs a credit short for good.
-- The ring master must send nothing until four ``ring_clk`` cycles after ``ring_rst_n`` is released, and it must have at most one access outstanding. The ring input has no ready or credit, so a packet sent by an upstream node that leaves reset a cycle earlier would be dropped and the ring would hang.
+- The ring master must send nothing until six ``ring_clk`` cycles after ``ring_rst_n`` is released, and it must have at most one access outstanding. The ring input has no ready or credit, so a packet sent by an upstream node that leaves reset a cycle earlier would be dropped and the ring would hang.
 
 The mesh stop may grant up to 15 credits on each of the snoop and response links.
 The request link runs at one flit a cycle if the mesh stop presents a flit within six cycles of the cycle in which ``req_credit`` is high.
@@ -86,12 +86,12 @@ Boot sequence
 
 1. Assert ``rst_n`` and ``ring_rst_n`` for at least four cycles of their clocks, then release them.
 2. The mesh stop grants its snoop and response credits, no earlier than four ``clk`` cycles after its own release.
-3. From four ``ring_clk`` cycles after the ring reset's release, the ring master reads ``CTRL`` until the read returns status 1 with bit 1 set. While the banks walk their 256 sets (256 ``clk`` cycles), every access returns status 2 and changes nothing.
+3. From six ``ring_clk`` cycles after the ring reset's release, the ring master reads ``CTRL`` until the read returns status 1 with bit 1 set. While the banks walk their 256 sets (256 ``clk`` cycles), every access returns status 2 and changes nothing.
 4. Boot software writes ``SLICE``, ``BUCKET[0]`` to ``BUCKET[127]`` and ``CORE_MAP[0]`` to ``CORE_MAP[63]`` from the fuse map. Live indexes must be distinct and below 56 for live cores.
 5. Boot software sets ``CTRL.enable``. The slice then grants its eight request credits, one a cycle, and requests can flow.
 
 A mesh reset alone clears the slice's configuration and every mesh-domain register, so the sequence restarts at step 2.
-A ring reset alone leaves lookups running. Its access in flight gets no response packet, and the ring master starts again four ``ring_clk`` cycles after release, repeating that access if it still needs it.
+A ring reset alone leaves lookups running. Its access in flight gets no response packet, and the ring master starts again six ``ring_clk`` cycles after release, repeating that access if it still needs it.
 
 Pins
 ----

@@ -37,8 +37,9 @@ Clocks and resets
      - in, out
      - Scan chains (see Scan chains below).
 
-Each reset is captured asynchronously and then passed through two plain flip-flops on its own clock, so that both its assertion and its release reach every register on one clock edge.
+Each reset is captured by two flip-flops with an asynchronous clear and then passed through two plain flip-flops on its own clock, so that both its assertion and its release reach every register on one clock edge.
 Every register behind it uses a synchronous reset.
+These registers take the assertion on the third clock edge after the input falls, and run again from the fifth edge after it rises, or the sixth when the release is captured one edge late.
 The reset must be held low for at least four cycles of its clock.
 
 Request link
@@ -280,6 +281,7 @@ Ordering
 
 Requests to one bank are looked up in the order in which they were accepted at the port, and each sees the entries as every earlier one left them.
 Requests to different banks may complete in any order.
+Banks with waiting lookups are served round-robin.
 A lookup's response and its snoop enter the response queue and the snoop queue together, and the response counts as ahead of its own snoop.
 The two links then keep these rules:
 
@@ -297,6 +299,7 @@ When such a response enters in the same cycle as a bank result, the bank result 
 
 The slice sustains one request a cycle when consecutive requests go to different banks, and one every two cycles to one bank.
 A lookup takes at most 10 cycles from the request port register to the snoop-target register, without contention.
+At the ports, without contention, a bank lookup's response and its snoop leave 10 cycles after the cycle in which the request flit is presented, and a response with status 8 to 11 leaves 4 cycles after it.
 
 Errors
 ------
@@ -356,13 +359,17 @@ The ring is a daisy chain with one access outstanding.
 The node registers every packet at its input and sends from an output register, so a packet that passes through leaves two ``ring_clk`` cycles after it arrives.
 A packet whose status is not 0 is a response and is forwarded unchanged.
 For a request, the node decrements the hop count. If the result is not zero, the packet is forwarded with the new count.
-If it is zero, the node performs the access in the mesh domain and then forwards the packet with status 1 or 2, hop count 0, and for a read the register's value in the data field (a write's data is returned as sent).
-The access takes at most 12 ``ring_clk`` cycles at the stated clocks, unless a mesh reset overlaps it.
-The ring master must send nothing until four ``ring_clk`` cycles after ``ring_rst_n`` is released, and no packet while an access is outstanding.
+If it is zero, the node performs the access in the mesh domain and then forwards the packet with status 1 or 2, hop count 0, and for a read the register's value in the data field.
+The count wraps, so a request that arrives with hop count 0 is forwarded with 63.
+The access takes at most 12 ``ring_clk`` cycles at the stated clocks, counted from the cycle in which the request is on ``ring_in_packet`` to the cycle in which its answer is on ``ring_out_packet``, unless a mesh reset overlaps it.
+An access that a mesh reset overlaps is answered at the latest 12 ``ring_clk`` cycles after ``rst_n`` is released.
+The ring master must send nothing until six ``ring_clk`` cycles after ``ring_rst_n`` is released, and no packet while an access is outstanding.
+Six cycles cover a release that the node captures one edge late (section Clocks and resets) and one cycle for the master's own count of the release.
+A packet that reaches the node while it is still in reset is dropped, and the ring has no ready, credit or time-out.
 
 The mesh domain decides whether an access is performed.
 From a mesh reset until the banks' initialisation walk has ended, every access is answered with status 2 and changes nothing, including an access that was raised before the reset.
-Unmapped addresses also give status 2, and so does a command other than read or write. Reads of reserved bits return 0, and a read that ends with status 2 returns data 0. A write returns its data as sent, whatever its status. Writes to read-only registers end with status 1 and change nothing.
+Unmapped addresses also give status 2, and so does a command other than read or write. Reads of reserved bits return 0, and a read that ends with status 2 returns data 0. A write, or a command other than read or write, returns its data as sent, whatever its status. Writes to read-only registers end with status 1 and change nothing.
 
 Registers
 ---------
@@ -422,7 +429,7 @@ Registers
      - 0
 
 Boot software writes ``SLICE``, the bucket table and the core map from the fuse map, and then sets ``CTRL.enable``.
-The bucket table and core map are meant to be static while requests flow. A write to them while lookups are in flight takes effect for later requests, and the order against requests in flight is free.
+The bucket table and core map are meant to be static while requests flow. A write to them while lookups are in flight takes effect for every request accepted after the write's answer has left the slice, and the order against requests accepted before then is free.
 Live indexes must be distinct and below 56 for live cores.
 
 Resets

@@ -120,7 +120,7 @@ The cycle column counts from the cycle in which the request queue hands a reques
 
 The scheduler issues at most one lookup a cycle over all banks, and at most one to a bank in any two consecutive cycles.
 A lookup is taken from its bank queue, or bypasses it when the queue is empty and the bank is free.
-The choice among banks that may issue is free, because requests to different banks may complete in any order, but it must be fair.
+Requests to different banks may complete in any order, and the scheduler serves the banks with waiting lookups round-robin, from the bank after the last issue. A lookup waiting in a bank queue goes ahead of a new one.
 Requests to one address meet in one bank queue and keep their order.
 
 The bank is a fixed-latency pipeline with no stall.
@@ -228,7 +228,7 @@ Inside the bank it works as follows.
 Resets and boot
 ---------------
 
-Each domain's reset is captured asynchronously and then passed through two plain flops on its own clock, so its assertion and its release both reach every register on one clock edge.
+Each domain's reset is captured by two flops with an asynchronous clear and then passed through two plain flops on its own clock, so its assertion and its release both reach every register on one clock edge. The edges are given in *Snoop-filter slice interface*, section Clocks and resets.
 Every register behind the synchroniser uses a synchronous reset, because no ASAP7 scan flop has an asynchronous reset.
 The partitions take the mesh reset from the top's synchroniser.
 
