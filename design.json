@@ -74,7 +74,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=one_bank",
+   "+test=one_bank +then=credit_loop",
    "+test=eviction",
    "+test=streams",
    "+test=errors",

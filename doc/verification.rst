@@ -42,12 +42,16 @@ Besides the flit and register comparisons, the bench fails a run on any of these
 - a link active during a mesh reset, or the ring output active during a ring reset
 - a request credit granted while ``CTRL.enable`` is clear, more than eight request credits held, or a snoop or response sent without a credit
 - a ring access that takes more than 12 ``ring_clk`` cycles, or a malformed ring answer
+- a ring packet sent earlier than six ``ring_clk`` cycles after ``ring_rst_n`` is released
 - a request still open 4,000 cycles after it was accepted, or a run that outlives its watchdog
 
 Runs
 ----
 
 ``design.json`` lists twelve runs, which the three levels share.
+A run may name a second test with ``+then``, which follows the first in the same simulation after a mesh reset, because the bench allows no more than twelve runs.
+At the top the one_bank run is followed by the credit loop test.
+The partitions' design descriptions leave it out, because it exercises only the top's request queue.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +60,8 @@ Runs
      - Covers
    * - ``+test=workload``
      - 8,000 random requests at full rate over all banks, 8 % of them answered by remap. Gives ``lookups_per_kcycle``.
-   * - ``+test=one_bank``
-     - same-line bursts from every live core, one set with more lines than ways, mixed traffic on bank 0. Gives ``bank_lookups_per_kcycle``.
+   * - ``+test=one_bank +then=credit_loop``
+     - same-line bursts from every live core, one set with more lines than ways, mixed traffic on bank 0. Gives ``bank_lookups_per_kcycle``. Then the request credit loop (below).
    * - ``+test=eviction``
      - victim choice and tree steering, invalid ways first, back-invalidation targets with the requester included, every set of every bank filled and steered, replacement at full rate
    * - ``+test=streams``
@@ -73,7 +77,7 @@ Runs
    * - ``+test=mesh_reset``
      - a mesh reset in mid traffic and across a ring access at every delay, and the mesh stop leaving reset a cycle early
    * - ``+test=ring_reset``
-     - ring resets in mid traffic and across accesses, and during the walk
+     - ring resets in mid traffic and across accesses, and a packet in the first permitted cycle after a ring reset, both after and during the walk
    * - ``+test=random +seed=1``
      - random traffic, throttled credits and register accesses on a full part, then the second half of the core-map rotation
    * - ``+test=random +seed=2``
@@ -143,11 +147,27 @@ The second is a unique read of the same line by another core, so the presence is
 Every select therefore sees its bit set while all others are clear, and clear while all others are set.
 The misroute run does blocks 0 to 3 and the random run with a full part blocks 4 to 7, about 1,800 ring writes each.
 
+Request credit loop
+~~~~~~~~~~~~~~~~~~~
+
+The request link must run at one flit a cycle while the mesh stop presents each flit within six cycles of the cycle in which its credit was high (*Snoop-filter slice integration notes*, Clocks and resets).
+At six cycles an entry of the request queue is away for 2 + 6 cycles, which takes all eight entries, so the test runs the loop at exactly that delay.
+
+The test boots a part whose buckets are all owned by the slice, with cores 0 to 7 live, sets ``CTRL.enable`` and waits for the eight request credits.
+The mesh stop then presents each flit exactly six cycles after the cycle of the credit it uses, and returns each snoop and response credit in the cycle after the flit that used it.
+Where it holds more credits than the loop needs, it takes the newest one that allows a flit, so that a spare credit does not make every later flit late.
+We send 1,200 requests whose lines rotate over banks 0 to 3, so that no bank holds the rate back, with random sets and tags, cores 0 to 7 and opcodes 1 to 5.
+A quarter of them repeat an earlier line of their bank, for hits and snoops.
+The scoreboard checks every flit against the model, as in the other tests.
+
+The window is 500 consecutive flits from the 200th, well past the eight sent on the credits of the boot.
+The test fails unless they are accepted in 500 cycles and each left six cycles after its credit, and it logs both counts, for example ``credit loop: 500 flits in 500 cycles, 500 of them 6 cycles after their credit``.
+
 Results
 -------
 
 Every run passes on the RTL at all three levels.
-The figures are the same at every level:
+The figures are the same at every level, and the credit loop runs at the top only:
 
 .. list-table::
    :header-rows: 1
@@ -167,9 +187,16 @@ The figures are the same at every level:
    * - stream, bank 0 after a gap
      - 505
      - 500
+   * - credit loop (one_bank run)
+     - 500 flits in 500 cycles
+     - 500 in 500
+
+The credit loop test was seen failing on the request queue of commit 6fa9a2f, which granted a freed credit one cycle after its hand-off, with 500 flits in 562 cycles (8 flits in 9 cycles).
 
 The twelve runs take 17 to 23 s together in the sign-off bench check, depending on the machine's load, against the limit of 40 s (18 s with the counterexample cases).
 The misroute run and the full-part random run carry the rotation and take 4 to 6 s each.
+The credit loop adds 17 us of simulated time to the one_bank run, which took 1.1 and 1.8 s in two sign-off bench checks against 0.7 s without it.
+The twelve runs took 29.5 and 33.8 s together in those checks, with layout runs loading the machine.
 
 The response-order checks and the counterexample cases were each seen failing on a broken copy of the RTL, built outside the sign-off run, and pass on the RTL itself.
 
@@ -301,8 +328,9 @@ Revision B
 
 Revision B is verified with the base's bench, patched by ``eco/bench.patch`` and ``eco/respin_tests.patch`` in the copy that ``make respin`` builds.
 Its own tests check the bank index and the misroute log against *Snoop-filter slice interface*, section Revision B.
-The bench allows twelve runs, so each test follows one of the base's runs in the same simulation, after a mesh reset and a fresh boot.
-The revision's design description names the following test with ``+then`` (runs ``test=streams,then=bank_index`` and ``test=misroute,then=misroute_log``), and ``make respin-bench`` runs all twelve.
+Each test follows one of the base's runs with ``+then`` (Runs, above), after a mesh reset and a fresh boot.
+The revision's design description adds them to two runs (``test=streams,then=bank_index`` and ``test=misroute,then=misroute_log``), and ``make respin-bench`` runs all twelve.
+The credit loop runs in revision B as in the base, on the same request queue.
 
 The bench may not reach inside ``dut``, so the banks' lookup valids are not watched.
 A lookup's bank is read instead from ``ERR_CAPTURE`` bits 9:8, which revision B defines as ``line[1:0] ^ line[11:10]``.
@@ -333,8 +361,9 @@ Delays are counted from the ring edge that samples the access, which keeps the w
 Results
 ~~~~~~~
 
-Every run passes on revision B in ``make respin-bench``.
+Every run passes on revision B in the sign-off bench check of ``signoff/sf_slice_respin.toml``, which ``make respin-bench`` runs.
 The twelve runs took 27.0 and 31.0 s together in two such runs, against the limit of 40 s, and 19.8 s before the revision's tests were added.
+With the credit loop they took 35.4 and 29.9 s, with layout runs loading the machine.
 The two tests add about 125 us of simulated time to the 950 us of the base's runs.
 In ``make respin-function`` the runs cover 739 of 739 lines and 278 of 279 branches (the ``scan_mode`` bypass again) and catch 30 of 30 mutants and 20 of 20 in control logic, as they did before the tests were added.
 At remap's own level the same twelve runs, without the revision's two tests, cover 88 of 88 lines and 40 of 40 branches and catch 30 of 30 and 20 of 20 mutants.
@@ -350,6 +379,8 @@ At remap's own level the same twelve runs, without the revision's two tests, cov
      - 500
    * - streams, banks 0 and 2, banks 0 and 1, bank 0 after a gap, banks in turn
      - 1000, 1000, 505, 1000
+   * - credit loop (one_bank run)
+     - 500 flits in 500 cycles
    * - 1,024-line stride: allocations, snooping hits, stream of reads
      - 1000, 1000, 1000
    * - misroute in the write's cycle

@@ -1,8 +1,8 @@
 diff --git a/tb/sf_test_pkg.sv b/tb/sf_test_pkg.sv
-index 3272f83..e48a7e4 100644
+index c62d271..66e0525 100644
 --- a/tb/sf_test_pkg.sv
 +++ b/tb/sf_test_pkg.sv
-@@ -334,6 +334,7 @@ package sf_test_pkg;
+@@ -352,6 +352,7 @@ package sf_test_pkg;
        bit [LINE_W-1:0] line;
        repeat (100000) begin
          line = {TAG_W'(random.next()), SET_W'(set), 2'(bank)};
@@ -10,7 +10,7 @@ index 3272f83..e48a7e4 100644
          if (fits(line, kind) && !used_line.exists(line)) begin
            used_line[line] = 1;
            return line;
-@@ -1652,6 +1653,14 @@ package sf_test_pkg;
+@@ -1734,6 +1735,14 @@ package sf_test_pkg;
      endtask
  
      // RING RESET
@@ -25,7 +25,7 @@ index 3272f83..e48a7e4 100644
      task test_ring_reset();
        bit [1:0] status;
        bit [31:0] value;
-@@ -1680,8 +1689,8 @@ package sf_test_pkg;
+@@ -1762,8 +1771,8 @@ package sf_test_pkg;
          for (int i = 0; i < 250; i++)
            push(random_flit(i % BANKS, 8), random.chance(60) ? 1 : 2);
          write = variant % 2 == 0;
@@ -36,7 +36,7 @@ index 3272f83..e48a7e4 100644
          ring_write(REG_SCRATCH, 32'(old_value));
          packet = ring_packet(write ? RING_CMD_WRITE : RING_CMD_READ, RING_ST_REQUEST, 1, REG_SCRATCH, 32'(new_value));
          ring_answers.delete();
-@@ -1694,9 +1703,9 @@ package sf_test_pkg;
+@@ -1776,9 +1785,9 @@ package sf_test_pkg;
          ring_access(RING_CMD_READ, REG_SCRATCH, 0, status, first);
          if (status != RING_ST_OK)
            board.fail($sformatf("first read after a ring reset answered with status %0d", status));

@@ -1,17 +1,6 @@
---- a/tb/sf_slice_tb.sv
-+++ b/tb/sf_slice_tb.sv
-@@ -161,6 +161,8 @@
-     fork
-       test_program.run();
-       begin
-+        if ($test$plusargs("then="))
-+          #200us;
-         case (test)
-           "mesh_reset": #1ms;
-           "ring_reset": #400us;
 --- a/tb/sf_test_pkg.sv
 +++ b/tb/sf_test_pkg.sv
-@@ -1776,6 +1776,387 @@
+@@ -1858,6 +1858,387 @@
          rotate_core_map(4);
      endtask
  
@@ -399,48 +388,12 @@
  
      task finish_run();
        $display("requests %0d, responses %0d, snoops %0d (shared %0d, invalidate %0d, back-invalidate %0d)",
-@@ -1795,6 +2176,7 @@
- 
-     // MAIN
-     task run();
-+      string next;
-       fork
-         begin
-           repeat (24) @(posedge vif.clk);
-@@ -1810,7 +2192,21 @@
-         end
-       join
-       $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
--      case (test)
-+      run_test(test);
-+
-+      // A revision B test may follow in the same run, from a mesh reset.
-+      if ($value$plusargs("then=%s", next)) begin
-+        drain();
-+        $display("then test %s", next);
-+        mesh_reset();
-+        run_test(next);
-+      end
-+      drain();
-+      finish_run();
-+    endtask
-+
-+    task run_test(string name);
-+      case (name)
-         "workload": test_workload();
-         "one_bank": test_one_bank();
-         "eviction": test_eviction();
-@@ -1822,10 +2218,10 @@
-         "mesh_reset": test_mesh_reset();
+@@ -1918,6 +2299,8 @@
          "ring_reset": test_ring_reset();
          "random": test_random();
--        default: board.fail($sformatf("unknown test %s", test));
+         "credit_loop": test_credit_loop();
 +        "bank_index": test_bank_index();
 +        "misroute_log": test_misroute_log();
-+        default: board.fail($sformatf("unknown test %s", name));
+         default: board.fail($sformatf("unknown test %s", name));
        endcase
--      drain();
--      finish_run();
      endtask
- 
-   endclass

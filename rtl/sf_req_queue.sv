@@ -53,8 +53,10 @@ module sf_req_queue
   logic                          head_load;
 
   // CREDITS
-  // A flit that arrives while the mesh stop holds no credit is dropped.
-  assign grant = enable & banks_ready & (owed_q != '0);
+  // A flit that arrives while the mesh stop holds no credit is dropped. The
+  // credit of a hand-off is granted in its own cycle, so that it reaches the
+  // port one cycle later and an entry is away for 2 + k cycles.
+  assign grant = enable & banks_ready & ((owed_q != '0) | hand_valid);
   assign accept = req_valid & (held_q != '0);
 
   always_ff @(posedge clk) begin

@@ -304,6 +304,8 @@ package sf_bench_pkg;
   sf_request_t send_queue[$];
   longint unsigned cycle = 0;
   longint unsigned accept_cycles[$];
+  longint unsigned credit_ages[$];         // cycles from each accepted flit's credit to the flit
+  int request_delay = 1;                   // cycles from a request credit to the first flit it allows
   int held_request_credits = 0;
   bit mesh_checks = 0;                     // slice outputs are judged
   bit hold_snoop_credits = 0;

@@ -22,6 +22,7 @@ module sf_mesh_stop
   sf_random throttle;
   int released = 0;                            // cycles since own reset release
   longint unsigned last_send = 0;
+  longint unsigned credit_cycles[$];           // cycles of the held request credits, oldest first
   int snoop_credits = 0;                       // held by the slice, as seen from here
   int response_credits = 0;
 
@@ -38,22 +39,31 @@ module sf_mesh_stop
 
   // REQUEST LINK
   always @(posedge clk) begin
+    int usable;
     if (!stop_rst_n) begin
       req_valid <= 0;
       req_flit <= 0;
       held_request_credits = 0;
+      credit_cycles.delete();
     end
     else begin
       if (req_credit) begin
         held_request_credits++;
         request_credit_count++;
+        credit_cycles.push_back(cycle);
         if (held_request_credits > REQ_QUEUE)
           board.fail($sformatf("request credits held by the mesh stop reached %0d", held_request_credits));
       end
 
+      // A flit driven at this edge is in cycle + 1. A credit high in cycle c allows flits from
+      // c + request_delay on, and the newest credit that allows one is taken, so that spare credits stay spare.
+      usable = -1;
+      foreach (credit_cycles[i])
+        if (credit_cycles[i] + request_delay <= cycle + 1)
+          usable = i;
       req_valid <= 0;
       if (send_queue.size() > 0 && cycle >= last_send + send_queue[0].gap
-          && (held_request_credits > 0 || send_queue[0].without_credit)) begin
+          && (usable >= 0 || send_queue[0].without_credit)) begin
         sf_request_t request;
         request = send_queue.pop_front();
         req_valid <= 1;
@@ -63,6 +73,8 @@ module sf_mesh_stop
           held_request_credits--;
           board.accept(request.flit, cycle);
           accept_cycles.push_back(cycle);
+          credit_ages.push_back(cycle + 1 - credit_cycles[usable]);
+          credit_cycles.delete(usable);
         end
       end
     end

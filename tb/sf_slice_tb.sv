@@ -126,10 +126,12 @@ module sf_slice_tb;
 
   // RING MONITOR
   int ring_reset_edges = 0;
+  int ring_release_edges = 0;
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (!bench_if.ring_rst_n) begin
+      ring_release_edges = 0;
       if (ring_reset_edges < RESET_REACH + 1)
         ring_reset_edges++;
       else begin
@@ -140,6 +142,10 @@ module sf_slice_tb;
     end
     else begin
       ring_reset_edges = 0;
+      if (ring_release_edges <= RING_QUIET)
+        ring_release_edges++;
+      if (bench_if.ring_in_valid && ring_release_edges <= RING_QUIET)
+        board.fail($sformatf("ring packet sent %0d ring_clk cycles after ring reset release", ring_release_edges - 1));
       if (ring_checks && ring_out_valid) begin
         if (ring_waiting == 0)
           board.fail($sformatf("unexpected ring packet %h", ring_out_packet));
@@ -161,6 +167,8 @@ module sf_slice_tb;
     fork
       test_program.run();
       begin
+        if ($test$plusargs("then="))
+          #200us;
         case (test)
           "mesh_reset": #1ms;
           "ring_reset": #400us;

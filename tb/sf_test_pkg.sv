@@ -12,7 +12,9 @@ package sf_test_pkg;
   localparam int RING_ACCESS_CYCLES = 12;
   localparam int RING_FORWARD_CYCLES = 2;
   localparam int RESET_REACH = 3;              // edges for a reset to reach the registers behind its synchroniser
+  localparam int RING_QUIET = 6;               // ring_clk cycles from ring reset release to the first permitted packet
   localparam int LINK_CREDITS = 15;
+  localparam int CREDIT_DELAY = 6;             // cycles from a request credit to its flit in the credit loop test
   localparam bit [TXN_W-1:0] DROPPED_TXN = '1;
 
   localparam int OWN = 0;
@@ -48,6 +50,9 @@ package sf_test_pkg;
       return packet;
     endfunction
 
+    longint unsigned ring_released;            // ring_cycle of the last ring reset release
+    longint unsigned ring_sent;                // ring_cycle of the last packet
+
     // Inputs change a nanosecond after the edge, clear of the sampling edges.
     task ring_drive(input bit [RING_W-1:0] packet, output longint unsigned sampled);
       @(posedge vif.ring_clk);
@@ -55,6 +60,7 @@ package sf_test_pkg;
       vif.ring_in_valid = 1;
       vif.ring_in_packet = packet;
       sampled = ring_cycle;
+      ring_sent = sampled;
       @(posedge vif.ring_clk);
       #1;
       vif.ring_in_valid = 0;
@@ -200,7 +206,15 @@ package sf_test_pkg;
       mesh_release = $realtime;
     endtask
 
-    // Returns so that the next packet is driven in the first permitted cycle, four after release.
+    // Returns so that the next packet, which ring_drive sends after one more edge, is in the first
+    // permitted cycle, six after release.
+    task ring_release();
+      #1;
+      vif.ring_rst_n = 1;
+      ring_released = ring_cycle;
+      repeat (RING_QUIET - 1) @(posedge vif.ring_clk);
+    endtask
+
     task ring_reset(int cycles = 6);
       vif.ring_rst_n = 0;
       vif.ring_in_valid = 0;
@@ -209,10 +223,14 @@ package sf_test_pkg;
       repeat (RESET_REACH) @(posedge vif.ring_clk);
       ring_waiting = 0;
       repeat (cycles - RESET_REACH) @(posedge vif.ring_clk);
-      #1;
-      vif.ring_rst_n = 1;
-      repeat (3) @(posedge vif.ring_clk);
+      ring_release();
     endtask
+
+    function void check_first_packet();
+      if (ring_sent != ring_released + RING_QUIET)
+        board.fail($sformatf("first packet after a ring reset sent %0d ring_clk cycles after release, expected %0d",
+                             ring_sent - ring_released, RING_QUIET));
+    endfunction
 
     // PART CONFIGURATION
     bit [SLICE_W-1:0] part_slice = 0;
@@ -796,6 +814,70 @@ package sf_test_pkg;
         push_read(i % BANKS);
       drain();
       check_rate("banks in turn", rate(10, 399), 1000);
+    endtask
+
+    // CREDIT LOOP
+    task test_credit_loop();
+      bit [LINE_W-1:0] sent [BANKS][$];
+      bit [LINE_W-1:0] line;
+      int bank;
+      int first;
+      int span;
+      int late;
+
+      // every bucket owned, cores 0 to 7 live
+      part_slice = SLICE_W'(1 + random.below(27));
+      foreach (part_bucket[b])
+        part_bucket[b] = {1'b1, part_slice, 3'(random.below(8))};
+      live_cores.delete();
+      dead_cores.delete();
+      foreach (part_core[c]) begin
+        part_core[c] = c < 8 ? {1'b1, 6'(c)} : 7'd0;
+        if (c < 8)
+          live_cores.push_back(c);
+        else
+          dead_cores.push_back(c);
+      end
+      boot();
+
+      snoop_credit_percent = 100;
+      response_credit_percent = 100;
+      request_delay = CREDIT_DELAY;
+      accept_cycles.delete();
+      credit_ages.delete();
+
+      // Lines rotate over the banks, so that only the request link can hold the rate back.
+      // A quarter of them repeat an earlier line of their bank, for hits and snoops.
+      for (int i = 0; i < 1200; i++) begin
+        bank = i % BANKS;
+        if (sent[bank].size() > 0 && random.chance(25))
+          line = sent[bank][random.below(sent[bank].size())];
+        else begin
+          line = fresh_line(bank, random.below(SETS));
+          sent[bank].push_back(line);
+        end
+        push(flit_of(line, live_core(), OP_W'(1 + random.below(5))));
+      end
+      wait_sent();
+      request_delay = 1;
+
+      // 500 flits in steady state, past the eight sent on the credits of the boot
+      first = 200;
+      if (accept_cycles.size() < first + 500) begin
+        board.fail($sformatf("credit loop: %0d requests accepted, expected 1200", accept_cycles.size()));
+        return;
+      end
+      span = int'(accept_cycles[first + 499] - accept_cycles[first]) + 1;
+      late = 0;
+      for (int i = first; i < first + 500; i++)
+        if (credit_ages[i] != CREDIT_DELAY)
+          late++;
+      $display("credit loop: 500 flits in %0d cycles, %0d of them %0d cycles after their credit", span, 500 - late, CREDIT_DELAY);
+      if (late > 0)
+        board.fail($sformatf("credit loop: %0d of 500 flits not sent %0d cycles after their credit", late, CREDIT_DELAY));
+      if (span != 500)
+        board.fail($sformatf("request link took %0d cycles for 500 flits sent %0d cycles after their credits, expected 500",
+                             span, CREDIT_DELAY));
     endtask
 
     // ERRORS
@@ -1707,6 +1789,7 @@ package sf_test_pkg;
       // first permitted packet after a ring reset, after the walk
       ring_reset();
       ring_check(0, REG_CTRL, 0, status, value);
+      check_first_packet();
       if (status != RING_ST_OK || value != 3)
         board.fail($sformatf("first packet after a ring reset answered with status %0d value %h, expected 1 and 3", status, value));
 
@@ -1716,10 +1799,9 @@ package sf_test_pkg;
       mesh_reset(8);
       cycles(20);
       @(posedge vif.ring_clk);
-      #1;
-      vif.ring_rst_n = 1;
-      repeat (3) @(posedge vif.ring_clk);
+      ring_release();
       ring_check(0, REG_CTRL, 0, status, value);
+      check_first_packet();
       if (status != RING_ST_ERROR)
         board.fail($sformatf("first packet after a ring reset during the walk answered with status %0d", status));
       boot();
@@ -1786,6 +1868,7 @@ package sf_test_pkg;
 
     // MAIN
     task run();
+      string next;
       fork
         begin
           repeat (24) @(posedge vif.clk);
@@ -1795,13 +1878,25 @@ package sf_test_pkg;
         end
         begin
           repeat (6) @(posedge vif.ring_clk);
-          #1;
-          vif.ring_rst_n = 1;
-          repeat (3) @(posedge vif.ring_clk);
+          ring_release();
         end
       join
       $display("test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
-      case (test)
+      run_test(test);
+
+      // A second test may follow in the same run, from a mesh reset.
+      if ($value$plusargs("then=%s", next)) begin
+        drain();
+        $display("then test %s", next);
+        mesh_reset();
+        run_test(next);
+      end
+      drain();
+      finish_run();
+    endtask
+
+    task run_test(string name);
+      case (name)
         "workload": test_workload();
         "one_bank": test_one_bank();
         "eviction": test_eviction();
@@ -1813,10 +1908,9 @@ package sf_test_pkg;
         "mesh_reset": test_mesh_reset();
         "ring_reset": test_ring_reset();
         "random": test_random();
-        default: board.fail($sformatf("unknown test %s", test));
+        "credit_loop": test_credit_loop();
+        default: board.fail($sformatf("unknown test %s", name));
       endcase
-      drain();
-      finish_run();
     endtask
 
   endclass
