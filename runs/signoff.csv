@@ -1,8 +1,8 @@
 name,figure,value
 sf_bank,bench_bank_lookups_per_kcycle,500
 sf_bank,bench_lookups_per_kcycle,1000
-sf_bank,bench_workload_end_ns,29978
-sf_bank,bench_workload_start_ns,21011
+sf_bank,bench_workload_end_ns,29998
+sf_bank,bench_workload_start_ns,21031
 sf_bank,cell_area_um2,3699.18
 sf_bank,core_area_um2,21737.7
 sf_bank,die_area_um2,22152
@@ -10,15 +10,15 @@ sf_bank,excepted_endpoints,0
 sf_bank,exceptions,4
 sf_bank,hold_slack_ns,0.006871
 sf_bank,period_ns,1.111
-sf_bank,power_mw,35.2081
+sf_bank,power_mw,35.2076
 sf_bank,setup_slack_ns,0.002539
 sf_bank,synth_cells,20518
 sf_bank,timed_endpoints,16432
 sf_bank,wire_length_um,217443
 sf_remap,bench_bank_lookups_per_kcycle,500
 sf_remap,bench_lookups_per_kcycle,1000
-sf_remap,bench_workload_end_ns,29978
-sf_remap,bench_workload_start_ns,21011
+sf_remap,bench_workload_end_ns,29998
+sf_remap,bench_workload_start_ns,21031
 sf_remap,cell_area_um2,2549.53
 sf_remap,core_area_um2,4583.31
 sf_remap,die_area_um2,4740
@@ -27,7 +27,7 @@ sf_remap,exceptions,6
 sf_remap,hold_slack_ns,0.008357
 sf_remap,multicycles,3
 sf_remap,period_ns,1.111
-sf_remap,power_mw,1.80242
+sf_remap,power_mw,1.80211
 sf_remap,setup_slack_ns,0.030499
 sf_remap,synth_cells,17992
 sf_remap,timed_endpoints,8274
