@@ -10,9 +10,9 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (tile ECO record, built by `make top-eco` at commit f61169e; the same picture, pixel for pixel, comes from the rebuild of the release record at commit b546d5c): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` (release record, commit b546d5c). Revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` (release record, commit b546d5c). In the release record revision B's remap signs off (SIGNOFF PASS with `--record`), and revision B's tile, timed then on remap's base views, has the base tile's open items and no other (SIGNOFF OPEN). The banks are unchanged, so both revisions use the base banks' layouts.
 
-The design is **not signed off**. Release 1.0 (git tag `v1.0`) is made from the best routed databases with its misses listed, as the requirements allow after three attempts at each. One `make signoff SIGNOFF_ARGS=--record` from an empty build folder at commit b546d5c rebuilt every level of both revisions in 3 hours 27 minutes, with every figure equal to the tile ECO record's, and gave SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF OPEN for the tile and revision B's tile (release record). `signoff run --release` at commit f650a4f, on that build, gives SIGNOFF PASS for `sf_bank`, `sf_remap` and revision B's remap and SIGNOFF FAIL for both tiles, on the items that stand in `signoff/pending`: 4 router violations at remap's east edge and `u_bank2`'s corner, which the tile's ECO stage accepts so that its repaired layout is judged; port skew of 150 ps against 56; clock-pin slew of 90.7 ps against 60 on 11 pins; and signal slew of 478 ps against 320 on 22 pins. The tile's setup (+2.7 ps) and hold (+5.2 ps) are met on its views, but flat timing misses by 67.0 ps setup and 65.3 ps hold, because the views read the paths into the partitions too well (tile ECO record). After the release, the partitions' views take their setup values at a 100 ps input slew, with that slew as each data input's limit, and each partition's clock pin gets delay buffers up to the top's mean clock arrival. On the tile's new ECO layout (tile views clock record, scripts of commit 51002a6) flat timing reads +2.5 ps of setup and +10.1 ps of hold at SS, and at worst -6.4 ps of hold at FF in shift, and the tile's sign-off slack passes, but the router left 7 violations with 4 shorts at `u_bank1`'s corner, which LVS fails on, and 46 pins over the slew limit. Revision B's tile failed to build on that layout (its ECO route stopped with DRT-0218 on a return-bus net in its second round, which now routes on its first guides). The tile is now routed with obstruction strips around the partitions, its tree cells kept out of the deep gaps and its spares sized for 2.8% (tile halo record). Rebuilt from an empty build folder, both partitions gave SIGNOFF PASS again with every recorded figure unchanged, and the tile's routed base passes the spare rule and flat setup (+2.5 ps) but keeps 6 router markers, where three nets crossed remap inside a 0.577 um band between its core and outline that its abstract leaves open (tile rebuild record, partitions at commit d6dee7a, tile at commit ef52d4b). The banks leave such bands too, and the tile closes them since commit 882ea4e, which so far is judged at global route only. No sign-off run has judged the tile's ECO layout since the tile views clock record, so the table below gives release 1.0. The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb, and since then only the top's return bus has changed, to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze).
+The design is **not signed off**. Release 1.0 (git tag `v1.0`) was made from the best routed databases with their misses listed, as the requirements allow after three attempts at each, and its tiles fail `signoff run --release` on their routing, clocks and electrical checks (release record). Since the release the request queue grants a credit in the cycle of its hand-off, so that the request link runs at one flit a cycle for a flit presented up to six cycles after its credit (commit 2bb345d, credit loop record). On that RTL both partitions are built again and give SIGNOFF PASS with `--record`, with layouts and slack unchanged (credit loop record). The tile and revision B are being laid out again on it, and none of their new layouts has been judged yet, so every tile and revision B figure in the table below is release 1.0's, on the RTL before the mend. Revision B's tile is now timed on revision B's remap views, and flat timing runs on revision B as well (commit 6ffed34). Neither has run yet. The placed cells come to about 147,000 against the requirement's 120,000, mostly from hold buffers on the banks' SRAM inputs (**miss**). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and in the tile (1 to 3 cells per type up to 26.3 um from a spare). The RTL was frozen at commit 3750ddb. Since then the top's return bus has been changed to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze), and the request queue's credit grant has been mended (commit 2bb345d).
 
 ## Targets and results
 
@@ -29,7 +29,9 @@ Figures without a commit come from one `make signoff SIGNOFF_ARGS=--record` from
 | Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0% with the slice bench alone at commit 85ba14a, 93.3% and 100% with the bank bench as well; remap and tile 100%) | sign-off runs |
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | doc/plan.rst, Lookup pipeline |
-| Cells | bank 44,000, remap 40,000, top 24,000 (settings) | synthesis: bank 20,518, remap 17,992, top 13,647 | sign-off size check |
+| Cells at synthesis | bank 44,000, remap 40,000, top 24,000 (settings) | bank 20,518, remap 17,992, top 13,647 | sign-off size check |
+| Placed cells | about 120,000 | 147,158: 4 x 26,907 in the banks (20,518 at synthesis, with 4,577 hold buffers, 1,317 repair buffers, 694 clock tree cells and 672 spares), 20,441 in remap (17,992, with 1,344, 817, 901 and 441), 19,089 in the tile (13,647 at synthesis), 23% over (**miss**) | banks and remap: ECO layouts of the credit loop record; tile: ECO layout of the tile ECO record, on the RTL before the credit mend |
+| Request link with a flit 6 cycles after each credit | one flit a cycle | 500 flits in 500 cycles | bench run test=one_bank then credit_loop, commit 2bb345d (credit loop record) |
 | Utilisation | bank 53%, remap 50% | routed bank 56.1%, remap 56.1%; tile 77.2% of its core with the partitions | sign-off placement figures |
 | Channels at the top | at most 12 um | 11.82 um under remap, 11.86 um under the mesh stop to its own edge, 11.99 um between them, 11.66 um between banks | scripts/utilisation |
 | SLVT share | at most 32% of cells | bank 11.6% of 26,907, remap 18.5% of 20,441, tile 4.3% of 19,089 | scripts/slvt_share on the ECO layouts |
@@ -56,10 +58,10 @@ Other targets:
 | `make bank-place`, `make remap-place`, `make top-place` | one level through detailed placement (also `-cts`, `-grt`, `-route`, `-gds`) |
 | `make bank-eco`, `make remap-eco`, `make top-eco` | one level to its final layout: routing, GDS and the timing repair on the routed database |
 | `make handoff`, `make respin-handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level, in `build/handoff/LEVEL`, and of revision B's remap and tile in `build/handoff/respin/LEVEL` (the banks are the base's) |
-| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile, then revision B's remap and tile; `SIGNOFF_ARGS=--record` records each verdict), the project's own checks, flat timing, and revision B's gate counts and base-layer XOR. From an empty build folder at commit b546d5c it took 3 hours 27 minutes with `SIGNOFF_THREADS=14` (release record), of which the layouts took 2 hours 23 minutes; on a build folder whose layouts are current it took 55 minutes 47 seconds at commit 85ba14a |
+| `make signoff` | every level of both revisions from a clean checkout to GDS, then `signoff run` on each level (the partitions side by side, then the tile, then revision B's remap and tile; `SIGNOFF_ARGS=--record` records each verdict), the project's own checks, flat timing of both revisions, and revision B's gate counts and base-layer XOR. From an empty build folder at commit b546d5c it took 3 hours 27 minutes with `SIGNOFF_THREADS=14` (release record), of which the layouts took 2 hours 23 minutes; on a build folder whose layouts are current it took 55 minutes 47 seconds at commit 85ba14a |
 | `make checks` | the project's own checks on the built levels |
 | `make top-review` | the tile's timing, a global route with the wire budget of each channel cut, and a picture of its cells by unit, at global placement or at the stage given by `CHECK_ODB` |
-| `make respin`, `make respin-bench`, `make respin-function`, `make respin-faults`, `make respin-remap-eco`, `make respin-remap-checks`, `make respin-top-synth`, `make respin-top-eco`, `make respin-top-checks` | revision B: the frozen RTL, model and testbench with the patches in `eco/` applied to a copy in `build/respin`, the function checks on it, remap's and the tile's metal-only ECO on their routed bases, and the gate count and base-layer XOR of those layouts |
+| `make respin`, `make respin-bench`, `make respin-function`, `make respin-faults`, `make respin-remap-eco`, `make respin-remap-checks`, `make respin-top-synth`, `make respin-top-eco`, `make respin-top-checks`, `make flat-timing-respin` | revision B: the frozen RTL, model and testbench with the patches in `eco/` applied to a copy in `build/respin`, the function checks on it, remap's and the tile's metal-only ECO on their routed bases (the tile on revision B's remap views, which `make respin-handoff-sf_remap` writes first), the gate count and base-layer XOR of those layouts, and flat timing of revision B |
 
 `build/` is a scratch folder and may be a link to a cache folder.
 Each flow stage depends on a stamp of its inputs' content (the RTL, the stage's scripts and its section of the level's `config.mk`), so a fresh checkout over a kept build folder reruns only what changed.
