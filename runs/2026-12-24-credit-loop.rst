@@ -97,3 +97,60 @@ Placed cells by kind, counted on the ECO layouts (``6_final.odb``) with macros, 
      - 87
 
 The bank's hold buffers are most of its growth, on the SRAMs' inputs, which need about 50 ps of hold at every corner.
+
+Tile base route
+---------------
+
+The tile was built with ``make signoff-layouts`` on commit 2bb345d, from synthesis, since the request queue changed, with the partition halo script of commit 882ea4e, whose band closure was judged at global route only in the tile rebuild record.
+The tile reached global route 23 minutes after the partitions' views, and its global route keeps 289 wires over capacity after the stage's repairs, against 675 in the tile rebuild record::
+
+  [INFO FLW-0918] u_remap: open bands closed on M2 N 0.577, M3 N 0.577, M4 N 0.577, M5 N 0.577, M6 N 0.577 um
+  [INFO FLW-0915] 99 halo strips around the partitions
+  Total          3882039        500562           12.89%             8 /  7 / 289
+  [INFO FLW-0957] 725 port registers on 90 leaves, mean clock arrival 740.1 ps at SS, from 650.6 to 757.4 ps
+
+The channel cuts carry 51 to 78% of their usable tracks, with M2 over its usable count at ``gap1_channel`` (138 of 114) and ``gap3_channel`` (129 of 120).
+Which change took the overflow down was not isolated: the synthesis of the mended queue gives every later stage a different start, and the closed bands had cost nothing at global route on the tile rebuild record's placement (653 against 658).
+The port registers now spread over 107 ps at SS on the global route's parasitics, against 369 ps in the tile rebuild record, which is still over the port skew limit of 56 ps.
+
+For the first time the tile's base detailed route ended clean, with 0 markers at its 16th pass after 38 minutes, where the tile rebuild record's ended with 6 markers at its 40th pass after 66 minutes::
+
+  Number of violations: 11493, 2244, 1983, 424, 218, 188, 149, 91, 84, 73, 30, 21, 21, ..., 1, 1, 0
+
+On the routed base, before the ECO stage's repair:
+
+- The flow's final report reads setup +36.3 ps and hold -34.1 ps.
+- ``scripts/spare_rule sf_slice`` passes with 79 clusters, 74.9 um2 of spares (2.41% of 3,106.2 um2) and no logic cell beyond 13.9 um of any spare type, and every spare flop on a clock net with working flops.
+- Flat timing of the base with the partitions' ECO layouts (``scripts/flat_timing --results DIR --remap-alone --threads 2``) reads func setup +2.5 ps at SS and +296.7 ps at FF, and hold -30.1 ps at SS and -13.6 ps at FF, with the reserves at 689.1 ps (bank index) and 726.6 ps (return line). The hold misses are what the ECO stage's hold repair is for.
+
+.. image:: sf_slice_credit_loop_base.png
+   :width: 360
+
+The routed base, M2 to M7, with the partitions' layouts merged in.
+
+The ECO stage's first repair inserted 105 slew buffers and 77 hold buffers, and found no setup violation::
+
+  [INFO RSZ-0034] Found 105 slew violations.
+  [INFO RSZ-0038] Inserted 105 buffers in 105 nets.
+  [INFO RSZ-0098] No setup violations found
+  [INFO RSZ-0046] Found 173 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 77 hold buffers.
+
+Its first route ended with 0 markers after 7 passes and 18 minutes.
+On the first route's parasitics the second repair read setup -98.5 ps at 2 endpoints and mended them with 1 buffer and 3 threshold swaps, with 4 slew buffers on 31 nets and 5 hold buffers, leaving 20 nets to route again::
+
+  worst slack max -98.48
+  worst slack min 3.22
+  [INFO RSZ-0094] Found 2 endpoints with setup violations.
+  [INFO RSZ-0051] Resized 3 instances: 0 up, 0 up match, 0 down, 3 VT
+  [INFO FLW-0947] 20 nets to route again, 0 of them left without a wire by the repair
+
+Flat timing of the routed base in shift reads setup +793.1 ps at SS and +959.3 ps at FF, and the same hold misses as in func (-30.1 ps at SS, -13.6 ps at FF, -923.9 ps in total at FF).
+
+Not done
+--------
+
+This record was written while the ECO stage's second route was running, and the rest of the build had not started: the tile's finish and hand-off views, revision B's remap and its views, revision B's tile on them, and every sign-off run, flat timing and own check of the tile's ECO layout and of revision B.
+None of those was judged here, so ``signoff/pending`` and the README keep release 1.0's figures for the tile and revision B.
+The tile's LVS and DRC of this layout, its port skew, clock-pin slew and signal slew in sign-off, and the flat hold after the ECO stage's repair are unknown.
+The placed cell count of the tile's new ECO layout was not taken.

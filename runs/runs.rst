@@ -477,3 +477,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 675 after repair; 653 with the partitions' open bands closed (global route only)
      - base 6 (M2 wires against strips at remap's north corners); ECO first pass 6, the same
      - 125,637 (die)
+   * - `credit loop <2026-12-24-credit-loop.rst>`_, request credit granted in the cycle of its hand-off; every level from an empty build folder
+     - 2bb345d
+     - sf_slice
+     - partitions signed off (figures unchanged); tile routed base and the ECO stage's first route and second repair; not judged by sign-off
+     - base +36.3 (flow report), +2.5 flat; -98.5 on the views after the first ECO route, at 2 endpoints, repaired
+     - 0.0 flat (base)
+     - base -30.1 flat at SS, -13.6 at FF; +3.2 on the views after the first ECO route
+     - 289 after repair
+     - base 0 after 16 passes; ECO first route 0 after 7
+     - 125,637 (die)
