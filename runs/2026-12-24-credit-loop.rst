@@ -147,10 +147,67 @@ On the first route's parasitics the second repair read setup -98.5 ps at 2 endpo
 
 Flat timing of the routed base in shift reads setup +793.1 ps at SS and +959.3 ps at FF, and the same hold misses as in func (-30.1 ps at SS, -13.6 ps at FF, -923.9 ps in total at FF).
 
+Tile ECO layout and sign-off
+----------------------------
+
+The second route ended with 0 markers after 6 passes and 9 minutes, and the threshold swaps on its parasitics took setup on the views from -81.0 ps to +2.55 ps, with hold at +5.05 ps::
+
+  worst slack max -80.99
+  [INFO FLW-0945] 35 cells swapped to a faster threshold
+  worst slack max 2.55
+  worst slack min 5.05
+
+For the first time the tile's sign-off finds no router violation and no LVS fault, so its pending rows for routing and LVS are removed (``signoff run signoff/sf_slice.toml --record -j 4``)::
+
+  FAIL  routing      5 of 6 items passed, 715 s
+        fail pending/*: nothing fails under the pending row sf_slice:routing: remove the row
+  FAIL  lvs          7 of 8 items passed, 1172 s
+        fail pending/*: nothing fails under the pending row sf_slice:lvs: remove the row
+
+Its setup, hold, crossings (with the static entry naming bits 31 to 9 of ``cfg_rdata``), equivalence and function checks pass.
+Two checks stay open on their pending rows, both better than on the last judged layout::
+
+  fail port_skew/func/SS/clk: 0.14382 ns (at most 0.05555), u_out_queue.u_snoop.slot[10].word_q[0]$_DFF_P_/CLK at 0.8305, mean 0.6867; 69 of 738 port registers over
+  fail slew/func/SS: 16 pins over; worst wire1766/A 0.5007 ns (at most 0.32), wire1775/A 0.4364 ns (at most 0.32)
+
+Clock-pin slew passes, where 7 snoop queue pins missed it before.
+
+Flat timing of every level's ECO layout (``make flat-timing FLAT_TIMING_THREADS=2``) passes in func and misses hold in shift by 0.5 ps at SS and 1.1 ps at FF, on ``req_flit`` bits into request queue store slot 4, whose inputs have no delay in shift::
+
+  PASS setup/func/slow: worst 2.5 ps, total 0.0 ps
+  PASS hold/func/slow: worst 6.4 ps, total 0.0 ps
+  PASS hold/func/fast: worst 5.0 ps, total 0.0 ps
+  FAIL hold/shift/slow: worst -0.5 ps, total -0.5 ps
+  FAIL hold/shift/fast: worst -1.1 ps, total -1.6 ps
+
+The reserves are 691.3 ps (bank index), 620.2 ps on remap alone, and 725.3 ps (return line).
+
+The tile's ECO layout holds 18,412 placed cells (counted as in the partitions): 1,426 hold buffers, 2,382 repair buffers, 1,083 clock tree cells, 553 spares and 107 ties besides its logic and 4,556 flops.
+The slice then holds 4 x 26,907 + 20,441 + 18,412 = 146,481 placed cells.
+
+Revision B
+----------
+
+``make signoff-layouts`` went on to revision B: remap's metal-only ECO, its hand-off views, and the tile's ECO on those views, synthesised and finished on them.
+The tile's final report on revision B's remap views reads setup +23.2 ps and hold +3.9 ps.
+Both gate counts and both base-layer XORs pass (``make respin-remap-checks respin-top-checks``), with 2 XOR2 spares at the tile and the misroute log's gates in remap.
+
+Revision B's remap signs off on the new base::
+
+  SIGNOFF PASS sf_remap_respin: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+Revision B timed flat on its own netlists and parasitics (``make flat-timing-respin``) passes in func and misses hold in shift on the same request queue inputs, by 0.6 ps at SS and 4.8 ps at FF::
+
+  PASS setup/func/slow: worst 2.1 ps, total 0.0 ps
+  PASS hold/func/fast: worst 2.5 ps, total 0.0 ps
+  FAIL hold/shift/fast: worst -4.8 ps, total -4.9 ps
+  note: reserve/remap_bank_index/func/slow: worst setup 657.8 ps over 2 endpoints, not judged on revision B
+  note: reserve/return_line/func/slow: worst setup 684.6 ps over 39 endpoints, not judged on revision B
+
 Not done
 --------
 
-This record was written while the ECO stage's second route was running, and the rest of the build had not started: the tile's finish and hand-off views, revision B's remap and its views, revision B's tile on them, and every sign-off run, flat timing and own check of the tile's ECO layout and of revision B.
-None of those was judged here, so ``signoff/pending`` and the README keep release 1.0's figures for the tile and revision B.
-The tile's LVS and DRC of this layout, its port skew, clock-pin slew and signal slew in sign-off, and the flat hold after the ECO stage's repair are unknown.
-The placed cell count of the tile's new ECO layout was not taken.
+- Revision B's tile sign-off (``signoff run signoff/sf_slice_respin.toml --record -j 6``) was running when this record was written, so revision B's tile has not yet been judged on revision B's remap views by sign-off.
+- The tile's own sign-off run had not ended its DRC check when this record was written, and its figures were not yet in ``runs/signoff.csv``.
+- Of the project's own checks of ``make checks``, only the spare rule (tile ECO layout: 2.39%, farthest cell 13.9 um, pass) and the SLVT share (bank 11.6%, remap 18.5%, tile 5.5% of 18,412, pass) were run on the ECO layouts. The four-state simulation on the netlists, scan shift, IR split and utilisation were not run.
+- The shift-mode hold misses in flat timing are not repaired.

@@ -480,10 +480,10 @@ Overflow is the global router's, and DRC the detailed router's count.
    * - `credit loop <2026-12-24-credit-loop.rst>`_, request credit granted in the cycle of its hand-off; every level from an empty build folder
      - 2bb345d
      - sf_slice
-     - partitions signed off (figures unchanged); tile routed base and the ECO stage's first route and second repair; not judged by sign-off
-     - base +36.3 (flow report), +2.5 flat; -98.5 on the views after the first ECO route, at 2 endpoints, repaired
-     - 0.0 flat (base)
-     - base -30.1 flat at SS, -13.6 at FF; +3.2 on the views after the first ECO route
+     - partitions signed off (figures unchanged); tile ECO layout judged by sign-off with routing and LVS clean, port skew 143.8 ps and slew 500.7 ps open, DRC not finished; revision B built on it, its remap signed off
+     - base +36.3 (flow report), +2.5 flat; ECO layout +2.55 on the views, +2.5 flat; revision B +2.1 flat
+     - 0.0 flat
+     - ECO layout +5.05 on the views; flat func +6.4 at SS, +5.0 at FF, shift -1.1 at FF; revision B shift -4.8 at FF
      - 289 after repair
-     - base 0 after 16 passes; ECO first route 0 after 7
+     - base 0 after 16 passes; ECO routes 0 after 7 and 6
      - 125,637 (die)

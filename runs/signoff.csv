@@ -34,8 +34,8 @@ sf_remap,timed_endpoints,8274
 sf_remap,wire_length_um,127130
 sf_remap_respin,bench_bank_lookups_per_kcycle,500
 sf_remap_respin,bench_lookups_per_kcycle,1000
-sf_remap_respin,bench_workload_end_ns,29978
-sf_remap_respin,bench_workload_start_ns,21011
+sf_remap_respin,bench_workload_end_ns,29998
+sf_remap_respin,bench_workload_start_ns,21031
 sf_remap_respin,cell_area_um2,2549.53
 sf_remap_respin,core_area_um2,4583.31
 sf_remap_respin,die_area_um2,4740
@@ -44,7 +44,7 @@ sf_remap_respin,exceptions,6
 sf_remap_respin,hold_slack_ns,0.008381
 sf_remap_respin,multicycles,3
 sf_remap_respin,period_ns,1.111
-sf_remap_respin,power_mw,1.80412
+sf_remap_respin,power_mw,1.8038
 sf_remap_respin,setup_slack_ns,0.028648
 sf_remap_respin,synth_cells,18077
 sf_remap_respin,timed_endpoints,8274
