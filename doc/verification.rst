@@ -195,7 +195,7 @@ The credit loop test was seen failing on the request queue of commit 6fa9a2f, wh
 
 The twelve runs take 17 to 23 s together in the sign-off bench check, depending on the machine's load, against the limit of 40 s (18 s with the counterexample cases).
 The misroute run and the full-part random run carry the rotation and take 4 to 6 s each.
-The credit loop adds 17 us of simulated time to the one_bank run, which took 1.1 and 1.8 s in two sign-off bench checks against 0.7 s without it.
+The credit loop adds 17 us of simulated time to the one_bank run, which took 1.1 and 1.8 s in two sign-off bench checks at commit 2bb345d (``signoff run --only design,bench``, credit loop record) against 0.7 s without it.
 The twelve runs took 29.5 and 33.8 s together in those checks, with layout runs loading the machine.
 
 The response-order checks and the counterexample cases were each seen failing on a broken copy of the RTL, built outside the sign-off run, and pass on the RTL itself.
@@ -363,7 +363,7 @@ Results
 
 Every run passes on revision B in the sign-off bench check of ``signoff/sf_slice_respin.toml``, which ``make respin-bench`` runs.
 The twelve runs took 27.0 and 31.0 s together in two such runs, against the limit of 40 s, and 19.8 s before the revision's tests were added.
-With the credit loop they took 35.4 and 29.9 s, with layout runs loading the machine.
+With the credit loop they took 35.4 and 29.9 s in two such checks at commit 2bb345d, with layout runs loading the machine.
 The two tests add about 125 us of simulated time to the 950 us of the base's runs.
 In ``make respin-function`` the runs cover 739 of 739 lines and 278 of 279 branches (the ``scan_mode`` bypass again) and catch 30 of 30 mutants and 20 of 20 in control logic, as they did before the tests were added.
 At remap's own level the same twelve runs, without the revision's two tests, cover 88 of 88 lines and 40 of 40 branches and catch 30 of 30 and 20 of 20 mutants.

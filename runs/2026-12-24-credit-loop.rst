@@ -204,10 +204,22 @@ Revision B timed flat on its own netlists and parasitics (``make flat-timing-res
   note: reserve/remap_bank_index/func/slow: worst setup 657.8 ps over 2 endpoints, not judged on revision B
   note: reserve/return_line/func/slow: worst setup 684.6 ps over 39 endpoints, not judged on revision B
 
+The layout after the ECO stage, as the README shows it:
+
+.. image:: sf_slice_credit_loop_eco.png
+   :width: 360
+
+Two new guards were seen to stop on a bad input: revision B's tile refuses to build without revision B's remap views, and ``make flat-timing-respin`` fails without revision B's tile netlist::
+
+  /tmp/no_views/sf_remap_slow.lib is missing: make respin-handoff-sf_remap first
+  FAIL input: no final netlist of sf_slice at /tmp/flat_respin_bad/results/sf_slice/6_final.v
+
+The tile's mutant draw in its sign-off has no survivor: 49 caught, 1 proved equivalent, 1 hung (the new grant term held at 1, in the streams run), 1 set aside by rule.
+
 Not done
 --------
 
-- Revision B's tile sign-off (``signoff run signoff/sf_slice_respin.toml --record -j 6``) was running when this record was written, so revision B's tile has not yet been judged on revision B's remap views by sign-off.
+- Revision B's tile sign-off (``signoff run signoff/sf_slice_respin.toml --record -j 6``) had not ended when this record was written. Its checks that had ended read routing and LVS clean (its routing pending row removed), slack passing on revision B's remap views, port skew 143.8 ps at SS and slew 500.7 ps on 17 pins at SS, both open; its DRC and verdict are unknown.
 - The tile's own sign-off run had not ended its DRC check when this record was written, and its figures were not yet in ``runs/signoff.csv``.
 - Of the project's own checks of ``make checks``, only the spare rule (tile ECO layout: 2.39%, farthest cell 13.9 um, pass) and the SLVT share (bank 11.6%, remap 18.5%, tile 5.5% of 18,412, pass) were run on the ECO layouts. The four-state simulation on the netlists, scan shift, IR split and utilisation were not run.
 - The shift-mode hold misses in flat timing are not repaired.

@@ -6,11 +6,11 @@ Requests arrive from the mesh stop on a credit link, are hashed and checked for 
 Every request gets a response, and a request that must reach other cores also gets a snoop with a 64-bit target vector.
 The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_remap`, with 24 SRAMs in all.
 
-<img src="runs/sf_slice_eco_routed.png" alt="sf_slice after its ECO stage: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
+<img src="runs/sf_slice_credit_loop_eco.png" alt="sf_slice after its ECO stage: remap north-west, the notch empty in the north-east, the four banks below, the channel above them" width="360">
 
-The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (tile ECO record, built by `make top-eco` at commit f61169e; the same picture, pixel for pixel, comes from the rebuild of the release record at commit b546d5c): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
+The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (credit loop record, built by `make signoff-layouts` at commit 2bb345d): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` (release record, commit b546d5c). Revision B's remap signs off on the new base (SIGNOFF PASS with `--record`, credit loop record). In the release record revision B's tile, timed then on remap's base views, had the base tile's open items and no other (SIGNOFF OPEN), and its sign-off on revision B's remap views had not ended when this was written. The banks are unchanged, so both revisions use the base banks' layouts.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` (release record, commit b546d5c). Revision B's remap signs off on the new base (SIGNOFF PASS with `--record`, credit loop record). Revision B's tile, on revision B's remap views, passes sign-off's routing, LVS and slack checks and has the base tile's port skew and slew misses (credit loop record); the run had not ended when this was written. The banks are unchanged, so both revisions use the base banks' layouts.
 
 The design is **not signed off**. Release 1.0 (git tag `v1.0`) was made from the best routed databases with their misses listed, as the requirements allow after three attempts at each, and its tiles fail `signoff run --release` on their routing, clocks and electrical checks (release record). Since the release the request queue grants a credit in the cycle of its hand-off, so that the request link runs at one flit a cycle for a flit presented up to six cycles after its credit (commit 2bb345d, credit loop record). On that RTL both partitions are built again and give SIGNOFF PASS with `--record`, with layouts and slack unchanged (credit loop record). The tile is laid out again on it and judged by sign-off with no router violation, LVS passing, setup and hold met, and two misses left, port skew and signal slew, while its DRC run had not ended when this was written (credit loop record). Revision B is laid out again over the new base, and its tile is now built and timed on revision B's remap views, with flat timing on revision B as well (commit 6ffed34). Its remap signs off, its tile's sign-off had not ended when this was written, and the revision B figures of the table below that name no run are release 1.0's. The placed cells come to 146,481 against the requirement's 120,000, mostly from hold buffers on the banks' SRAM inputs (**miss**). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and met in the tile. The RTL was frozen at commit 3750ddb. Since then the top's return bus has been changed to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze), and the request queue's credit grant has been mended (commit 2bb345d).
 
@@ -20,8 +20,8 @@ Figures that name no other run come from one `make signoff SIGNOFF_ARGS=--record
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.5 ps, remap +30.5 ps, tile +2.7 ps; revision B: remap +28.6 ps, tile +2.6 ps | sign-off runs of each level |
-| Hold at SS, TT and FF | 0 ps | bank +6.9 ps at worst, remap +8.4 ps, tile +5.2 ps (+6.6, +7.7 and +5.2 ps at SS, TT and FF); revision B: remap +8.4 ps, tile +5.2 ps | sign-off runs of each level |
+| Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.5 ps, remap +30.5 ps, tile +2.7 ps; revision B: remap +28.6 ps, tile +2.6 ps (release record); credit loop record: the slack check passes on the tile and revision B's tile, whose figures were not recorded because their runs had not ended, and the tile's ECO stage reads +2.55 ps setup and +5.05 ps hold on the views | sign-off runs of each level |
+| Hold at SS, TT and FF | 0 ps | bank +6.9 ps at worst, remap +8.4 ps, tile +5.2 ps (+6.6, +7.7 and +5.2 ps at SS, TT and FF); revision B: remap +8.4 ps, tile +5.2 ps (release record); credit loop record: the slack check passes on the tile and revision B's tile, whose figures were not recorded because their runs had not ended, and the tile's ECO stage reads +2.55 ps setup and +5.05 ps hold on the views | sign-off runs of each level |
 | Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup +2.5 ps at SS (+298.0 at FF), hold +6.4 ps at SS and +5.0 ps at FF; shift setup +793.0 ps at SS, hold -0.5 ps at SS and -1.1 ps at FF on `req_flit` inputs into the request queue (**miss**); revision B: func setup +2.1 ps, hold +2.5 ps at worst, shift hold -4.8 ps at FF (**miss**); no endpoint unconstrained | scripts/flat_timing on the ECO layouts' netlists and parasitics, `make flat-timing` and `make flat-timing-respin` at commit 2bb345d (credit loop record) |
 | One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +691.3 ps, +620.2 ps on remap alone; into `u_return`'s line registers +725.3 ps | scripts/flat_timing, as above |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
@@ -39,8 +39,8 @@ Figures that name no other run come from one `make signoff SIGNOFF_ARGS=--record
 | Static IR drop | 3% (top 2%, partition 1%) | bank 0.16%, remap 0.11%, tile 0.55%; 0.71% for the tile and a bank together | sign-off ir check, scripts/ir_split |
 | Scan chains | at most 1,000 flops, one domain | bank 4 x 916, remap 4 x 476/477, tile 7 x 635 to 637 on `clk` and 1 x 169 on `ring_clk`; shifted through every chain of each partition and through all 28 of the tile's chains end to end | scripts/scan_shift_sim on the final netlists |
 | Port skew and clock-pin slew | 56 ps, 60 ps | bank 27.5 ps and 57.2 ps, remap 18.1 and 36.7 ps (release record); tile 143.8 ps at SS (**miss**), clock-pin slew met (credit loop record) | sign-off clocks |
-| Signal slew and capacitance | 320 ps | met in the partitions; tile 500.7 ps at SS on 16 pins (**miss**, credit loop record); capacitance met | sign-off electrical |
-| DRC and LVS | no class beyond a stock block's | bank and remap: 0 router violations, sign-off's routing, DRC and LVS pass (release record); tile: 0 router violations, sign-off's routing and LVS pass, DRC not finished when this table was written (credit loop record) | sign-off drc, routing and lvs |
+| Signal slew and capacitance | 320 ps | met in the partitions; tile 500.7 ps at SS on 16 pins, revision B's tile on 17 (**miss**, credit loop record); capacitance met | sign-off electrical |
+| DRC and LVS | no class beyond a stock block's | bank and remap: 0 router violations, sign-off's routing, DRC and LVS pass (release record); tile and revision B's tile: 0 router violations, sign-off's routing and LVS pass, DRC not finished when this table was written (credit loop record) | sign-off drc, routing and lvs |
 | Revision B | at most 30 gates a change, empty base-layer XOR | remap 2 and 29 gates, tile 2 and 0; XOR through M1 empty at both levels | scripts/eco_gate_count, scripts/base_layer_xor |
 
 ## Building and testing
