@@ -172,7 +172,7 @@ Two checks stay open on their pending rows, both better than on the last judged 
 
 Clock-pin slew passes, where 7 snoop queue pins missed it before.
 
-Flat timing of every level's ECO layout (``make flat-timing FLAT_TIMING_THREADS=2``) passes in func and misses hold in shift by 0.5 ps at SS and 1.1 ps at FF, on ``req_flit`` bits into request queue store slot 4, whose inputs have no delay in shift::
+Flat timing of every level's ECO layout (``make flat-timing FLAT_TIMING_THREADS=2``) passes in func and misses hold in shift by 0.5 ps at SS and 1.1 ps at FF, on ``scan_in`` bits into the snoop queue and remap and on ``req_flit`` bits into request queue store slot 4 (paths in the tile sign-off record)::
 
   PASS setup/func/slow: worst 2.5 ps, total 0.0 ps
   PASS hold/func/slow: worst 6.4 ps, total 0.0 ps
@@ -196,7 +196,7 @@ Revision B's remap signs off on the new base::
 
   SIGNOFF PASS sf_remap_respin: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
-Revision B timed flat on its own netlists and parasitics (``make flat-timing-respin``) passes in func and misses hold in shift on the same request queue inputs, by 0.6 ps at SS and 4.8 ps at FF::
+Revision B timed flat on its own netlists and parasitics (``make flat-timing-respin``) passes in func and misses hold in shift on the same inputs, by 0.6 ps at SS and 4.8 ps at FF::
 
   PASS setup/func/slow: worst 2.1 ps, total 0.0 ps
   PASS hold/func/fast: worst 2.5 ps, total 0.0 ps

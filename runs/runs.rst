@@ -487,3 +487,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 289 after repair
      - base 0 after 16 passes; ECO routes 0 after 7 and 6
      - 125,637 (die)
+   * - `tile sign-off <2026-12-25-tile-signoff.rst>`_, both tiles' sign-off runs on the credit loop layouts, with ``make checks``; flat timing's shift hold misses traced
+     - 2bb345d (layouts), 26634bd (run)
+     - sf_slice
+     - tile and revision B's tile SIGNOFF OPEN on port skew (143.8 ps) and slew (500.7 ps) alone; routing, DRC and LVS pass
+     - tile +2.6, revision B +2.1 (sign-off)
+     - 0.0
+     - tile +5.0, revision B +5.0 (sign-off); flat shift -1.1 at FF on scan_in[16] into remap (revision B -4.8)
+     - 289 (layouts of the credit loop record)
+     - 0
+     - 125,637 (die)
