@@ -497,3 +497,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 289 (layouts of the credit loop record)
      - 0
      - 125,637 (die)
+   * - `clock entry trial <2026-12-25-clock-entry.rst>`_, partitions' delay chains ending at their clock pins, tile from the clock tree to its ECO layout in a second build folder; not kept
+     - 6562052 and a change not in the tree
+     - sf_slice
+     - ECO layout, flat timing; not judged by sign-off
+     - global route +30.8 on the views; ECO layout +14.50 on the views, +2.5 flat
+     - 0.0 flat
+     - ECO layout +4.97 on the views; flat func -0.8 at SS, shift -0.8 at SS and FF
+     - 255 after repair
+     - base 0; ECO routes 0 after 9 and 6
+     - 125,637 (die)

@@ -92,7 +92,7 @@ Every miss of the last sign-off run of each level stands in `signoff/pending` wi
 - The tile's ECO layout of the credit loop record has no router violation and passes sign-off's routing, DRC and LVS checks, as does revision B's (tile sign-off record). The release's layout had 4 router violations, which release 1.0 carries.
 - Port skew is 143.8 ps against 56 at SS (credit loop record). The snoop queue's words behind their gated subtrees arrive late and the credit registers on ungated leaves early. Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record).
 - Signal slew reaches 500.7 ps on 16 pins of the tile at SS (credit loop record), on long channel and scan-enable nets whose routes detour on M2 and M3 because M4 and M6 east of remap are full. A third repair pass and repeaters on the long nets were tried and not kept (release record).
-- Flat timing passes in func and misses hold in shift by 1.1 ps at FF (revision B 4.8 ps) on `scan_in[16]` into remap's core map, and by 0.5 ps at SS on `scan_in[24]` into the snoop queue's slot 10 (credit loop record). The tile's sign-off reads these paths at +18.8 and +38.1 ps, with one of the tile's own registers as the inputs' reference, where flat timing takes the register nearest the mean of all registers. Slot 10 is the latest port register (see port skew), and remap's clock pin is reached by 61 um of wire from the tile's last delay buffer, so that remap's root buffer switches 49.1 ps after that buffer, against 21.8 ps after the sharp edge at the pin on which remap's views are written (tile sign-off record). Neither is repaired.
+- Flat timing passes in func and misses hold in shift by 1.1 ps at FF (revision B 4.8 ps) on `scan_in[16]` into remap's core map, and by 0.5 ps at SS on `scan_in[24]` into the snoop queue's slot 10 (credit loop record). The tile's sign-off reads these paths at +18.8 and +38.1 ps, with one of the tile's own registers as the inputs' reference, where flat timing takes the register nearest the mean of all registers. Slot 10 is the latest port register (see port skew), and remap's clock pin is reached by 61 um of wire from the tile's last delay buffer, so that remap's root buffer switches 49.1 ps after that buffer, against 21.8 ps after the sharp edge at the pin on which remap's views are written (tile sign-off record). Ending the delay chains at the partitions' pins took remap's pin to 20.9 ps of slew but moved flat hold to -0.8 ps in func and in shift, and was not kept (clock entry trial record).
 - The tile's global route keeps 289 wires over capacity after repair (credit loop record), mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met. The detailed route still ends clean.
 - 44 of the bank's 96 spare flops keep clock leaves of their own (`scripts/spare_rule` in `make checks`, tile sign-off record), since no ungated working flop lies within 25 um of them in its south half. Remap and the tile meet the spare rule.
 - Release 1.0 carries the misses of its own build: `signoff run --release` fails on both tiles' routing, clocks and electrical checks and passes on the partitions and revision B's remap (release record).
