@@ -487,8 +487,8 @@ After global placement the spare clusters are added on a grid over the channels 
 Below the mouths the gaps and the ring strip carry only the wires of the ring's output and of the partitions' scan ports on the south edge.
 Their port buffers are moved up to 6 um below the channel, the output buffers sized to ``BUFx8``, and the long nets between buffer and pin are kept from repair, so that no cell stands where no spare cell could reach it and no spare flop stands where no working flop shares its leaf.
 
-- The clusters are sized for 2.8% of the logic area at placement. The tree, its repair and the ECO stage add about a fifth to the logic area afterwards, and the sizing counts each cluster's tie cell, which the spare rule leaves out, so clusters sized for 2.5% ended at 2.00% (tile views clock record). The 79 clusters now sit at a 13 um pitch, 2.88% of 2,719 um2 at placement (tile halo record, ``runs/2026-12-23-tile-halo.rst``).
-- Chains 20 to 26 hold the ``clk`` flops, 635 to 637 each, and chain 27 the 169 ``ring_clk`` flops.
+- The clusters are sized for 2.8% of the logic area at placement. The tree, its repair and the ECO stage add about a fifth to the logic area afterwards, and the sizing counts each cluster's tie cell, which the spare rule leaves out, so clusters sized for 2.5% ended at 2.00% (tile views clock record). The 79 clusters now sit at a 13 um pitch, 2.88% of 2,719 um2 at placement (tile halo record).
+- Chains 20 to 26 hold the ``clk`` flops, 637 to 639 each, and chain 27 the 169 ``ring_clk`` flops (scan shift in the tile sign-off record).
 - Each chain runs out from its pins on the west edge beside remap and back, and each synchroniser's second stage follows its first stage directly.
 - After the clock tree each chain keeps its flops but is stitched again leaf by leaf, latest leaf first (below).
 

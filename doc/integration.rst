@@ -306,7 +306,7 @@ The bit assignment is also given in *Snoop-filter slice interface*, section Scan
    * - 26:20
      - top
      - ``clk``
-     - 635 to 637
+     - 637 to 639
      - west edge, beside remap
    * - 27
      - top

@@ -77,6 +77,11 @@ After the threshold swaps the layout reads::
 against +2.55 and +5.05 ps on the credit loop layout.
 The spare rule passes (2.37% of cell area, farthest cell 13.9 um, every spare flop on a working leaf).
 
+.. image:: sf_slice_clock_entry_trial.png
+   :width: 360
+
+The trial's ECO layout, M2 to M7, with the partitions' layouts merged in (``flow/scripts/gds_image.py`` on its GDS).
+
 Flat timing
 -----------
 

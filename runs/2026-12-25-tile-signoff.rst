@@ -23,6 +23,11 @@ Both tiles pass every check except the two that stand on their pending rows::
   fail port_skew/func/SS/clk: 0.14382 ns (at most 0.05555), u_out_queue.u_snoop.slot[10].word_q[0]$_DFF_P_/CLK at 0.8305, mean 0.6867; 69 of 738 port registers over
   fail slew/func/SS: 16 pins over; worst wire1766/A 0.5007 ns (at most 0.32), wire1775/A 0.4364 ns (at most 0.32)
 
+The layout judged is the credit loop record's ECO layout, unchanged:
+
+.. image:: sf_slice_credit_loop_eco.png
+   :width: 360
+
 Revision B's tile has the same port skew (0.14383 ns) and 17 pins over the slew limit, with the same worst pin.
 Its mutant draw, like the base's, catches 30 of 30 (1 proved equivalent) and 20 of 20 control mutants.
 
@@ -68,7 +73,7 @@ The base tile's row before read 5.93 mW, and revision B's 146.45 mW. Which input
 Project checks
 --------------
 
-``make checks`` on the ECO layouts passes the four-state simulation on RTL and on the netlists, the SLVT share (bank 11.6%, remap 18.5%, tile 5.5%), scan shift through every chain, utilisation and the channel widths, and the IR split (tile 0.55%, 0.71% with a bank).
+``make checks`` on the ECO layouts passes the four-state simulation on RTL and on the netlists, the SLVT share (bank 11.6%, remap 18.5%, tile 5.5%), scan shift through every chain (the tile's seven ``clk`` chains now hold 637 to 639 flops, two more than in the release record), utilisation and the channel widths, and the IR split (tile 0.55%, 0.71% with a bank).
 The spare rule fails in the bank only, on 44 of 96 spare flops with clock leaves of their own, as its pending row says, and passes in remap and the tile.
 
 Flat timing's shift hold misses
