@@ -615,7 +615,7 @@ The kit's spare set has no OR or AND gate, so the OR terms of the log are ``NAND
 
 The RTL of the respin is the frozen RTL with the patches in ``eco/``. The testbench, patched where it used the base's bank index or ``SCRATCH`` as storage, runs on it with the same runs and limits as the base.
 The function checks of the top and of remap have sign-off configurations of their own on that patched copy, with the base's limits.
-Remap's layout has a sign-off configuration of its own with a frozen table, and its change is a script on the base database, written from those patches (respin remap record). The top's part is scripted and not run.
+Remap's layout has a sign-off configuration of its own with a frozen table, and its change is a script on the base database, written from those patches (respin remap record). The top's part is a script on the tile's ECO database, with a sign-off configuration of its own on revision B's remap views.
 
 Planned and measured figures
 ----------------------------

@@ -10,7 +10,7 @@ The slice is built in three levels: `sf_slice` over four `sf_bank` and one `sf_r
 
 The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged in (credit loop record, built by `make signoff-layouts` at commit 2bb345d): remap in the north-west, the mesh stop's notch empty in the north-east, the four banks below with the channel above them, and the M7 straps. The kit's SRAMs are abstract and show only their names. The partitions' own layouts are in runs/sf_bank_eco.png and runs/sf_remap_routed.png.
 
-Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass in `make signoff` (release record, commit b546d5c). Revision B's remap signs off on the new base (SIGNOFF PASS with `--record`, credit loop record). Revision B's tile, timed on revision B's remap views, gives SIGNOFF OPEN with the base tile's two misses, port skew and signal slew, and every other check passing (tile sign-off record). The banks are unchanged, so both revisions use the base banks' layouts.
+Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass on the layouts of commit 2bb345d (`make respin-remap-checks respin-top-checks`, credit loop record). Revision B's remap signs off on the new base (SIGNOFF PASS with `--record`, credit loop record). Revision B's tile, timed on revision B's remap views, gives SIGNOFF OPEN with the base tile's two misses, port skew and signal slew, and every other check passing (tile sign-off record). The banks are unchanged, so both revisions use the base banks' layouts.
 
 The design is **not signed off**. Release 1.0 (git tag `v1.0`) was made from the best routed databases with their misses listed, as the requirements allow after three attempts at each, and its tiles fail `signoff run --release` on their routing, clocks and electrical checks (release record). Since the release the request queue grants a credit in the cycle of its hand-off, so that the request link runs at one flit a cycle for a flit presented up to six cycles after its credit (commit 2bb345d, credit loop record). On that RTL both partitions are built again and give SIGNOFF PASS with `--record`, with layouts and slack unchanged (credit loop record). The tile is laid out again on it, and its sign-off with `--record` gives SIGNOFF OPEN: routing, DRC, LVS, setup and hold and the function checks pass, and port skew and signal slew stay open on their pending rows (credit loop record, tile sign-off record). Revision B is laid out again over the new base, its tile built and timed on revision B's remap views, and timed flat on its own netlists (commit 6ffed34). Its remap signs off and its tile gives SIGNOFF OPEN on the same two checks (tile sign-off record). Flat timing misses hold in shift by 1.1 ps in the base and 4.8 ps in revision B (`make flat-timing` and `make flat-timing-respin` at commit 2bb345d, credit loop record). The placed cells come to 146,481 against the requirement's 120,000, mostly from hold buffers on the banks' SRAM inputs (**miss**). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and met in the tile. The RTL was frozen at commit 3750ddb. Since then the top's return bus has been changed to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze), and the request queue's credit grant has been mended (commit 2bb345d).
 
@@ -41,7 +41,7 @@ Figures that name no other run come from one `make signoff SIGNOFF_ARGS=--record
 | Port skew and clock-pin slew | 56 ps, 60 ps | bank 27.5 ps and 57.2 ps, remap 18.1 and 36.7 ps (release record); tile and revision B's tile 143.8 ps at SS (**miss**), clock-pin slew met (tile sign-off record) | sign-off clocks |
 | Signal slew and capacitance | 320 ps | met in the partitions; tile 500.7 ps at SS on 16 pins, revision B's tile on 17 (**miss**, tile sign-off record); capacitance met | sign-off electrical |
 | DRC and LVS | no class beyond a stock block's | bank and remap: 0 router violations, sign-off's routing, DRC and LVS pass (release record); tile and revision B's tile: 0 router violations, sign-off's routing, DRC and LVS pass (tile sign-off record) | sign-off drc, routing and lvs |
-| Revision B | at most 30 gates a change, empty base-layer XOR | remap 2 and 29 gates, tile 2 and 0; XOR through M1 empty at both levels | scripts/eco_gate_count, scripts/base_layer_xor |
+| Revision B | at most 30 gates a change, empty base-layer XOR | remap 2 and 29 gates, tile 2 and 0; XOR through M1 empty at both levels | scripts/eco_gate_count and scripts/base_layer_xor, `make respin-remap-checks respin-top-checks` on the layouts of commit 2bb345d (credit loop record) |
 
 ## Building and testing
 
