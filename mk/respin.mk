@@ -15,7 +15,9 @@ RESPIN_SOURCES := sed -e 's\#"\(rtl\|model\|tb\)/\#"$(RESPIN)/\1/\#'
 RESPIN_RUNS := -e 's\#"+test=streams"\#"+test=streams +then=bank_index"\#' \
   -e 's\#"+test=misroute"\#"+test=misroute +then=misroute_log"\#'
 
-$(RESPIN)/design.json: design.json designs/sf_remap.json $(RESPIN_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv)
+$(eval $(call content_stamp,respin_sources,design.json designs/sf_remap.json $(RESPIN_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*.sv tb/models/*.sv)))
+
+$(RESPIN)/design.json: $(STAMPS)/respin_sources.sha
 	rm -rf $(RESPIN)
 	mkdir -p $(RESPIN)/designs
 	cp -r rtl model tb $(RESPIN)/
@@ -71,7 +73,9 @@ respin-remap-eco: $(REMAP_RESPIN)/6_final.gds
 
 REMAP_RESPIN_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,respin_remap.tcl respin_finish.tcl respin_geometry.tcl respin_access_lef.py)
 
-$(REMAP_RESPIN)/6_final.gds: $(REMAP_BASE)/6_final.def $(REMAP_RESPIN_SCRIPTS)
+$(eval $(call content_stamp,respin_remap,$(REMAP_RESPIN_SCRIPTS)))
+
+$(REMAP_RESPIN)/6_final.gds: $(REMAP_BASE)/6_final.def $(STAMPS)/respin_remap.sha
 	mkdir -p $(REMAP_RESPIN)
 	cp $(REMAP_BASE)/6_final.def $(REMAP_RESPIN)/6_0_base.def
 	cp $(REMAP_BASE)/6_1_fill.sdc $(REMAP_RESPIN)/6_0_base.sdc
@@ -158,7 +162,9 @@ respin-top-eco: $(TOP_RESPIN)/6_final.gds
 
 TOP_RESPIN_SCRIPTS := $(addprefix $(FLOW_SCRIPT_DIR)/,respin_top.tcl respin_finish.tcl respin_geometry.tcl respin_access_lef.py)
 
-$(TOP_RESPIN)/6_final.gds: $(TOP_BASE)/6_final.def $(REMAP_RESPIN)/6_final.gds $(REMAP_RESPIN_VIEW_FILES) $(TOP_RESPIN_SCRIPTS)
+$(eval $(call content_stamp,respin_top,$(TOP_RESPIN_SCRIPTS)))
+
+$(TOP_RESPIN)/6_final.gds: $(TOP_BASE)/6_final.def $(REMAP_RESPIN)/6_final.gds $(REMAP_RESPIN_VIEW_FILES) $(STAMPS)/respin_top.sha
 	mkdir -p $(TOP_RESPIN)
 	cp $(TOP_BASE)/6_final.def $(TOP_RESPIN)/6_0_base.def
 	cp $(TOP_BASE)/6_1_fill.sdc $(TOP_RESPIN)/6_0_base.sdc
