@@ -78,7 +78,30 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning
 if {[info exists ::env(HOLD_DELAY_CELLS)]} {
   unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 }
+# INPUT HOLD MARGINS
+# The inputs in ECO_INPUT_HOLD_MARGINS (clock, ports and ps, in threes) are
+# repaired against a minimum input delay lowered by their margin, which is
+# then set back to the constraints' 0, so that the constraints written here
+# keep the level's budgets. The lowered delay names the reference register
+# that the constraints chose, so that it replaces their budget instead of
+# adding a second one.
+set lowered {}
+if {[info exists ::env(ECO_INPUT_HOLD_MARGINS)]} {
+  foreach {clock ports margin} $::env(ECO_INPUT_HOLD_MARGINS) {
+    set chosen [array names ::clock_arrival::chosen "$clock,*"]
+    if {[llength $chosen] != 1} {
+      utl::error FLW 919 "expected one reference register of $clock in the constraints, found [llength $chosen]"
+    }
+    set reference [list -clock $clock -reference_pin $::clock_arrival::chosen([lindex $chosen 0])]
+    set_input_delay {*}$reference -min [expr {-$margin}] [get_ports $ports]
+    lappend lowered $reference $ports
+  }
+  report_worst_slack -min
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+foreach {reference ports} $lowered {
+  set_input_delay {*}$reference -min 0 [get_ports $ports]
+}
 
 # A cell that the repair sized up stays locked where it stood and overlapped
 # its neighbours on the tile (DPL-0033 in the fill), so it is freed first.

@@ -172,3 +172,13 @@ export ECO_ROUTE_PASSES = 40
 # The parasitics are estimated and read again after the locks, before the
 # repair (top_eco_parasitics.tcl).
 export ECO_PRE_REPAIR_TCL = $(FLOW_SCRIPTS)/top_eco_parasitics.tcl
+# Flat timing of the slice takes as the inputs' reference the register nearest
+# the mean of every register, the partitions' included, whose early clock
+# arrival is earlier than that of the tile's own reference. On the same layout
+# it read hold 38.6 ps lower at SS on scan_in[24], 19.9 ps lower at FF on
+# scan_in[16] into remap and 7.6 ps lower at FF on req_flit[37] than the
+# tile's own timing. The inputs' margin grows by those differences, rounded
+# up: 40 ps for the scan inputs, which carry data in shift alone, and 8 ps for
+# the link inputs, whose hold at SS exceeds 40 ps already.
+MESH_SCAN_INPUTS := $(foreach chain,$(shell seq 0 26),scan_in[$(chain)])
+export ECO_INPUT_HOLD_MARGINS = clk {$(MESH_SCAN_INPUTS)} 40 clk {req_valid req_flit* snp_credit rsp_credit} 8

@@ -1,0 +1,95 @@
+Input hold margins in the tile's ECO stage
+==========================================
+
+Flat timing of the credit loop layouts missed hold in shift by 0.5 ps at SS (``scan_in[24]`` into the snoop queue's slot 10) and 1.1 ps at FF (``scan_in[16]`` into remap's core map), and revision B's by 0.6 and 4.8 ps, where the tile's sign-off read +38.1 and +18.8 ps on the same paths (tile sign-off record).
+Flat timing references every input to the register nearest the mean of all registers, the partitions' included, and that register's early clock arrival lies well before that of the tile's own reference.
+Remap's clock entry adds to the difference at remap's pins.
+Both effects stand outside the tile's own timing, which is what its ECO stage repairs against, so the stage left the inputs with its usual 5 ps of margin and no more.
+
+The clock entry trial changed the tree to mend the second effect and was not kept.
+Here we left the tree alone and gave the inputs the difference as extra hold margin, in the tile's ECO stage on the routed database, which is the stage that closes the last misses.
+The ECO stage now takes ``ECO_INPUT_HOLD_MARGINS`` (clock, ports and margin), lowers those inputs' minimum input delay by the margin for its hold repair alone, on the reference register that the constraints chose, and sets it back to 0 before it writes the constraints (``flow/scripts/eco_repair.tcl``).
+The tile gives the scan inputs of ``clk`` 40 ps, from the 38.6 ps seen at SS, and the link inputs (``req_valid``, ``req_flit``, ``snp_credit``, ``rsp_credit``) 8 ps, from the 7.6 ps seen at FF on ``req_flit[37]``.
+The link inputs' hold at SS already exceeds 40 ps (47.8 ps at worst in the tile's sign-off), so they need only the fast corner's difference.
+The scan inputs carry data in shift alone, at 10 ns, so their delay costs no setup.
+
+The stage ran again on the routed base of the credit loop record, at this commit with 12 threads, and the rest followed on its layout::
+
+  make top-eco
+  make flat-timing FLAT_TIMING_THREADS=8
+  make respin-top-eco flat-timing-respin respin-top-checks
+  signoff run signoff/sf_slice.toml --record -j 6
+  signoff run signoff/sf_slice_respin.toml --record -j 6
+
+A first attempt repaired those inputs in the stage's pre-repair hook, ahead of the buffer repair, and stopped there on a net that its hold buffers had split (``RSZ-0074``, failed to build tree from global routes for ``load_slew1950/Y``), so the lowered delays now surround the stage's own hold repair.
+
+ECO stage
+---------
+
+The first repair found 496 endpoints short of the margin, against 173 before, and inserted 154 hold buffers, against 77.
+Each route ended with 0 markers::
+
+  [INFO RSZ-0032] Inserted 154 hold buffers.
+  [INFO FLW-0947] 506 nets to route again, 0 of them left without a wire by the repair
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO FLW-0979] 817 nets with new wiring, 311 of them neighbours moved by the router
+
+The second repair inserted 7 hold buffers (5 before) and the threshold swaps 26 cells (35 before).
+The constraints that the stage writes give every input a minimum delay of 0, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - credit loop layout
+     - this layout
+   * - setup on the views after the swaps (ps)
+     - +2.55
+     - +12.60
+   * - hold on the views after the swaps (ps)
+     - +5.05
+     - +5.21
+   * - hold buffers in the tile
+     - 1,426
+     - 1,505
+   * - placed cells in the tile
+     - 18,412
+     - 18,491
+   * - flat func setup and hold at SS (ps)
+     - +2.5 and +6.4
+     - +2.5 and +6.9
+   * - flat func setup and hold at FF (ps)
+     - +298.0 and +5.0
+     - +297.2 and +5.2
+   * - flat shift hold at SS and FF (ps)
+     - -0.5 and -1.1
+     - +6.9 and +5.2
+   * - reserves: bank index, on remap alone, return line (ps)
+     - 691.3, 620.2, 725.3
+     - 689.7, 620.2, 725.2
+
+Flat timing passes in both modes at both corners::
+
+  PASS hold/shift/slow: worst 6.9 ps, total 0.0 ps
+  PASS hold/shift/fast: worst 5.2 ps, total 0.0 ps
+  flat_timing PASS
+
+.. image:: sf_slice_input_hold_eco.png
+   :width: 360
+
+The picture is the new ECO layout, M2 to M7 with the partitions merged in. It differs from the credit loop layout only in the hold buffers near the request link and the chain heads.
+
+Revision B
+----------
+
+Revision B's tile was built again on the new base layout (``make respin-top-eco``), with the same two XOR2 spares (``spare_14_xor2`` at 23.1 um and ``spare_13_xor2`` at 34.4 um from their loads) and 0 markers above M1 on the routed nets.
+Its gate count passes with 2 gates for the bank index and 0 for the misroute log.
+Timed flat on its own netlists and parasitics, it passes in both modes, where it had missed hold in shift by 0.6 ps at SS and 4.8 ps at FF::
+
+  PASS setup/func/slow: worst 2.5 ps, total 0.0 ps
+  PASS hold/func/fast: worst 5.2 ps, total 0.0 ps
+  PASS hold/shift/slow: worst 6.9 ps, total 0.0 ps
+  PASS hold/shift/fast: worst 5.2 ps, total 0.0 ps
+  flat_timing PASS
+
+Before, revision B's func hold at FF was +2.5 ps and its setup +2.1 ps.

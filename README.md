@@ -12,7 +12,7 @@ The tile after its ECO stage, M2 to M7, with the partitions' own layouts merged 
 
 Revision B, the metal-only respin of the next stepping, changes the bank index to `line[1:0] ^ line[11:10]` and turns `SCRATCH` into a sticky misroute log (*Snoop-filter slice interface*, section Revision B). Its RTL, model and testbench changes are patches in `eco/`, which `make respin` applies to a copy. Its function checks pass at the top and in remap, with directed tests of both changes (respin function record). Remap's revision B reconnects 2 spare gates for the bank index and 29 for the misroute log on the base's routed layout, and the tile's revision B reconnects 2 XOR2 spares (`spare_14_xor2`, `spare_13_xor2`) in front of the return stage's line bits 1:0 on the base tile's ECO layout. Both gate counts and both base-layer XORs pass on the layouts of commit 2bb345d (`make respin-remap-checks respin-top-checks`, credit loop record). Revision B's remap signs off on the new base (SIGNOFF PASS with `--record`, credit loop record). Revision B's tile, timed on revision B's remap views, gives SIGNOFF OPEN with the base tile's two misses, port skew and signal slew, and every other check passing (tile sign-off record). The banks are unchanged, so both revisions use the base banks' layouts.
 
-The design is **not signed off**. Release 1.0 (git tag `v1.0`) was made from the best routed databases with their misses listed, as the requirements allow after three attempts at each, and its tiles fail `signoff run --release` on their routing, clocks and electrical checks (release record). Since the release the request queue grants a credit in the cycle of its hand-off, so that the request link runs at one flit a cycle for a flit presented up to six cycles after its credit (commit 2bb345d, credit loop record). On that RTL both partitions are built again and give SIGNOFF PASS with `--record`, with layouts and slack unchanged (credit loop record). The tile is laid out again on it, and its sign-off with `--record` gives SIGNOFF OPEN: routing, DRC, LVS, setup and hold and the function checks pass, and port skew and signal slew stay open on their pending rows (credit loop record, tile sign-off record). Revision B is laid out again over the new base, its tile built and timed on revision B's remap views, and timed flat on its own netlists (commit 6ffed34). Its remap signs off and its tile gives SIGNOFF OPEN on the same two checks (tile sign-off record). Flat timing misses hold in shift by 1.1 ps in the base and 4.8 ps in revision B (`make flat-timing` and `make flat-timing-respin` at commit 2bb345d, credit loop record). The placed cells come to 146,481 against the requirement's 120,000, mostly from hold buffers on the banks' SRAM inputs (**miss**). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and met in the tile. The RTL was frozen at commit 3750ddb. Since then the top's return bus has been changed to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze), and the request queue's credit grant has been mended (commit 2bb345d).
+The design is **not signed off**. Release 1.0 (git tag `v1.0`) was made from the best routed databases with their misses listed, as the requirements allow after three attempts at each, and its tiles fail `signoff run --release` on their routing, clocks and electrical checks (release record). Since the release the request queue grants a credit in the cycle of its hand-off, so that the request link runs at one flit a cycle for a flit presented up to six cycles after its credit (commit 2bb345d, credit loop record). On that RTL both partitions are built again and give SIGNOFF PASS with `--record`, with layouts and slack unchanged (credit loop record). The tile is laid out again on it, and its sign-off with `--record` gives SIGNOFF OPEN: routing, DRC, LVS, setup and hold and the function checks pass, and port skew and signal slew stay open on their pending rows (credit loop record, tile sign-off record). Revision B is laid out again over the new base, its tile built and timed on revision B's remap views, and timed flat on its own netlists (commit 6ffed34). Its remap signs off and its tile gives SIGNOFF OPEN on the same two checks (tile sign-off record). The tile's ECO stage now repairs its inputs' hold with the margin by which flat timing of the slice reads it lower, and flat timing then passes in both modes for both revisions, where it had missed hold in shift by 1.1 ps in the base and 4.8 ps in revision B (input hold record). The placed cells come to 146,560 against the requirement's 120,000, mostly from hold buffers on the banks' SRAM inputs (**miss**). The spare rule is missed in the bank (44 of 96 spare flops on leaves of their own) and met in the tile. The RTL was frozen at commit 3750ddb. Since then the top's return bus has been changed to merge each field towards its readers, with every output proved equal (*Snoop-filter slice plan*, RTL freeze), and the request queue's credit grant has been mended (commit 2bb345d).
 
 ## Targets and results
 
@@ -22,15 +22,15 @@ Figures that name no other run come from one `make signoff SIGNOFF_ARGS=--record
 |---|---|---|---|
 | Clock (SS, 0.63 V, 100 C), worst setup slack, func | 1.111 ns | bank +2.5 ps, remap +30.5 ps (credit loop record), tile +2.6 ps; revision B: remap +28.6 ps (credit loop record), tile +2.1 ps (tile sign-off record) | sign-off runs of each level, recorded in runs/signoff.csv |
 | Hold at SS, TT and FF | 0 ps | bank +6.9 ps at worst, remap +8.4 ps (credit loop record), tile +5.0 ps (+6.0, +6.8 and +5.0 ps at SS, TT and FF); revision B: remap +8.4 ps (credit loop record), tile +5.0 ps (+6.4, +8.4 and +5.0 ps) (tile sign-off record) | sign-off runs of each level, in both modes |
-| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup +2.5 ps at SS (+298.0 at FF), hold +6.4 ps at SS and +5.0 ps at FF; shift setup +793.0 ps at SS, hold -0.5 ps at SS on `scan_in[24]` into the snoop queue and -1.1 ps at FF on `scan_in[16]` into remap (**miss**), which the tile's sign-off reads at +38.1 and +18.8 ps; revision B: func setup +2.1 ps, hold +2.5 ps at worst, shift hold -0.6 ps at SS and -4.8 ps at FF on the same inputs (**miss**); no endpoint unconstrained | scripts/flat_timing on the ECO layouts' netlists and parasitics, `make flat-timing` and `make flat-timing-respin` at commit 2bb345d (credit loop record) |
-| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +691.3 ps, +620.2 ps on remap alone; into `u_return`'s line registers +725.3 ps | scripts/flat_timing, `make flat-timing` at commit 2bb345d (credit loop record) |
+| Flat timing across the hierarchy | setup and hold met in both modes at SS and FF | func setup +2.5 ps at SS (+297.2 at FF), hold +6.9 ps at SS and +5.2 ps at FF; shift setup +793.0 ps at SS, hold +6.9 ps at SS and +5.2 ps at FF; revision B the same but for func setup +297.0 ps at FF; no endpoint unconstrained | scripts/flat_timing on the ECO layouts' netlists and parasitics, `make flat-timing` and `make flat-timing-respin` (input hold record) |
+| One-cycle stage and return path margin | 60 ps | routed, flat at SS: into remap's lookup register bank index (`lk_bank`) +689.7 ps, +620.2 ps on remap alone; into `u_return`'s line registers +725.2 ps | scripts/flat_timing, `make flat-timing` (input hold record) |
 | Lookups per kcycle, rotating banks | at least 1000 | 1000 | bench run test=workload, in every sign-off run |
 | Lookups per kcycle, one bank | at least 500 | 500 | bench run test=one_bank, in every sign-off run |
 | Mutants caught, all and control | 85% and 70% | pass at every level (bank 93.3% and 95.0% with the slice bench alone at commit 85ba14a, 93.3% and 100% with the bank bench as well; remap and tile 100%) | sign-off runs |
 | Coverage, lines and branches | 90% | pass at every level (bank and remap 100%) | sign-off runs, and in CI |
 | Latency, request port to snoop-target register | at most 10 cycles | 8 edges by design, 7 cycles after the port register in a directed RTL simulation | *Snoop-filter slice plan*, Lookup pipeline |
 | Cells at synthesis | bank 44,000, remap 40,000, top 24,000 (settings) | bank 20,518, remap 17,992 (credit loop record), top 13,827 (tile sign-off record) | sign-off size check |
-| Placed cells | about 120,000 | 146,481: 4 x 26,907 in the banks (20,518 at synthesis, with 4,577 hold buffers, 1,317 repair buffers, 694 clock tree cells and 672 spares), 20,441 in remap (17,992, with 1,344, 817, 901 and 441), 18,412 in the tile (with 1,426, 2,382, 1,083 and 553), 22% over (**miss**) | ECO layouts of the credit loop record, commit 2bb345d |
+| Placed cells | about 120,000 | 146,560: 4 x 26,907 in the banks (20,518 at synthesis, with 4,577 hold buffers, 1,317 repair buffers, 694 clock tree cells and 672 spares), 20,441 in remap (17,992, with 1,344, 817, 901 and 441), 18,491 in the tile (with 1,505, 2,382, 1,083 and 553), 22% over (**miss**) | ECO layouts of the credit loop record (partitions) and of the input hold record (tile) |
 | Request link with a flit 6 cycles after each credit | one flit a cycle | 500 flits in 500 cycles | bench run test=one_bank then credit_loop, commit 2bb345d (credit loop record) |
 | Utilisation | bank 53%, remap 50% | routed bank 56.1%, remap 56.1%; tile 77.2% of its core with the partitions | sign-off placement figures (release record; the placement check passes in the tile sign-off record) |
 | Channels at the top | at most 12 um | 11.82 um under remap, 11.86 um under the mesh stop to its own edge, 11.99 um between them, 11.66 um between banks | scripts/utilisation in `make checks` (tile sign-off record) |
@@ -92,7 +92,7 @@ Every miss of the last sign-off run of each level stands in `signoff/pending` wi
 - The tile's ECO layout of the credit loop record has no router violation and passes sign-off's routing, DRC and LVS checks, as does revision B's (tile sign-off record). The release's layout had 4 router violations, which release 1.0 carries.
 - Port skew is 143.8 ps against 56 at SS (credit loop record). The snoop queue's words behind their gated subtrees arrive late and the credit registers on ungated leaves early. Balancing the port registers' clock leaves was tried in the ECO stage, in the global-route stage and in the tree repair, and global routes of the same tree differed by 50 to 90 ps at the same registers, so no balancing step is kept (tile reference record).
 - Signal slew reaches 500.7 ps on 16 pins of the tile at SS (credit loop record), on long channel and scan-enable nets whose routes detour on M2 and M3 because M4 and M6 east of remap are full. A third repair pass and repeaters on the long nets were tried and not kept (release record).
-- Flat timing passes in func and misses hold in shift by 1.1 ps at FF (revision B 4.8 ps) on `scan_in[16]` into remap's core map, and by 0.5 ps at SS on `scan_in[24]` into the snoop queue's slot 10 (credit loop record). The tile's sign-off reads these paths at +18.8 and +38.1 ps, with one of the tile's own registers as the inputs' reference, where flat timing takes the register nearest the mean of all registers. Slot 10 is the latest port register (see port skew), and remap's clock pin is reached by 61 um of wire from the tile's last delay buffer, so that remap's root buffer switches 49.1 ps after that buffer, against 21.8 ps after the sharp edge at the pin on which remap's views are written (tile sign-off record). Ending the delay chains at the partitions' pins took remap's pin to 20.9 ps of slew but moved flat hold to -0.8 ps in func and in shift, and was not kept (clock entry trial record).
+- Flat timing passes in both modes since the tile's ECO stage gives its inputs the hold margin by which flat timing reads them lower than the tile's own timing: 40 ps on the scan inputs and 8 ps on the link inputs (input hold record). The difference comes from the inputs' reference register, which flat timing takes among every register, the partitions' included, and at remap's pins from remap's clock entry, whose 61 um of wire after the tile's last delay buffer remap's views do not see (tile sign-off record). Ending the delay chains at the partitions' pins was tried and not kept (clock entry trial record).
 - The tile's global route keeps 289 wires over capacity after repair (credit loop record), mostly on M2 at the channel cuts, so the rule of no overflow before detailed routing is not met. The detailed route still ends clean.
 - 44 of the bank's 96 spare flops keep clock leaves of their own (`scripts/spare_rule` in `make checks`, tile sign-off record), since no ungated working flop lies within 25 um of them in its south half. Remap and the tile meet the spare rule.
 - Release 1.0 carries the misses of its own build: `signoff run --release` fails on both tiles' routing, clocks and electrical checks and passes on the partitions and revision B's remap (release record).
