@@ -93,3 +93,82 @@ Timed flat on its own netlists and parasitics, it passes in both modes, where it
   flat_timing PASS
 
 Before, revision B's func hold at FF was +2.5 ps and its setup +2.1 ps.
+
+Sign-off
+--------
+
+Both tiles' sign-off runs with ``--record`` ran side by side on the new layouts, 88 minutes each, of which DRC took 81 minutes on 260 windows::
+
+  SIGNOFF OPEN sf_slice (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, record
+  SIGNOFF FAIL sf_slice_respin (not signed off): 28 passed; failed: levels; open: clocks, electrical; not applicable: antenna, rebuilt, record
+
+  fail sf_remap: no run of its own has judged this GDS; see 'signoff help levels'
+  fail slew/func/SS: 16 pins over; worst u_out_queue.u_snoop.slot[4].u_gate.u_icg_column4/SE 0.527 ns (at most 0.32)
+  fail port_skew/func/SS/clk: 0.14461 ns (at most 0.05555), u_out_queue.u_snoop.slot[10].word_q[0]$_DFF_P_/CLK at 0.833, mean 0.6884
+
+Routing, DRC, LVS, slack in both modes at every corner, the bench and the mutants pass on both tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile, credit loop
+     - tile, this layout
+     - revision B, credit loop
+     - revision B, this layout
+   * - setup at SS (ps)
+     - +2.6
+     - +12.6
+     - +2.1
+     - +12.6
+   * - hold at SS, TT and FF (ps)
+     - +6.0, +6.8, +5.0
+     - +5.5, +6.3, +5.2
+     - +6.4, +8.4, +5.0
+     - +6.9, +8.5, +5.2
+   * - port skew at SS (ps)
+     - 143.8
+     - 144.6
+     - 143.8
+     - 144.6
+   * - slew at SS, worst (ps), pins over
+     - 500.7, 16
+     - 527.0, 16
+     - 500.7, 17
+     - 527.0, 17
+   * - slew at TT and FF, worst (ps), pins over
+     - 410, 11
+     - 518.4 and 515.7, 12
+     - 410, 11
+     - 518.5 and 515.7, 12
+
+The slew miss grew: its worst pins are now the scan-enable inputs of the snoop queue's column clock gates (``u_icg_column4/SE`` of slots 3 and 4), 527.0 ps at SS and 518.4 ps at TT, where before the worst was the long channel net into ``wire1766``.
+The ECO stage routes the whole tile globally again (``ECO_FULL_GLOBAL_ROUTE``), so the new buffers can move routes anywhere in the tile, and which route changed on the way to those gates was not looked into.
+Slew stays on its pending row with the new figures.
+
+Revision B's level check failed because revision B's remap GDS was written again this morning, when its make rules still went by file dates on a fresh checkout (commit 0df86c6 moved them to content stamps): its database is the same as the one that remap's own sign-off judged (equal SHA-256 of ``6_final.odb``), but the GDS carries a new date.
+We therefore ran remap's revision B sign-off again with ``--record`` on the current GDS, and then the tile's level check alone::
+
+  signoff run signoff/sf_remap_respin.toml --record -j 12
+  signoff run signoff/sf_slice_respin.toml --only levels --out build/signoff/sf_slice_respin.levels
+
+  SIGNOFF PASS sf_remap_respin: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+  PASS  levels       2 of 2 items passed, 3 s
+
+Remap's recorded figures are unchanged in runs/signoff.csv.
+Revision B's tile thus fails only on port skew and slew, as the base does, but its full run with the level check passing was not made again.
+
+Project checks
+--------------
+
+On the new tile layout, ``make four-state-netlist slvt-share scan-shift-sf_slice spare-rule-sf_slice utilisation`` passes: the four-state simulation on every netlist, the SLVT share (tile 5.4% of 18,491), scan shift through all 28 of the tile's chains, the spare rule (2.38% of cell area, farthest cell 13.9 um, every spare flop on a working leaf) and the channel widths.
+Revision B's tile gate count and base-layer XOR pass (``make respin-top-checks``).
+The constraints written by the stage equal those of the credit loop layout but for the reference register, which the last session of the stage takes afresh from the new layout's clock arrivals.
+
+Not done
+--------
+
+- Changing ``eco_repair.tcl`` changes the bank's ECO stamp too, so the next ``make signoff`` runs the bank's ECO stage again (73 minutes on 8 threads). With ``ECO_INPUT_HOLD_MARGINS`` unset, as in the bank, the stage's commands are those of before, but that run was not made here.
+- The hand-off views of the tile (``make handoff``, ``make respin-handoff``) were not written again from the new layouts.
+- The partitions' own checks were not run again, since their layouts are unchanged. ``make ir-split`` on the new sign-off runs passes unchanged (tile 0.55%, 0.71% with a bank).
+- Slew and port skew stay open (pending rows), and slew is worse than on the credit loop layout.

@@ -507,3 +507,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 255 after repair
      - base 0; ECO routes 0 after 9 and 6
      - 125,637 (die)
+   * - `input hold <2026-12-25-input-hold.rst>`_, the tile's ECO stage with 40 ps more hold margin on the scan inputs and 8 ps on the link inputs, on the routed base of the credit loop record; both tiles signed off
+     - 7a9b6a0
+     - sf_slice
+     - tile and revision B's tile SIGNOFF OPEN on port skew (144.6 ps) and slew (527.0 ps); flat timing passes for both revisions
+     - +12.60 on the views; +12.6 (sign-off), +2.5 flat
+     - 0.0
+     - +5.21 on the views; +5.2 (sign-off); flat +6.9 at SS and +5.2 at FF in both modes
+     - 289 (base global route, unchanged)
+     - ECO routes 0 and 0
+     - 125,637 (die)
