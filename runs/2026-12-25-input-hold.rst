@@ -13,7 +13,7 @@ The tile gives the scan inputs of ``clk`` 40 ps, from the 38.6 ps seen at SS, an
 The link inputs' hold at SS already exceeds 40 ps (47.8 ps at worst in the tile's sign-off), so they need only the fast corner's difference.
 The scan inputs carry data in shift alone, at 10 ns, so their delay costs no setup.
 
-The stage ran again on the routed base of the credit loop record, at this commit with 12 threads, and the rest followed on its layout::
+The stage ran again on the routed base of the credit loop record, at commit 7a9b6a0 with 12 threads, and the rest followed on its layout::
 
   make top-eco
   make flat-timing FLAT_TIMING_THREADS=8
@@ -77,7 +77,7 @@ Flat timing passes in both modes at both corners::
 .. image:: sf_slice_input_hold_eco.png
    :width: 360
 
-The picture is the new ECO layout, M2 to M7 with the partitions merged in. It differs from the credit loop layout only in the hold buffers near the request link and the chain heads.
+The picture is the new ECO layout, M2 to M7 with the partitions merged in.
 
 Revision B
 ----------
@@ -97,7 +97,7 @@ Before, revision B's func hold at FF was +2.5 ps and its setup +2.1 ps.
 Sign-off
 --------
 
-Both tiles' sign-off runs with ``--record`` ran side by side on the new layouts, 88 minutes each, of which DRC took 81 minutes on 260 windows::
+Both tiles' sign-off runs with ``--record`` ran side by side on the new layouts, about 87 minutes each, of which DRC took 81 minutes on 260 windows::
 
   SIGNOFF OPEN sf_slice (not signed off): 28 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, record
   SIGNOFF FAIL sf_slice_respin (not signed off): 28 passed; failed: levels; open: clocks, electrical; not applicable: antenna, rebuilt, record
@@ -106,7 +106,7 @@ Both tiles' sign-off runs with ``--record`` ran side by side on the new layouts,
   fail slew/func/SS: 16 pins over; worst u_out_queue.u_snoop.slot[4].u_gate.u_icg_column4/SE 0.527 ns (at most 0.32)
   fail port_skew/func/SS/clk: 0.14461 ns (at most 0.05555), u_out_queue.u_snoop.slot[10].word_q[0]$_DFF_P_/CLK at 0.833, mean 0.6884
 
-Routing, DRC, LVS, slack in both modes at every corner, the bench and the mutants pass on both tiles.
+Routing, DRC, LVS, slack in both modes at every corner, the bench on RTL and netlist and the mutants pass on both tiles.
 
 .. list-table::
    :header-rows: 1
