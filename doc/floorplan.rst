@@ -519,7 +519,7 @@ The placer and the tree builder both measure a net by its bounding box, which ru
   The repair estimates the nets that it creates from their pins' places, and frees the kit's hold delay cells for the hold repair only. On the tile it runs a second time on the parasitics extracted after the first, because the router takes the new nets round the channel's crowded cuts.
   A route that stops on a pin of a kept net for want of an access point (DRT-1231) starts again with that net unrouted (``eco_unroute.tcl``), because the pin access step need not give the point where the kept wire lands.
   Before the second repair the tile estimates its parasitics again and reads the extracted ones over them (``top_eco_parasitics.tcl``), since removing the fillers and locking the cells leaves nets that the buffer repair refuses (EST-0104).
-  The tile's hold repair gives its ``clk`` inputs extra margin (``ECO_INPUT_HOLD_MARGINS``): 40 ps on the scan inputs and 8 ps on the link inputs. Flat timing of the slice takes as the inputs' reference the register nearest the mean of every register, the partitions' included, and on the credit loop layouts it read those inputs' hold 38.6 ps lower at SS and 7.6 ps lower at FF than the tile's own timing, so the tile met hold and the slice missed it by up to 1.1 ps. The margins cost 79 hold buffers, and flat timing then passes in both modes (input hold record).
+  The tile's hold repair gives its ``clk`` inputs extra margin (``ECO_INPUT_HOLD_MARGINS``): 40 ps on the scan inputs and 8 ps on the link inputs. Flat timing of the slice takes as the inputs' reference the register nearest the mean of every register, the partitions' included, and on the credit loop layouts it read those inputs' hold 38.6 ps lower at SS and 7.6 ps lower at FF than the tile's own timing, so the tile met hold and the slice missed it by up to 1.1 ps (4.8 ps in revision B). The margins cost 79 hold buffers, and flat timing then passes in both modes (input hold record).
   The tile's ECO route accepts up to 10 router violations (``ECO_ROUTE_VIOLATIONS``), so that its repaired layout reaches sign-off, which reports each one. It leaves 4: two M6 shorts at remap's east edge, where the route jogs on M6 between the M7 tracks over remap's edge, and two spacing markers at ``u_bank2``'s north-east corner. Blocking V6 or the edge M7 tracks along the partitions' east and west edges left 8 and 39 (tile ECO record, ECO stage at commit f61169e, blockage trials at 9e0271e).
   The stage then fails on any net left without a wire (``eco_finish.tcl``) and leaves spacing and end-of-line rules to sign-off's routing and DRC checks, because ``drt::check_drc`` reports markers there that sign-off does not (335 over the whole ECO-routed bank, 6 of them on nets that the route changed, where sign-off's routing and DRC checks pass).
   An earlier scratch layout that held every other net as special wiring was dropped, because the router checked no corner spacing or end of line against held wiring and each round left new violations beside it.
