@@ -165,6 +165,12 @@ On the new tile layout, ``make four-state-netlist slvt-share scan-shift-sf_slice
 Revision B's tile gate count and base-layer XOR pass (``make respin-top-checks``).
 The constraints written by the stage equal those of the credit loop layout but for the reference register, which the last session of the stage takes afresh from the new layout's clock arrivals.
 
+The stage's new guard was seen to stop on a bad input: the stage run by hand on a copy of the ECO database, with a margin on a clock that no constraint references (``ECO_INPUT_HOLD_MARGINS='nosuch {req_valid} 8'``), ends before its hold repair::
+
+  [ERROR FLW-0919] expected one reference register of nosuch in the constraints, found 0
+
+Both tiles' mutant draws catch 30 of 30 (1 proved equivalent) and 20 of 20 control mutants, so no survivor needed a better test.
+
 Not done
 --------
 
