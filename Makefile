@@ -24,12 +24,14 @@ help:
 
 # FUNCTION
 # The levels are checked side by side, each in its own output folder, since a
-# run empties its folder. Their logs are shown once all have ended.
+# run empties its folder. Their logs are shown once all have ended. The
+# planted faults of each configuration run here too, so that every landing
+# shows the bench failing on them.
 ci-function:
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$$level.function > $(BUILD)/signoff/$$level.function.log 2>&1 & \
+	  signoff run signoff/$$level.toml -j $(THREADS) --only lock,design,bench,coverage,mutants,faults --out $(BUILD)/signoff/$$level.function > $(BUILD)/signoff/$$level.function.log 2>&1 & \
 	done; \
 	for level in $(LEVELS); do \
 	  wait -n || status=1; \

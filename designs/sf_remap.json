@@ -50,6 +50,7 @@
    "rtl/sf_sync.sv",
    "tb/models/fakeram_upset_pkg.sv",
    "tb/models/fakeram_256x128.sv",
+   "model/sf_interface_pkg.sv",
    "model/sf_model.sv",
    "tb/sf_bench_if.sv",
    "tb/sf_bench_pkg.sv",

@@ -4,7 +4,7 @@ Snoop-filter slice interface
 The slice tracks which cores hold each line in their private caches, for the lines whose address hashes to a bucket owned by this slice.
 A request arrives from the mesh stop on a credit link, is looked up, and is answered by one response and, where cores must be snooped, one snoop.
 This note gives what is seen at the ports and registers of ``sf_slice``, and the partition ports that the top connects.
-All field positions are also in ``rtl/sf_pkg.sv``.
+All field positions are also in ``rtl/sf_pkg.sv``, and the testbench keeps its own copy in ``model/sf_interface_pkg.sv``.
 
 Clocks and resets
 -----------------

@@ -9,6 +9,8 @@ It also checks that the responses and the snoops of one line keep request order,
 In the other direction, a response must leave in a later cycle than the snoop of any earlier request of its line.
 A back-invalidation counts for both its victim line and the line of its own request, and remap's own responses are exempt because they enter the queue early.
 Directed cases also state their own status, snoop type and target, so that a fault shared by the model and the RTL still shows.
+The model and both benches take every size, flit field, code and register address from their own package, ``sf_interface_pkg``, typed in from *Snoop-filter slice interface* and never imported from the RTL's ``sf_pkg``.
+A wrong value in the RTL's package therefore shows at the ports instead of moving the expected value with it.
 The remap partition has no bench of its own, and we test it where it stands in the slice (``dut.u_remap``).
 The banks are tested there too, and a second bench, ``sf_bank_tb``, drives one bank at its partition ports (Bank bench, below).
 
@@ -28,6 +30,8 @@ Testbench
      - scoreboard and state shared by the bench
    * - ``tb/sf_test_pkg.sv``
      - ring master, part configuration and the tests
+   * - ``model/sf_interface_pkg.sv``
+     - sizes, flit fields, codes and register addresses of the interface, for the model and both benches
    * - ``model/sf_model.sv``
      - reference model of the ports and registers
    * - ``tb/models/fakeram_256x128.sv``
@@ -213,6 +217,32 @@ The response-order checks and the counterexample cases were each seen failing on
      - ordering (second reads four and five cycles after the miss)
    * - presence forwarded only from the newest older lookup of the set
      - ordering (the unique read of X invalidates core 1 alone)
+
+A wrong value in the RTL's package is seen at the ports because the bench keeps its own.
+A copy whose package declares ``ST_UNMAPPED`` one bit narrow, so that an unmapped request is answered with status 1, fails 8 of the 12 runs in ``signoff run --only design,bench``, the misroute run among them.
+It is a planted fault of the slice's sign-off configuration (``tests/cases/unmapped_status_width.patch``), and the faults check runs it in CI and in ``make signoff``.
+The same narrowing of a code below 8 (``MISS`` to ``EVICT_MISS``) keeps its value, so no output can show it.
+Fourteen more one-line changes to the package were each tried once in the same check and each failed runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change in ``sf_pkg``
+     - Failing runs of 12
+   * - request opcode field one bit up, ring hop count field one bit up, snoop type field one bit down
+     - 12 each
+   * - ``RING_ST_ERROR`` 3, request queue depth 7
+     - 12 each
+   * - ``OP_EVICT_DIRTY`` 6, ``SNP_BACK_INVALIDATE`` 1
+     - 10 each
+   * - ``ST_NOT_LIVE`` one bit narrow
+     - 9
+   * - response bucket field one bit up, ``ST_MISROUTE`` 12, ``ST_MISROUTE`` or ``ST_BAD_OPCODE`` one bit narrow
+     - 8 each
+   * - ``REG_SCRATCH`` 0x007
+     - 5
+   * - ``ID_VALUE`` without its 0x100
+     - 2
 
 Coverage and mutants come from each level's sign-off run.
 The figures below are from ``make signoff`` from an empty build folder at commit b546d5c (release record), which are those of commit 85ba14a, and the bank's with the slice bench alone from ``make signoff`` at commit 85ba14a (tile ECO record).

@@ -1,8 +1,8 @@
 diff --git a/model/sf_model.sv b/model/sf_model.sv
-index 06290cb..1e10dfb 100644
+index b9065c9..fdc4c24 100644
 --- a/model/sf_model.sv
 +++ b/model/sf_model.sv
-@@ -71,6 +71,11 @@ package sf_model_pkg;
+@@ -69,6 +69,11 @@ package sf_model_pkg;
        return line[6:0] ^ line[13:7] ^ line[20:14] ^ line[27:21] ^ line[34:28] ^ {3'b0, line[38:35]};
      endfunction
  
@@ -14,7 +14,7 @@ index 06290cb..1e10dfb 100644
      function bit live(bit [CORE_W-1:0] core);
        return core_entry[core][CORE_LIVE];
      endfunction
-@@ -203,9 +208,11 @@ package sf_model_pkg;
+@@ -201,9 +206,11 @@ package sf_model_pkg;
  
      // Way that a lookup of the line hits, or -1
      function int way_of(bit [LINE_W-1:0] line);
@@ -28,7 +28,7 @@ index 06290cb..1e10dfb 100644
            return way;
        return -1;
      endfunction
-@@ -254,7 +261,7 @@ package sf_model_pkg;
+@@ -252,7 +259,7 @@ package sf_model_pkg;
        entry = bucket_entry[bucket];
  
        outcome.remap = 1;
@@ -37,7 +37,7 @@ index 06290cb..1e10dfb 100644
        outcome.response = 0;
        outcome.snoop_valid = 0;
        outcome.snoop = 0;
-@@ -280,6 +287,8 @@ package sf_model_pkg;
+@@ -278,6 +285,8 @@ package sf_model_pkg;
          outcome.response[RSP_OWNER_LSB +: SLICE_W] = entry[7:3];
          outcome.response[RSP_SLOT_LSB +: SLOT_W] = entry[2:0];
          outcome.response[RSP_BUCKET_LSB +: BUCKET_W] = bucket;
@@ -46,7 +46,7 @@ index 06290cb..1e10dfb 100644
          return outcome;
        end
        if (!live(core)) begin
-@@ -289,7 +298,7 @@ package sf_model_pkg;
+@@ -287,7 +296,7 @@ package sf_model_pkg;
  
        // TAG COMPARE
        outcome.remap = 0;
@@ -55,7 +55,7 @@ index 06290cb..1e10dfb 100644
        set = line[9:2];
        line_tag = line[38:10];
        requester = 0;
-@@ -363,7 +372,7 @@ package sf_model_pkg;
+@@ -361,7 +370,7 @@ package sf_model_pkg;
        if (!parity_bad[bank][set][way] && valid[bank][set][way] && old_presence != 0) begin
          outcome.snoop_valid = 1;
          outcome.snoop[SNP_TARGET_LSB +: CORES] = expand(old_presence);

@@ -1,9 +1,7 @@
 // Reference model of the snoop-filter slice as seen at its ports and registers.
 package sf_model_pkg;
 
-  import sf_pkg::*;
-
-  localparam logic [11:0] REG_ERR_INJECT = 12'h006;
+  import sf_interface_pkg::*;
 
   localparam int BUCKET_VALID = 8;
   localparam int CORE_LIVE = 6;

@@ -76,7 +76,7 @@ reason = "the flow swaps every flop for a scan flop at the floorplan and stitche
 
 [[extra_bench]]
 top = "sf_bank_tb"
-files = ["tb/models/fakeram_upset_pkg.sv", "tb/models/fakeram_256x128.sv", "tb/sf_bank_tb.sv"]
+files = ["tb/models/fakeram_upset_pkg.sv", "tb/models/fakeram_256x128.sv", "model/sf_interface_pkg.sv", "tb/sf_bank_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
 [files]

@@ -136,3 +136,7 @@ gds = "build/flow/sf_slice/results/asap7/sf_slice/$layout/6_final.gds"
 [[fault]]
 patch = "tests/cases/cfg_hold_break.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/unmapped_status_width.patch"
+fails = "bench:run/test=misroute"

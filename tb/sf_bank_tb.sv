@@ -1,7 +1,7 @@
 // Self-checking testbench of one snoop-filter bank at its partition ports.
 module sf_bank_tb;
 
-  import sf_pkg::*;
+  import sf_interface_pkg::*;
 
   timeunit 1ns;
   timeprecision 1ps;

@@ -3,7 +3,7 @@ interface sf_bench_if (
   input logic clk,
   input logic ring_clk
 );
-  import sf_pkg::*;
+  import sf_interface_pkg::*;
 
   logic rst_n = 0;
   logic ring_rst_n = 0;

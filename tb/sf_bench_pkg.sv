@@ -1,7 +1,7 @@
 // Scoreboard and shared state of the slice testbench.
 package sf_bench_pkg;
 
-  import sf_pkg::*;
+  import sf_interface_pkg::*;
   import sf_model_pkg::*;
 
   timeunit 1ns;

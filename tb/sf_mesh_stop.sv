@@ -1,6 +1,6 @@
 // Mesh-stop model on the slice's request, snoop and response links.
 module sf_mesh_stop
-  import sf_pkg::*;
+  import sf_interface_pkg::*;
   import sf_bench_pkg::*;
 (
   input  logic clk,

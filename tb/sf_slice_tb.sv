@@ -1,7 +1,7 @@
 // Self-checking testbench of the snoop-filter slice.
 module sf_slice_tb;
 
-  import sf_pkg::*;
+  import sf_interface_pkg::*;
   import sf_bench_pkg::*;
   import sf_test_pkg::*;
 

@@ -1,7 +1,7 @@
 // Test program of the slice testbench, driven through the bench interface.
 package sf_test_pkg;
 
-  import sf_pkg::*;
+  import sf_interface_pkg::*;
   import sf_model_pkg::*;
   import sf_bench_pkg::*;
 
