@@ -219,10 +219,10 @@ The response-order checks and the counterexample cases were each seen failing on
      - ordering (the unique read of X invalidates core 1 alone)
 
 A wrong value in the RTL's package is seen at the ports because the bench keeps its own.
-A copy whose package declares ``ST_UNMAPPED`` one bit narrow, so that an unmapped request is answered with status 1, fails 8 of the 12 runs in ``signoff run --only design,bench``, the misroute run among them.
+A copy whose package declares ``ST_UNMAPPED`` one bit narrow, so that an unmapped request is answered with status 1, fails 8 of the 12 runs in ``signoff run --only design,bench`` at commit 2d34e25 (interface package record), the misroute run among them.
 It is a planted fault of the slice's sign-off configuration (``tests/cases/unmapped_status_width.patch``), and the faults check runs it in CI and in ``make signoff``.
 The same narrowing of a code below 8 (``MISS`` to ``EVICT_MISS``) keeps its value, so no output can show it.
-Fourteen more one-line changes to the package were each tried once in the same check and each failed runs:
+Fourteen more one-line changes to the package were each tried once in the same check, in that record, and each failed runs:
 
 .. list-table::
    :header-rows: 1

@@ -517,3 +517,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - 289 (base global route, unchanged)
      - ECO routes 0 and 0
      - 125,637 (die)
+   * - `interface package <2026-12-26-interface-package.rst>`_, the model and benches take the interface's sizes, fields and codes from their own package; a narrow ``ST_UNMAPPED`` in the RTL's package now fails the bench
+     - 2d34e25
+     - all levels
+     - function checks and CI only, no layout built
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
