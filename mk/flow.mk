@@ -249,7 +249,7 @@ top_GRT_SCRIPT := $(FLOW_SCRIPT_DIR)/top_global_route.tcl
 top_CORES ?= 12
 top_ECO_REPAIR := 1
 top_ECO_SECOND_PASS := 1
-top_ECO_HOOKS := $(FLOW_SCRIPT_DIR)/top_eco_parasitics.tcl
+top_ECO_HOOKS := $(FLOW_SCRIPT_DIR)/top_eco_pre_repair.tcl
 
 $(eval $(call flow_level,top,sf_slice))
 

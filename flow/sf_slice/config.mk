@@ -169,9 +169,10 @@ export ECO_ROUTE_VIOLATIONS = 10
 # clearing violations after the partitions' 20 passes (25, 24, 19), where the
 # base route needed 64 to reach none.
 export ECO_ROUTE_PASSES = 40
-# The parasitics are estimated and read again after the locks, before the
-# repair (top_eco_parasitics.tcl).
-export ECO_PRE_REPAIR_TCL = $(FLOW_SCRIPTS)/top_eco_parasitics.tcl
+# Before the repair each clock gate takes its test enable from its nearest
+# register's scan enable net, and the parasitics are estimated and read again
+# after the locks (top_eco_pre_repair.tcl).
+export ECO_PRE_REPAIR_TCL = $(FLOW_SCRIPTS)/top_eco_pre_repair.tcl
 # Flat timing of the slice takes as the inputs' reference the register nearest
 # the mean of every register, the partitions' included, whose early clock
 # arrival is earlier than that of the tile's own reference. On the same layout
