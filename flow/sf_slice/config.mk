@@ -153,7 +153,10 @@ export ADDITIONAL_GDS = $(foreach partition,$(PARTITIONS),$(PROJECT_DIR)/build/f
 # slack.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
-export ECO_SETUP_MARGIN = 2
+# Revision B's route moves up to a dozen neighbouring nets of its changed
+# nets, and one of them, moved from M6 and M7 down to M2 and M3, cost 19 ps
+# on a path with 5.7 ps of setup slack in the base, so the tile keeps 25 ps.
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 5
 # The tile's global route keeps some overflow, where an incremental route does
 # not end, so the ECO route first routes the tile globally again, with the
