@@ -499,7 +499,7 @@ Below the channel the banks cut the tile into columns, one for each gap, which t
 The top routes on M1 to M7 and the banks obstruct M1 to M6 outside their lanes, so a wire between two gaps must climb one gap and cross in the channel or a lane, and the steps below keep such wires few.
 The placer and the tree builder both measure a net by its bounding box, which runs straight over the bank, so the clock tree and the routing steps keep each net within one column where they can:
 
-- Before the tree every clock gate whose registers stand in more than one column gets a copy for each further column, placed among those registers, with the same clock, enable and test enable (``top_pre_cts.tcl``).
+- Before the tree every clock gate whose registers stand in more than one column gets a copy for each further column, placed among those registers, with the same clock, enable and test enable (``top_pre_cts.tcl``). The ECO stage later moves each gate's test enable to the scan enable net of its nearest register (see the ECO stage below).
   Without this the snoop queue's entry clocks, whose registers fill both gaps beside ``u_bank1``, got leaves that crossed the bank.
 - Tree cells that the tree builder puts below the gaps' mouths are lifted to the mouth before the partitions' clock pins are balanced (``top_post_cts.tcl``), as the placer's cells are. The tile of the tile views clock record had eleven tree cells up to 97 um below the channel, below every register and spare cluster, 25 to 46.5 um from the nearest spare; the tile of the tile halo record lifted 58.
 - The spare flops are hung on the leaf of the nearest working flop, where the distance between two columns is taken through the channel (``top_post_cts.tcl``).
@@ -518,8 +518,10 @@ The placer and the tree builder both measure a net by its bounding box, which ru
   The detailed router is given the whole patched database (``eco_route.tcl``). It keeps every wire without a violation, so it routes the nets that the repair changed and moves only the neighbours they meet. On the bank 238 nets changed their wiring, 143 of them neighbours (bank ECO record).
   The repair estimates the nets that it creates from their pins' places, and frees the kit's hold delay cells for the hold repair only. On the tile it runs a second time on the parasitics extracted after the first, because the router takes the new nets round the channel's crowded cuts.
   A route that stops on a pin of a kept net for want of an access point (DRT-1231) starts again with that net unrouted (``eco_unroute.tcl``), because the pin access step need not give the point where the kept wire lands.
-  Before the second repair the tile estimates its parasitics again and reads the extracted ones over them (``top_eco_parasitics.tcl``), since removing the fillers and locking the cells leaves nets that the buffer repair refuses (EST-0104).
+  Before each repair the tile moves every clock gate's test enable (``SE``) to the scan enable net of the nearest scan flop that the gate clocks, and removes the buffers that this leaves without a load (``top_eco_pre_repair.tcl``). Taken from the gate that they were copied from, the column copies' test enables reached them on branches of about 150 um through the channel, which the buffer repair split beside the old driver and the ECO route then laid out afresh, at 421 to 527 ps of slew at SS depending on the layers it chose. On the tile's base layout 85 gates moved and 7 buffers were removed, and the worst test enable reads 71.7 ps at SS (test enable record).
+  The tile then estimates its parasitics again and reads the extracted ones over them, since removing the fillers and locking the cells leaves nets that the buffer repair refuses (EST-0104).
   The tile's hold repair gives its ``clk`` inputs extra margin (``ECO_INPUT_HOLD_MARGINS``): 40 ps on the scan inputs and 8 ps on the link inputs. Flat timing of the slice takes as the inputs' reference the register nearest the mean of every register, the partitions' included, and on the credit loop layouts it read those inputs' hold 38.6 ps lower at SS and 7.6 ps lower at FF than the tile's own timing, so the tile met hold and the slice missed it by up to 1.1 ps (4.8 ps in revision B). The margins cost 79 hold buffers, and flat timing then passes in both modes (input hold record).
+  The tile's repair and threshold swaps keep 25 ps of setup margin (``ECO_SETUP_MARGIN``, 2 ps in the bank). Revision B's route moves about a dozen neighbouring nets of the nets it changes, and a metal-only revision cannot swap thresholds, so the margin must come from the base. On a layout with 2 ps of margin, one moved net cost 19 ps and revision B's flat setup read -13.6 ps (test enable record).
   The tile's ECO route accepts up to 10 router violations (``ECO_ROUTE_VIOLATIONS``), so that its repaired layout reaches sign-off, which reports each one. It leaves 4: two M6 shorts at remap's east edge, where the route jogs on M6 between the M7 tracks over remap's edge, and two spacing markers at ``u_bank2``'s north-east corner. Blocking V6 or the edge M7 tracks along the partitions' east and west edges left 8 and 39 (tile ECO record, ECO stage at commit f61169e, blockage trials at 9e0271e).
   The stage then fails on any net left without a wire (``eco_finish.tcl``) and leaves spacing and end-of-line rules to sign-off's routing and DRC checks, because ``drt::check_drc`` reports markers there that sign-off does not (335 over the whole ECO-routed bank, 6 of them on nets that the route changed, where sign-off's routing and DRC checks pass).
   An earlier scratch layout that held every other net as special wiring was dropped, because the router checked no corner spacing or end of line against held wiring and each round left new violations beside it.

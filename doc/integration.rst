@@ -419,7 +419,7 @@ A mesh reset leaves the log cleared and armed, and a ring write of 0 clears it a
 The ``ID`` register reads the same in both revisions.
 The ports, registers and corner cases are specified in *Snoop-filter slice interface*, section Revision B, and the gates of each change in *Snoop-filter slice plan*, section Metal-only respin.
 
-On the current routed layouts, with each revision's tile timed on its own remap views, the sign-off runs give setup +12.6 ps at SS for both tiles and hold +5.2 ps at FF for both (input hold record, tile ECO stage of commit 7a9b6a0). Remap's setup is +30.5 ps in the base and +28.6 ps in revision B, with hold +8.4 ps in both (credit loop record, layouts of commit 2bb345d).
+On the current routed layouts, with each revision's tile timed on its own remap views, the sign-off runs give setup at SS of +28.1 ps for the base tile and +11.7 ps for revision B's, and hold +5.1 ps at FF for both (test enable record, tile ECO stage of commit 6b2049d). Remap's setup is +30.5 ps in the base and +28.6 ps in revision B, with hold +8.4 ps in both (credit loop record, layouts of commit 2bb345d).
 Inside remap the misroute log's capture path into ``SCRATCH`` keeps +56.0 ps of setup at SS, and the bank index into ``lk_bank`` +567.4 ps (``make respin-remap-timing`` at commit 9e0271e, tile ECO record).
 
 Open items

@@ -527,3 +527,13 @@ Overflow is the global router's, and DRC the detailed router's count.
      - not run
      - not run
      - not run
+   * - `test enables <2026-12-26-test-enables.rst>`_, every level rebuilt from an empty build folder; the tile's ECO stage takes each clock gate's test enable from its nearest register and keeps 25 ps of setup margin; both tiles signed off
+     - 6b2049d
+     - sf_slice
+     - tile and revision B's tile SIGNOFF OPEN on port skew (142.5 ps) and slew (500.0 ps, from 527.0); partitions SIGNOFF PASS; flat timing passes for both revisions
+     - +28.12 on the views; +28.1 (sign-off), revision B +11.7; +2.5 flat
+     - 0.0
+     - +5.06 on the views; +5.1 (sign-off); flat +6.1 at SS and +4.2 at FF
+     - 289 (base global route, unchanged)
+     - ECO routes 0 and 0
+     - 125,637 (die)

@@ -53,35 +53,35 @@ sf_slice,bench_bank_lookups_per_kcycle,500
 sf_slice,bench_lookups_per_kcycle,1000
 sf_slice,bench_workload_end_ns,29998
 sf_slice,bench_workload_start_ns,21031
-sf_slice,cell_area_um2,3220.4
+sf_slice,cell_area_um2,3218.32
 sf_slice,core_area_um2,125446
 sf_slice,die_area_um2,125637
 sf_slice,excepted_endpoints,1402
 sf_slice,exceptions,28
-sf_slice,hold_slack_ns,0.005206
+sf_slice,hold_slack_ns,0.005058
 sf_slice,max_delays_ns,11.111
 sf_slice,multicycles,3
 sf_slice,period_ns,1.111
-sf_slice,power_mw,146.454
-sf_slice,setup_slack_ns,0.0126
+sf_slice,power_mw,146.45
+sf_slice,setup_slack_ns,0.028117
 sf_slice,synth_cells,13827
 sf_slice,timed_endpoints,20008
-sf_slice,wire_length_um,290010
+sf_slice,wire_length_um,288014
 sf_slice_respin,bench_bank_lookups_per_kcycle,500
 sf_slice_respin,bench_lookups_per_kcycle,1000
 sf_slice_respin,bench_workload_end_ns,29998
 sf_slice_respin,bench_workload_start_ns,21031
-sf_slice_respin,cell_area_um2,3220.4
+sf_slice_respin,cell_area_um2,3218.32
 sf_slice_respin,core_area_um2,125446
 sf_slice_respin,die_area_um2,125637
 sf_slice_respin,excepted_endpoints,1402
 sf_slice_respin,exceptions,28
-sf_slice_respin,hold_slack_ns,0.005206
+sf_slice_respin,hold_slack_ns,0.005058
 sf_slice_respin,max_delays_ns,11.111
 sf_slice_respin,multicycles,3
 sf_slice_respin,period_ns,1.111
-sf_slice_respin,power_mw,144.653
-sf_slice_respin,setup_slack_ns,0.012602
+sf_slice_respin,power_mw,146.452
+sf_slice_respin,setup_slack_ns,0.011678
 sf_slice_respin,synth_cells,13742
 sf_slice_respin,timed_endpoints,20008
-sf_slice_respin,wire_length_um,290293
+sf_slice_respin,wire_length_um,288297
