@@ -62,7 +62,7 @@ The ECO route lays out this new net from a full global route of the tile (``ECO_
 The margins' 77 further hold buffers are not beside this net.
 None of them stands in the strip along the channel from x = 183 to 335 um and y = 270 to 300 um, where the net runs, and the wiring in that strip differs by under 1% on every layer between the two layouts (M6 18,674 and 18,790 um, M3 19,132 and 19,098 um).
 The full global route of the tile, given 154 more nets, assigned the new net's layers differently, and on the kit's thin layers 150 um is enough to move its slew by 100 ps at every corner.
-Slot 11's column 4 copy, on the other split branch, went from 335.7 to 387.5 ps the same way.
+Slot 11's column 4 copy, on another long test enable net, went from 335.7 to 387.5 ps between the same two layouts.
 So the growth comes from the copies' test enables reaching them over long branches, which the repair splits beside the old driver and the route lays out afresh in every ECO run, and not from the route of any net that the two stages share.
 
 Mend
@@ -89,7 +89,7 @@ On the first layout with the mend, setup on the views after the swaps was +5.69 
 
 The same path had +5.7 ps in the base's flat timing.
 Revision B's route moves 12 neighbouring nets of its changed nets, and one of them is ``_10291_``, the 16-load output of ``_12651_`` on this path: 86 um with 45 um on M6 and M7 in the base, 90 um with 78 um on M2 and M3 in revision B.
-Its 1.5 fF more and the slower edge cost 19.3 ps at the next inverter.
+Its 1.5 fF more and the slower edge cost 19.3 ps, 17.1 ps of them at the next inverter.
 A metal-only revision cannot swap thresholds, so the base must carry the margin.
 The tile's ECO stage now repairs and swaps to 25 ps of setup margin (``ECO_SETUP_MARGIN``, 2 ps before, the bank's unchanged), and the stage was run again.
 Its first pass is unchanged. The second repair found 4 endpoints short of the margin and inserted 6 buffers, and 19 cells were swapped to a faster threshold, against 15.

@@ -49,7 +49,7 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-.ci/run with an empty `HOME` took 8 minutes 44 seconds from a fresh clone of commit 2d34e25 with the defaults, on this machine with nothing else running. It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants,faults`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
+.ci/run with an empty `HOME` took 7 minutes 52 seconds from a fresh clone of commit 0dd1fcd with the defaults, on this machine with nothing else running. It runs the sign-off command's function checks (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants,faults`) for each level, the four-state reset simulation, the bank and remap flows through global placement with their flow and floorplan checks, `signoff run --early` on every level, and the project's own checks on their bad inputs.
 Other targets:
 
 | Command | What it does |
